@@ -1,0 +1,192 @@
+# Louver-SRC build: synthesis and layout of the bank partition and the top
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(ROOT)/tools/tools.mk
+
+BUILD := $(ROOT)/build
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+.DEFAULT_GOAL := bank-place
+.PHONY: FORCE model bank-synth bank-floorplan bank-place bank-abstract top-synth top-floorplan \
+	top-place
+
+# Cell libraries at the slow corner, all three thresholds
+VTS := RVT LVT SLVT
+STD_LIBS_SLOW := $(foreach vt,$(VTS), \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+
+MEMORIES := fakeram_256x64 fakeregfile_128x64
+MEMORY_LIBS := $(MEMORIES:%=$(LIB_DIR)/%.lib)
+
+# Cells kept out
+# The platform's weak cells stay out as in its own flow. DFFHQx4 and DFFLQx4 have no scan twin.
+# Synthesis also keeps to plain flops, which the floorplan step swaps for scan flops.
+DONT_USE_FLOW := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*
+DONT_USE_SYNTH := $(DONT_USE_FLOW) SDF*
+
+# Sources
+RTL_PACKAGE := rtl/louver_pkg.sv
+SRC_RTL := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
+SPINE_MODULES := louver_src ingress_port butterfly_switch spine_pipe ld_port ahb_slave cfg_regs \
+	cdc_handshake reset_sync
+BANK_RTL := $(filter-out $(SPINE_MODULES:%=rtl/%.sv),$(SRC_RTL))
+
+BANK_SDC := constraints/louver_bank.sdc
+SRC_SDC := constraints/louver_src.sdc
+
+# Stage inputs by content
+# A stage's digest file is rewritten only when the digest changes, and the stage depends on that
+# file's date, so a checkout or a new session that leaves the contents alone reruns nothing.
+define digest
+	@mkdir -p $(@D)
+	@{ cd $(ROOT) && sha256sum $(1) && printf '%s\n' '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+FLOW_SCRIPTS := $(sort $(wildcard flow/common/*))
+SYNTH_INPUTS := tools/tools.mk $(SYNTH_TCL) flow/common/count_cells.py
+SYNTH_SETTINGS := $(TOOL_VERSIONS) $(STD_LIBS_SLOW) $(DONT_USE_SYNTH) $(THREADS)
+
+# Reports and views of a saved stage
+# $(call stage_report,DATABASE,SDC,LIBERTY FILES): cell mix and setup timing at the slow corner
+define stage_report
+	FLOW_HOME=$(FLOW_HOME) STAGE_DB=$(1) DESIGN_SDC=$(ROOT)/$(2) CORNER_LIBS='$(3)' \
+		$(PNR_RUN) flow/common/stage_report.tcl > $@.log 2>&1 || (tail -20 $@.log; false)
+	mv $@.log $@
+	grep -E '^(cells|wns|tns|worst)' $@
+endef
+
+# $(call stage_def,DATABASE): the stage as DEF, for sign-off's early run and for pictures
+define stage_def
+	STAGE_DB=$(1) STAGE_DEF=$@ $(PNR_RUN) flow/common/write_def.tcl > $@.log 2>&1 || (tail -20 $@.log; false)
+	rm -f $@.log
+endef
+
+# Bank partition
+BANK := $(BUILD)/louver_bank
+BANK_NETLIST := $(BANK)/synth/louver_bank.v
+BANK_RESULTS := $(BANK)/orfs/results/asap7/louver_bank/base
+BANK_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(ROOT)/flow/louver_bank/config.mk WORK_HOME=$(BANK)/orfs \
+	LOUVER_ROOT=$(ROOT) SYNTH_NETLIST_FILES=$(BANK_NETLIST) DONT_USE_CELLS='$(DONT_USE_FLOW)'
+
+$(BANK)/synth/inputs.sha256: FORCE
+	$(call digest,$(BANK_RTL) $(BANK_SDC) $(SYNTH_INPUTS),$(SYNTH_SETTINGS) $(MEMORY_LIBS))
+
+$(BANK_NETLIST): $(BANK)/synth/inputs.sha256
+	rm -rf $(BANK)/synth/stages
+	$(call synthesize,louver_bank,$(BANK_RTL),$(BANK_SDC),$(BANK)/synth,,$(MEMORY_LIBS))
+	python3 flow/common/count_cells.py --level louver_bank --planned 28000 --ceiling 56000 \
+		$(BANK_NETLIST) > $(BANK)/cells.rpt
+	cat $(BANK)/cells.rpt
+
+bank-synth: $(BANK_NETLIST)
+
+BANK_FLOW_SCRIPTS = $(filter-out %/abstract.tcl,$(wildcard flow/louver_bank/*))
+
+$(BANK)/floorplan.sha256: $(BANK_NETLIST) FORCE
+	$(call digest,$(BANK_NETLIST) $(BANK_SDC) tools/tools.mk $(FLOW_SCRIPTS) $(BANK_FLOW_SCRIPTS), \
+		$(TOOL_VERSIONS) $(DONT_USE_FLOW) $(THREADS))
+
+$(BANK_RESULTS)/2_floorplan.odb: $(BANK)/floorplan.sha256
+	$(BANK_FLOW) $(FLOW_FLOORPLAN_STEPS)
+
+bank-floorplan: $(BANK_RESULTS)/2_floorplan.odb
+
+$(BANK)/place.sha256: $(BANK)/floorplan.sha256 FORCE
+	$(call digest,$(BANK)/floorplan.sha256,place)
+
+$(BANK_RESULTS)/3_place.odb: $(BANK)/place.sha256 $(BANK_RESULTS)/2_floorplan.odb
+	$(BANK_FLOW) $(FLOW_PLACE_STEPS)
+
+$(BANK)/place.rpt: $(BANK_RESULTS)/3_place.odb
+	$(call stage_report,$<,$(BANK_SDC),$(STD_LIBS_SLOW) $(MEMORY_LIBS))
+
+$(BANK)/placed.def: $(BANK_RESULTS)/3_place.odb
+	$(call stage_def,$<)
+
+bank-place: $(BANK_RESULTS)/3_place.odb $(BANK)/place.rpt $(BANK)/placed.def
+
+# Bank abstract for the top
+# Each corner's timing view comes from a session of its own with no port drivers in the SDC. The flow
+# reads the slow and fast views, and sign-off also the typical one.
+BANK_ABSTRACT_STAGE ?= 3_place
+BANK_LEF := $(BANK)/abstract/louver_bank.lef
+BANK_LIB_SLOW := $(BANK)/abstract/louver_bank_slow.lib
+BANK_LIB_FAST := $(BANK)/abstract/louver_bank_fast.lib
+BANK_LIB_TYPICAL := $(BANK)/abstract/louver_bank_typical.lib
+STD_LIBS_FAST = $(subst _SS_,_FF_,$(STD_LIBS_SLOW))
+STD_LIBS_TYPICAL = $(subst _SS_,_TT_,$(STD_LIBS_SLOW))
+
+$(BANK)/abstract.sha256: $(BANK)/place.sha256 FORCE
+	$(call digest,$(BANK)/place.sha256 $(BANK_SDC) flow/louver_bank/abstract.tcl,$(BANK_ABSTRACT_STAGE))
+
+# $(call bank_view,CELL LIBERTY FILES,VIEW,LOG NAME,MORE SETTINGS)
+bank_view = FLOW_HOME=$(FLOW_HOME) STAGE_DB=$(BANK_RESULTS)/$(BANK_ABSTRACT_STAGE).odb \
+	DESIGN_SDC=$(ROOT)/$(BANK_SDC) PORT_DRIVER= CORNER_LIBS='$(1) $(MEMORY_LIBS)' VIEW_LIB=$(2) $(4) \
+	$(PNR_RUN) flow/louver_bank/abstract.tcl > $(BANK)/abstract/$(3).log 2>&1 \
+	|| (tail -20 $(BANK)/abstract/$(3).log; false)
+
+$(BANK_LIB_SLOW) $(BANK_LIB_FAST) $(BANK_LIB_TYPICAL) $(BANK_LEF) &: $(BANK)/abstract.sha256 \
+		$(BANK_RESULTS)/$(BANK_ABSTRACT_STAGE).odb
+	mkdir -p $(BANK)/abstract
+	$(call bank_view,$(STD_LIBS_SLOW),$(BANK_LIB_SLOW),slow,VIEW_LEF=$(BANK_LEF))
+	$(call bank_view,$(STD_LIBS_FAST),$(BANK_LIB_FAST),fast)
+	$(call bank_view,$(STD_LIBS_TYPICAL),$(BANK_LIB_TYPICAL),typical)
+
+bank-abstract: $(BANK_LIB_SLOW) $(BANK_LIB_FAST) $(BANK_LIB_TYPICAL) $(BANK_LEF)
+
+# Top level
+# The bank is a black box given by its abstract. The top's config.mk reads the abstract through
+# ADDITIONAL_LEFS += $(BANK_LEF), ADDITIONAL_LIBS += $(BANK_LIB_SLOW),
+# SLOW_LIB_FILES += $(BANK_LIB_SLOW) and FAST_LIB_FILES += $(BANK_LIB_FAST).
+# BANK_LIB_TYPICAL is for sign-off alone.
+TOP := $(BUILD)/louver_src
+TOP_NETLIST := $(TOP)/synth/louver_src.v
+TOP_RESULTS := $(TOP)/orfs/results/asap7/louver_src/base
+TOP_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(ROOT)/flow/louver_src/config.mk WORK_HOME=$(TOP)/orfs \
+	LOUVER_ROOT=$(ROOT) SYNTH_NETLIST_FILES=$(TOP_NETLIST) DONT_USE_CELLS='$(DONT_USE_FLOW)' \
+	BANK_LEF=$(BANK_LEF) BANK_LIB_SLOW=$(BANK_LIB_SLOW) BANK_LIB_FAST=$(BANK_LIB_FAST)
+
+$(TOP)/synth/inputs.sha256: $(BANK_LIB_SLOW) FORCE
+	$(call digest,$(SRC_RTL) $(SRC_SDC) $(SYNTH_INPUTS) $(BANK_LIB_SLOW),$(SYNTH_SETTINGS) $(MEMORY_LIBS))
+
+$(TOP_NETLIST): $(TOP)/synth/inputs.sha256
+	rm -rf $(TOP)/synth/stages
+	$(call synthesize,louver_src,$(SRC_RTL),$(SRC_SDC),$(TOP)/synth,louver_bank,$(MEMORY_LIBS) $(BANK_LIB_SLOW))
+	python3 flow/common/count_cells.py --level louver_src --planned 35000 --ceiling 70000 \
+		$(TOP_NETLIST) > $(TOP)/cells.rpt
+	cat $(TOP)/cells.rpt
+
+top-synth: $(TOP_NETLIST)
+
+$(TOP)/floorplan.sha256: $(TOP_NETLIST) $(BANK_LEF) $(BANK_LIB_FAST) FORCE
+	$(call digest,$(TOP_NETLIST) $(BANK_LEF) $(BANK_LIB_SLOW) $(BANK_LIB_FAST) $(SRC_SDC) tools/tools.mk \
+		$(FLOW_SCRIPTS) $(wildcard flow/louver_src/*),$(TOOL_VERSIONS) $(DONT_USE_FLOW) $(THREADS))
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP)/floorplan.sha256
+	$(TOP_FLOW) $(FLOW_FLOORPLAN_STEPS)
+
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+
+$(TOP)/place.sha256: $(TOP)/floorplan.sha256 FORCE
+	$(call digest,$(TOP)/floorplan.sha256,place)
+
+$(TOP_RESULTS)/3_place.odb: $(TOP)/place.sha256 $(TOP_RESULTS)/2_floorplan.odb
+	$(TOP_FLOW) $(FLOW_PLACE_STEPS)
+
+$(TOP)/place.rpt: $(TOP_RESULTS)/3_place.odb
+	$(call stage_report,$<,$(SRC_SDC),$(STD_LIBS_SLOW) $(MEMORY_LIBS) $(BANK_LIB_SLOW))
+
+$(TOP)/placed.def: $(TOP_RESULTS)/3_place.odb
+	$(call stage_def,$<)
+
+top-place: $(TOP_RESULTS)/3_place.odb $(TOP)/place.rpt $(TOP)/placed.def
+
+# Protocol models
+model:
+	$(MAKE) -C model

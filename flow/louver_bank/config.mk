@@ -1,0 +1,34 @@
+# Bank partition layout settings
+
+include $(LOUVER_ROOT)/flow/common/asap7.mk
+
+export DESIGN_NAME = louver_bank
+export DESIGN_NICKNAME = louver_bank
+export SDC_FILE = $(LOUVER_ROOT)/constraints/louver_bank.sdc
+LOUVER_BANK = $(LOUVER_ROOT)/flow/louver_bank
+
+# Floorplan
+# The SRAMs set the outline. The destination row (8 x 8.36 um and four 4.07 um channels) fixes the
+# width, and the bin columns (2 x 42 um), a 5.52 um strip and the row (33.6 um) fix the height. The
+# first synthesis gave 5,780 um2 of cells and SRAMs, which is 56.5% of this core, since 5,056 um2
+# of it is SRAM. The height is a multiple of both the row and the M4 pitch, so the SRAM pins sit on
+# M4 tracks.
+export DIE_AREA = 0 0 83.16 123.12
+export CORE_AREA = 0 0 83.16 123.12
+export POST_FLOORPLAN_TCL = $(LOUVER_COMMON)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(LOUVER_BANK)/macro_place.tcl
+# Rows come within 0.54 um of the SRAMs' pin sides, so the narrow channels keep rows for the clock
+# buffer and the hold buffers at the SRAM pins.
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(LOUVER_BANK)/pdn.tcl
+export POST_PDN_TCL = $(LOUVER_BANK)/pins.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export PLACE_DENSITY = 0.45
+export POST_GLOBAL_PLACE_TCL = $(LOUVER_COMMON)/scan_stitch.tcl
+export SCAN_CHAINS = 4

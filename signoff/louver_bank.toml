@@ -1,0 +1,45 @@
+# Bank partition, hardened once and placed eight times
+include = "signoff/louver_bank.limits.toml"
+design = "designs/louver_bank.json"
+
+[files]
+synth = "build/louver_bank/synth/louver_bank.v"
+def = "build/louver_bank/final/louver_bank.def"
+gds = "build/louver_bank/final/louver_bank.gds"
+
+# Partition port budget: every port is registered on both sides, and the top keeps 0.40 ns of each
+# cycle for its hop from the spine register to the pin
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/louver_bank.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/louver_bank.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after synthesis"
