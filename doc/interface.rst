@@ -60,12 +60,14 @@ There are eight ingress ports, one per tile. Port ``p`` uses bit ``p`` of each o
      - out
      - One-cycle pulse returning one credit to tile ``p``.
 
-The link is credit based. A tile may send one flit per cycle and needs one credit for each flit,
-marker or update. Each port has an 8-entry buffer, so a tile holds at most 8 credits. After
-``core_rst_n`` is released each port returns its 8 credits, one per cycle, starting within 8 cycles of
-the release. The tile starts from zero credits whenever ``core_rst_n`` is asserted. A credit pulse
-seen at a clock edge may be used by a flit sampled at the next edge. A tile that sends without a credit
-breaks the protocol and the result is undefined.
+The link is credit based. A tile may send one flit per cycle and needs one credit for each flit, marker
+or update. Each port has an 8-entry buffer, so a tile holds at most 8 credits. After ``core_rst_n`` is
+released each port returns its 8 credits, one per cycle. The first credit pulse is high in the cycle
+after the fifth rising edge of ``core_clk`` after the release. The five edges are the two of the reset
+synchronizer, two of the spine's reset pipeline and the credit register. The tile starts from zero
+credits whenever ``core_rst_n`` is asserted. A credit pulse seen at a clock edge may be used by a flit
+sampled at the next edge. A tile that sends without a credit breaks the protocol and the result is
+undefined.
 
 Flits are taken out of the port's buffer only in the APPLY state. A flit that arrives in another state
 waits in the buffer, and its credit is returned only when it leaves. A port passes its own flits in
@@ -220,7 +222,8 @@ Addresses are byte offsets. Reserved bits read as zero and are ignored on write.
      - ``CTRL``
      - RW
      - 0
-     - ``[1:0] MODE``: 0 IDLE, 1 LOAD, 2 APPLY, 3 DRAIN. Reads return the last value written.
+     - ``[1:0] MODE``: 0 IDLE, 1 LOAD, 2 APPLY, 3 DRAIN. Reads return the last value taken, so a write
+       ignored in LOAD or DRAIN leaves the old value.
    * - 0x04
      - ``OP``
      - RW, IDLE only
