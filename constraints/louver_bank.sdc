@@ -15,10 +15,13 @@ create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 25 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
-# Scan shift
+# Scan enable
 if {$mode eq "shift"} {
     # Shift mode holds the scan enable high, so the chains are timed at the shift clock.
     set_case_analysis 1 [get_ports scan_en]
+} else {
+    # Functional operation holds the scan enable low, so its tree is not a one-cycle path.
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 # Port environment

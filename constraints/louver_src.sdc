@@ -22,10 +22,14 @@ create_clock -name fabric_clk -period $fabric_period [get_ports fabric_clk]
 set_clock_uncertainty -setup 50 [get_clocks fabric_clk]
 set_clock_uncertainty -hold 10 [get_clocks fabric_clk]
 
-# Scan shift
+# Scan enable
 if {$mode eq "shift"} {
     # Shift mode holds the scan enable high, so the chains are timed at the shift clock.
     set_case_analysis 1 [get_ports scan_en]
+} else {
+    # Functional operation holds the scan enable low, so its tree to every flop and partition is
+    # not a one-cycle path.
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 # Port environment
@@ -150,6 +154,13 @@ set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports fabric_rst_n] $fabric_period
 # Removal against an input that has no clock means nothing, since reset_sync releases on its own edge.
 set_false_path -hold -from [get_ports fabric_rst_n]
+
+# Reset release at the handshake outputs
+# The core reset synchronizer forces ig_credit, ld_in_ready and ld_out_valid low through an AND
+# gate. Its release is a clocked edge, but the spine reset holds every one of those registers low
+# for two more cycles, so the release never reaches a port. Assertions in ingress_port and ld_port
+# check that in every simulation of a reset.
+set_false_path -setup -from [get_cells {u_core_reset_sync.rst_out_n*}] -to [get_ports {ig_credit[*] ld_in_ready ld_out_valid}]
 
 # Clock domain crossings
 # The handshake holds its word until the synchronized request qualifies it two fabric edges later,

@@ -214,4 +214,8 @@ module ingress_port
 
   assign pin_credit = credit_reg && port_enable;
 
+  // The spine reset still holds credit_reg low when port_enable rises, so the release never
+  // reaches the pin. The constraints leave that clocked path out on the strength of this check.
+  assert property (@(posedge clk) $rose(port_enable) |-> !credit_reg);
+
 endmodule
