@@ -190,3 +190,6 @@ top-place: $(TOP_RESULTS)/3_place.odb $(TOP)/place.rpt $(TOP)/placed.def
 # Protocol models
 model:
 	$(MAKE) -C model
+
+# Back-end stages, checks and CI, one include each
+include $(sort $(wildcard $(ROOT)/mk/*.mk))
