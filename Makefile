@@ -3,6 +3,9 @@
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(ROOT)/tools/tools.mk
 
+# No bytecode folders beside the scripts
+export PYTHONDONTWRITEBYTECODE := 1
+
 BUILD := $(ROOT)/build
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -48,7 +51,8 @@ define digest
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
-FLOW_SCRIPTS := $(sort $(wildcard flow/common/*))
+# Hooks that the floorplan and placement stages read; checks and reports beside them don't count
+FLOW_SCRIPTS := flow/common/asap7.mk flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
 SYNTH_INPUTS := tools/tools.mk $(SYNTH_TCL) flow/common/count_cells.py
 SYNTH_SETTINGS := $(TOOL_VERSIONS) $(STD_LIBS_SLOW) $(DONT_USE_SYNTH) $(THREADS)
 
@@ -86,7 +90,7 @@ $(BANK_NETLIST): $(BANK)/synth/inputs.sha256
 
 bank-synth: $(BANK_NETLIST)
 
-BANK_FLOW_SCRIPTS = $(filter-out %/abstract.tcl,$(wildcard flow/louver_bank/*))
+BANK_FLOW_SCRIPTS = $(filter-out %/abstract.tcl,$(wildcard flow/louver_bank/*.tcl flow/louver_bank/*.mk))
 
 $(BANK)/floorplan.sha256: $(BANK_NETLIST) FORCE
 	$(call digest,$(BANK_NETLIST) $(BANK_SDC) tools/tools.mk $(FLOW_SCRIPTS) $(BANK_FLOW_SCRIPTS), \
@@ -166,7 +170,7 @@ top-synth: $(TOP_NETLIST)
 
 $(TOP)/floorplan.sha256: $(TOP_NETLIST) $(BANK_LEF) $(BANK_LIB_FAST) FORCE
 	$(call digest,$(TOP_NETLIST) $(BANK_LEF) $(BANK_LIB_SLOW) $(BANK_LIB_FAST) $(SRC_SDC) tools/tools.mk \
-		$(FLOW_SCRIPTS) $(wildcard flow/louver_src/*),$(TOOL_VERSIONS) $(DONT_USE_FLOW) $(THREADS))
+		$(FLOW_SCRIPTS) $(wildcard flow/louver_src/*.tcl flow/louver_src/*.mk),$(TOOL_VERSIONS) $(DONT_USE_FLOW) $(THREADS))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP)/floorplan.sha256
 	$(TOP_FLOW) $(FLOW_FLOORPLAN_STEPS)

@@ -1,11 +1,12 @@
 // Load and drain port at the east edge
 //
-// In LOAD, beats taken on ld_in pass through a 2-entry skid buffer and go out as
-// one write per bank lane, row LD_START + i. In DRAIN, a read of row LD_START + i
-// goes to every bank, and the lanes that come back a fixed time later are
-// collected into one beat in a buffer in front of the ld_out register. A read is
-// only issued when the buffer and the register have room for its beat, counting
-// the reads still out, so back-pressure on ld_out never loses a beat.
+// In LOAD, each beat taken on ld_in goes into an input register and out the next
+// cycle as one write per bank lane, row LD_START + i. In DRAIN, a read of row
+// LD_START + i goes to every bank, and the lanes that come back a fixed time later
+// are collected into one beat in a buffer in front of the ld_out register. Only the
+// handshake registers, the load credits and the read side of the drain buffer see
+// the pins within a cycle, so they can sit at the east edge, while the counters and
+// the issue logic further west see registered taken pulses.
 module ld_port
   import louver_pkg::*;
 #(
@@ -45,12 +46,18 @@ module ld_port
   localparam int LANE_BITS = 32 * NUM_BANKS;
 
   // The round trip from a read's issue to the cycle its slot can be issued
-  // again is READ_LATENCY + 2 * LANE_STAGES + 4 edges, and the buffer plus the
-  // output register hold that many beats, so a drain runs at one beat a cycle.
-  localparam int DRAIN_DEPTH = READ_LATENCY + 2 * LANE_STAGES + 3;
+  // again is READ_LATENCY + 2 * LANE_STAGES + 5 edges, one of them the register
+  // on the taken pulse, and the buffer plus the output register hold that many
+  // beats, so a drain runs at one beat a cycle.
+  localparam int DRAIN_DEPTH = READ_LATENCY + 2 * LANE_STAGES + 4;
   localparam int CAPACITY = DRAIN_DEPTH + 1;
   localparam int POINTER_BITS = $clog2(DRAIN_DEPTH);
   localparam int RESERVED_BITS = $clog2(CAPACITY + 1);
+
+  // A credit is out for four cycles, from its grant to the cycle its beat
+  // reaches the counters, so four credits keep a load at one beat a cycle.
+  localparam int CREDITS = 4;
+  localparam int CREDIT_BITS = $clog2(CREDITS + 1);
 
   // Transfer control
   logic load_active;
@@ -58,8 +65,8 @@ module ld_port
   logic [11:0] pin_left;
   logic [11:0] issue_left;
   logic [10:0] row;
-  logic in_taken;
-  logic out_taken;
+  logic in_taken_reg;
+  logic out_taken_reg;
   logic issue_load;
   logic issue_read;
   logic issue;
@@ -91,7 +98,7 @@ module ld_port
       issue_left <= ld_count;
       row <= ld_start;
     end else begin
-      if (in_taken || out_taken) begin
+      if (in_taken_reg || out_taken_reg) begin
         pin_left <= pin_left - 12'd1;
       end
       if (issue) begin
@@ -101,14 +108,29 @@ module ld_port
     end
   end
 
-  // Load skid buffer
+  // Load credits
+  logic [CREDIT_BITS-1:0] credits_outstanding;
+  logic credit_next;
+  logic credit_grant;
+
+  assign credit_next = load_active && (credits_outstanding != CREDIT_BITS'(CREDITS)) && (12'(credits_outstanding) < pin_left);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits_outstanding <= '0;
+      credit_grant <= 1'b0;
+    end else begin
+      credits_outstanding <= credits_outstanding + CREDIT_BITS'(credit_next) - CREDIT_BITS'(in_taken_reg);
+      credit_grant <= credit_next;
+    end
+  end
+
+  // Load pins
   logic in_ready_reg;
-  logic [LANE_BITS-1:0] skid_first;
-  logic [LANE_BITS-1:0] skid_second;
-  logic skid_first_valid;
-  logic skid_second_valid;
-  logic skid_second_next;
-  logic pin_left_after;
+  logic in_taken;
+  logic [CREDIT_BITS-1:0] credit_count;
+  logic [CREDIT_BITS-1:0] credit_count_next;
+  logic [LANE_BITS-1:0] in_data;
 
   if (NUM_BANKS < 8) begin : g_ignored_lanes
     logic [255:LANE_BITS] ignored_lanes_unused;
@@ -116,34 +138,28 @@ module ld_port
   end
   assign ld_in_ready = in_ready_reg && port_enable;
   assign in_taken = ld_in_valid && ld_in_ready;
-  assign issue_load = load_active && skid_first_valid;
+  assign issue_load = in_taken_reg;
 
-  assign skid_second_next = (skid_second_valid && !issue_load) || (in_taken && skid_first_valid && !(issue_load && !skid_second_valid));
-  assign pin_left_after = (pin_left > 12'd1) || ((pin_left == 12'd1) && !in_taken);
+  assign credit_count_next = credit_count + CREDIT_BITS'(credit_grant) - CREDIT_BITS'(in_taken);
 
-  // Ready is registered, so it is only raised when the buffer can still take a
-  // beat after this cycle's push and pop.
+  // Ready is registered, so it is only raised for a credit that is left after
+  // this cycle's beat.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      credit_count <= '0;
       in_ready_reg <= 1'b0;
-      skid_first_valid <= 1'b0;
-      skid_second_valid <= 1'b0;
+      in_taken_reg <= 1'b0;
     end else begin
-      in_ready_reg <= load_active && pin_left_after && !skid_second_next;
-      skid_first_valid <= skid_second_valid || in_taken || (skid_first_valid && !issue_load);
-      skid_second_valid <= skid_second_next;
+      credit_count <= credit_count_next;
+      in_ready_reg <= (credit_count_next != '0);
+      in_taken_reg <= in_taken;
     end
   end
 
+  // The data register loads every cycle without an enable, because a beat is
+  // issued from it in the cycle after it was taken and the lanes never stall.
   always_ff @(posedge clk) begin
-    if (issue_load && skid_second_valid) begin
-      skid_first <= skid_second;
-    end else if (in_taken && (issue_load || !skid_first_valid)) begin
-      skid_first <= ld_in_data[LANE_BITS-1:0];
-    end
-    if (in_taken && skid_first_valid && (skid_second_valid || !issue_load)) begin
-      skid_second <= ld_in_data[LANE_BITS-1:0];
-    end
+    in_data <= ld_in_data[LANE_BITS-1:0];
   end
 
   // Lane requests
@@ -159,7 +175,7 @@ module ld_port
     if (issue) begin
       lane_write <= issue_load;
       lane_row <= row;
-      lane_wdata <= skid_first;
+      lane_wdata <= in_data;
     end
   end
 
@@ -172,7 +188,7 @@ module ld_port
     if (!rst_n) begin
       reserved <= '0;
     end else begin
-      reserved <= reserved + RESERVED_BITS'(issue_read) - RESERVED_BITS'(out_taken);
+      reserved <= reserved + RESERVED_BITS'(issue_read) - RESERVED_BITS'(out_taken_reg);
     end
   end
 
@@ -184,6 +200,7 @@ module ld_port
   logic out_valid_reg;
   logic [LANE_BITS-1:0] out_data;
   logic out_load;
+  logic out_taken;
 
   assign out_taken = ld_out_ready && ld_out_valid;
   assign out_load = (drain_fill != '0) && (!out_valid_reg || out_taken);
@@ -194,6 +211,7 @@ module ld_port
       drain_read_pointer <= '0;
       drain_fill <= '0;
       out_valid_reg <= 1'b0;
+      out_taken_reg <= 1'b0;
     end else begin
       if (lane_rvalid) begin
         drain_write_pointer <= next_pointer(drain_write_pointer);
@@ -203,6 +221,7 @@ module ld_port
       end
       drain_fill <= drain_fill + RESERVED_BITS'(lane_rvalid) - RESERVED_BITS'(out_load);
       out_valid_reg <= out_load || (out_valid_reg && !out_taken);
+      out_taken_reg <= out_taken;
     end
   end
 
