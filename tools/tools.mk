@@ -10,6 +10,12 @@ EQUIV := eqcheck
 # Four threads a run, so that two runs fit side by side and results repeat
 THREADS ?= 4
 
+# Two-state simulation builds, which take Verilator's options
+VERILATE := $(SIM) verilate
+
+# Four-state simulation: $(call four_state_sim,FILE LIST,TOP,PLUSARGS)
+four_state_sim = $(SIM) sim -f $(1) --top $(2) $(3)
+
 TOOL_VERSIONS := $(shell $(SYNTH) --version; $(PNR) --version)
 
 # Synthesis of one level
@@ -32,3 +38,7 @@ FLOW_PLACE_STEPS := do-place
 
 # A session of the router on a script of our own
 PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
+
+# Gate-level simulation in four states with the kit's cell models and their timing off. The
+# testbench's top module and the source files follow.
+GATE_SIM = $(SIM) sim -nospecify --top
