@@ -25,6 +25,7 @@ export LOUVER_EAST_SPINE_MIN = 40.0
 export LOUVER_SPINE_UTILIZATION = 0.5
 export LOUVER_CORE_SPACE = 1.08
 export PRE_FLOORPLAN_TCL = $(LOUVER_FLOW_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL = $(LOUVER_COMMON)/scan_swap.tcl
 
 # Pins
 export LOUVER_PIN_LENGTH = 0.24
@@ -51,6 +52,7 @@ export GPL_TIMING_DRIVEN = 1
 # Global route judges congestion instead.
 export GPL_ROUTABILITY_DRIVEN = 0
 export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(LOUVER_FLOW_DIR)/scan_stitch.tcl
 
 # Reports
 export PRE_FINAL_REPORT_TCL = $(LOUVER_FLOW_DIR)/final_report.tcl

@@ -1,0 +1,34 @@
+# Scan shift check of both levels' placed netlists
+
+SCAN := $(BUILD)/scan
+SCAN_CHECK := python3 tests/scan/scan_check.py --platform $(PLATFORM_DIR) --black-box $(MEMORY_LIBS) \
+	--simulator '$(GATE_SIM)'
+SCAN_TOP_ARGUMENTS := --top louver_src --netlist $(SCAN)/louver_src.v --partition $(SCAN)/louver_bank.v \
+	--chains 33 --clocks core_clk fabric_clk
+
+.PHONY: scan-check scan-check-bank scan-check-top scan-check-spoiled
+
+# $(call scan_netlist,DATABASE): the placed netlist
+define scan_netlist
+	mkdir -p $(@D)
+	STAGE_DB=$(1) STAGE_NETLIST=$@ $(PNR_RUN) tests/scan/write_netlist.tcl > $@.log 2>&1 || (tail -20 $@.log; false)
+endef
+
+$(SCAN)/louver_bank.v: $(BANK_RESULTS)/3_place.odb
+	$(call scan_netlist,$<)
+
+$(SCAN)/louver_src.v: $(TOP_RESULTS)/3_place.odb
+	$(call scan_netlist,$<)
+
+scan-check-bank: $(SCAN)/louver_bank.v
+	$(SCAN_CHECK) --top louver_bank --netlist $< --chains 4 --clocks core_clk --work $(SCAN)/bank
+
+scan-check-top: $(SCAN)/louver_src.v $(SCAN)/louver_bank.v
+	$(SCAN_CHECK) $(SCAN_TOP_ARGUMENTS) --work $(SCAN)/top
+
+scan-check: scan-check-bank scan-check-top
+
+# A netlist with one chain link cut, and one with a flop that never shifts, must both fail.
+scan-check-spoiled: $(SCAN)/louver_src.v $(SCAN)/louver_bank.v
+	! $(SCAN_CHECK) $(SCAN_TOP_ARGUMENTS) --work $(SCAN)/cut --spoil cut
+	! $(SCAN_CHECK) $(SCAN_TOP_ARGUMENTS) --work $(SCAN)/enable --spoil enable

@@ -1,0 +1,3 @@
+# Placed netlist for the scan check
+read_db $::env(STAGE_DB)
+write_verilog $::env(STAGE_NETLIST)
