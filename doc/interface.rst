@@ -443,7 +443,7 @@ registered on both sides of the boundary. The spine drives and receives them.
      - The bank holds all eight markers and has filed every update before them.
    * - ``step_release``
      - in
-     - One-cycle pulse: clear the collected markers.
+     - One-cycle pulse that clears the collected markers, so ``step_ended`` falls after it.
    * - ``bank_empty``
      - out
      - No update in the input buffer, the bins or the apply pipeline.
