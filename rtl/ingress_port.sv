@@ -216,6 +216,6 @@ module ingress_port
 
   // The spine reset still holds credit_reg low when port_enable rises, so the release never
   // reaches the pin. The constraints leave that clocked path out on the strength of this check.
-  assert property (@(posedge clk) $rose(port_enable) |-> !credit_reg);
+  assert property (@(posedge clk) !port_enable |=> !port_enable || !credit_reg);
 
 endmodule

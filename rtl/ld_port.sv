@@ -242,7 +242,7 @@ module ld_port
   // The spine reset still holds both handshake registers low when port_enable rises, so the
   // release never reaches the pins. The constraints leave that clocked path out on the strength
   // of this check.
-  assert property (@(posedge clk) $rose(port_enable) |-> !in_ready_reg && !out_valid_reg);
+  assert property (@(posedge clk) !port_enable |=> !port_enable || (!in_ready_reg && !out_valid_reg));
 
   if (NUM_BANKS < 8) begin : g_zero_lanes
     assign ld_out_data = {{(256 - LANE_BITS){1'b0}}, out_data};
