@@ -311,6 +311,45 @@ module louver_tb;
     ld_out_ready <= $urandom_range(99) < drain_ready_pct;
   end
 
+  // First credits after each core reset release
+  // Every port pulses in the cycles after edges 5 to 12 counted from the release, so
+  // the pulses are sampled high at edges 6 to 13. A release within 20 ps of an edge
+  // is left unchecked, since its edge count is then a matter of event order.
+  int release_edge;
+  bit release_counting;
+  real release_time;
+  real last_core_edge;
+  int releases_checked;
+
+  always @(posedge core_rst_n) begin
+    release_edge = 0;
+    release_time = $realtime;
+    release_counting = ($realtime - last_core_edge) > 0.02;
+  end
+
+  always @(negedge core_rst_n)
+    release_counting = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (release_counting && core_rst_n) begin
+      bit expected;
+      release_edge++;
+      if (release_edge == 1 && $realtime - release_time < 0.02)
+        release_counting = 1'b0;
+      else begin
+        expected = release_edge >= 6 && release_edge <= 13;
+        if (ig_credit !== {8{expected}})
+          fail($sformatf("ig_credit %b at edge %0d after the core reset release, expected %b",
+                         ig_credit, release_edge, {8{expected}}));
+        if (release_edge == 14) begin
+          release_counting = 1'b0;
+          releases_checked++;
+        end
+      end
+    end
+    last_core_edge = $realtime;
+  end
+
   // Nothing completes while the core domain is in reset
   always @(negedge core_rst_n) begin
     #0.001;
@@ -582,8 +621,7 @@ module louver_tb;
     load_rows(start, count, beats);
   endtask
 
-  task automatic drain_check(input int start, input int count);
-    int cycles;
+  task automatic drain_start(input int start, input int count);
     set_window(start, count);
     drain_taken = 0;
     for (int i = 0; i < count; i++) begin
@@ -591,6 +629,10 @@ module louver_tb;
       drain_local_row.push_back(32'((start + i) % ROWS_PER_BANK));
     end
     reg_write(REG_CTRL, 32'(MODE_DRAIN));
+  endtask
+
+  task automatic drain_finish(input int count);
+    int cycles;
     cycles = 0;
     while (drain_expected.size() > 0) begin
       @(posedge core_clk);
@@ -601,6 +643,11 @@ module louver_tb;
       end
     end
     wait_state(MODE_IDLE);
+  endtask
+
+  task automatic drain_check(input int start, input int count);
+    drain_start(start, count);
+    drain_finish(count);
   endtask
 
   // Updates
@@ -723,14 +770,20 @@ module louver_tb;
       fail($sformatf("STATUS %08h during a load", status));
     reg_write(REG_CTRL, 32'(MODE_DRAIN));
     reg_write(REG_LD_START, 32'd7);
+    reg_check(REG_CTRL, 32'(MODE_LOAD), "CTRL after a write ignored in LOAD");
     while (load_expected > 0)
       @(posedge core_clk);
     wait_state(MODE_IDLE);
     check_registers("after load");
+    reg_check(REG_CTRL, 32'(MODE_LOAD), "CTRL after a load");
 
-    // Drain every row once from 700
+    // Drain every row once from 700, with a CTRL write ignored in DRAIN
     drain_ready_pct = 80;
-    drain_check(700, ROWS_PER_BANK);
+    drain_start(700, ROWS_PER_BANK);
+    reg_write(REG_CTRL, 32'(MODE_LOAD));
+    reg_check(REG_CTRL, 32'(MODE_DRAIN), "CTRL after a write ignored in DRAIN");
+    drain_finish(ROWS_PER_BANK);
+    reg_check(REG_CTRL, 32'(MODE_DRAIN), "CTRL after a drain");
 
     // Short transfers, wrap and zero count
     load_random(2046, 4);
@@ -891,7 +944,67 @@ module louver_tb;
     drain_check(0, 32);
   endtask
 
+  // Cancellation, tiny normal operands and NaN results in every bank
+  // Case c sits at local row c of every bank, with one update a row.
+  task automatic run_fp_cases();
+    bit [31:0] dest_values[$];
+    bit [31:0] update_values[$];
+    bit [31:0] left;
+    bit [31:0] right;
+    bit [255:0] beats[$];
+
+    // Near path with every count of cancelled bits: exponents one apart, then equal
+    for (int apart = 1; apart >= 0; apart--)
+      for (int top = 1 - apart; top < 24; top++)
+        for (int variant = 0; variant < 4; variant++) begin
+          if (apart) begin
+            left = {1'b0, 8'd130, 23'd0};
+            right = {1'b1, 8'd129, 23'((1 << 23) - (1 << top))};
+          end
+          else begin
+            left = {1'b0, 8'd129, 23'(1 << (top - 1))};
+            right = {1'b1, 8'd129, 23'd0};
+          end
+          if (variant[0]) begin
+            left[31] = !left[31];
+            right[31] = !right[31];
+          end
+          dest_values.push_back(variant[1] ? right : left);
+          update_values.push_back(variant[1] ? left : right);
+        end
+
+    // Normal operands whose exponent field has a single bit set
+    for (int k = 0; k < 8; k++)
+      for (int variant = 0; variant < 4; variant++) begin
+        left = {1'b0, 8'(1 << k), 23'($urandom)};
+        right = {variant[0], 8'(1 << k), 23'($urandom)};
+        dest_values.push_back(variant[1] ? right : left);
+        update_values.push_back(variant[1] ? left : right);
+      end
+
+    // NaN operands and opposite infinities
+    dest_values = {dest_values, 32'h7FC0_0000, 32'h3F80_0000, 32'h7F80_0001, 32'hFFC0_0000, 32'hFF80_0001,
+                   32'hFF80_0000, 32'h7F80_0000, 32'hFF80_0000, 32'h7FC0_0000, 32'h7F80_0001, 32'h8000_0000,
+                   32'h7F7F_FFFF, 32'h7F80_0000, 32'hFF80_0000};
+    update_values = {update_values, 32'h3F80_0000, 32'h7FC0_0000, 32'h0000_0000, 32'hC000_0000, 32'h7F80_0000,
+                     32'h7FFF_FFFF, 32'hFF80_0000, 32'h7F80_0000, 32'hFFC0_0000, 32'h7F80_0001, 32'hFFFF_FFFF,
+                     32'hFF80_0001, 32'h7F80_0000, 32'hFF80_0000};
+
+    configure(OP_FP_ADD, 64);
+    for (int c = 0; c < dest_values.size(); c++)
+      beats.push_back({8{dest_values[c]}});
+    load_rows(0, beats.size(), beats);
+    start_apply();
+    foreach (update_values[c])
+      for (int b = 0; b < num_banks; b++)
+        send_update((c + b) % PORTS, 32'(row_of(b, c)), update_values[c]);
+    send_markers();
+    apply_and_exit();
+    drain_check(0, beats.size());
+  endtask
+
   task automatic run_fp_ops();
+    run_fp_cases();
     run_fp_add();
     run_fp_min_max(OP_FP_MIN);
     run_fp_min_max(OP_FP_MAX);
@@ -1155,6 +1268,69 @@ module louver_tb;
     applied = !err;
   endtask
 
+  // Address phase of a transfer taken, or the transfer over
+  task automatic wait_address_taken(input int id);
+    while (!(ahb_data_valid && ahb_data_id >= id) && ahb_completed <= id)
+      @(posedge fabric_clk);
+  endtask
+
+  // Core reset some fabric cycles after the address phase of a register write
+  // A write in flight is applied before the reset or not at all, so whatever the
+  // response, every register reads its reset value afterwards. A handshake that
+  // takes up the held request again after the reset shows here as a changed register.
+  task automatic core_reset_during_write(input int trial);
+    ahb_req_t request;
+    bit [31:0] data;
+    bit err;
+    bit abort;
+    int id;
+    request.other = 1'b0;
+    request.trans = 2'b10;
+    request.write = 1'b1;
+    request.size = 3'd2;
+    case (trial % 4)
+      0: begin request.addr = 32'(REG_THRESHOLD); request.wdata = 32'd5; end
+      1: begin request.addr = 32'(REG_CTRL); request.wdata = 32'(MODE_APPLY); end
+      2: begin request.addr = 32'(REG_LD_START); request.wdata = 32'h3A5; end
+      default: begin request.addr = 32'(REG_OP); request.wdata = 32'(OP_FP_MAX); end
+    endcase
+    ahb_issue(request, id);
+    wait_address_taken(id);
+    repeat (trial % 12) @(posedge fabric_clk);
+    #(fabric_period * (0.05 + 0.1 * ((trial * 7) % 10)));
+    core_rst_n = 1'b0;
+    repeat (1 + trial % 3) @(posedge core_clk);
+    #(core_period * 0.3);
+    core_rst_n = 1'b1;
+    ahb_wait(id, data, err, abort);
+    reset_expectations();
+    reg_check(REG_CTRL, 32'h0, "CTRL after a core reset across a write");
+    reg_check(REG_STATUS, 32'h0000_0008, "STATUS after a core reset across a write");
+    check_registers("after a core reset across a write");
+    reg_write(REG_LD_COUNT, 32'(100 + trial));
+    exp_ld_count = 32'(100 + trial);
+    reg_check(REG_LD_COUNT, exp_ld_count, "LD_COUNT after a core reset across a write");
+    reg_check(REG_ID, 32'h4C53_0000 | 32'(num_banks), "ID after a core reset across a write");
+  endtask
+
+  // Core reset while a drain streams: no beat after the reset, and IDLE afterwards
+  task automatic core_reset_during_drain();
+    drain_ready_pct = 70;
+    load_random(0, 256);
+    drain_start(0, 256);
+    while (drain_taken < 60)
+      @(posedge core_clk);
+    core_reset_pulse(2);
+    #(core_period * 0.5);
+    core_rst_n = 1'b1;
+    reset_expectations();
+    core_cycles(40);
+    reg_check(REG_STATUS, 32'h0000_0008, "STATUS after a core reset during a drain");
+    reg_check(REG_CTRL, 32'h0, "CTRL after a core reset during a drain");
+    check_registers("after a core reset during a drain");
+    drain_ready_pct = 100;
+  endtask
+
   task automatic run_core_reset();
     bit [31:0] data;
     bit err;
@@ -1194,6 +1370,11 @@ module louver_tb;
     check_registers("after core reset");
     reg_check(REG_STATUS, 32'h0000_0008, "STATUS after core reset");
     reg_check(REG_DROPPED, 32'h0, "DROPPED after core reset");
+
+    // Resets across register writes, then across a drain
+    for (int trial = 0; trial < 24; trial++)
+      core_reset_during_write(trial);
+    core_reset_during_drain();
 
     // Reset in the middle of a load
     set_window(0, ROWS_PER_BANK);
@@ -1240,22 +1421,87 @@ module louver_tb;
   endtask
 
   // Fabric reset some cycles after an access was issued
+  // The first access's address phase is sampled at edge 1 + first_offset after the release.
   task automatic fabric_reset_pulse(input int delay, input int cycles, input bit access_first,
-                                    input ahb_req_t first, output int first_id);
+                                    input ahb_req_t first, output int first_id,
+                                    input int first_offset = 0, input real phase = 0.3);
     repeat (delay) @(posedge fabric_clk);
-    #(fabric_period * 0.3);
+    #(fabric_period * phase);
     fabric_rst_n = 1'b0;
     repeat (cycles) @(posedge fabric_clk);
     @(negedge fabric_clk);
     fabric_release_now = 1'b1;
     first_id = -1;
-    if (access_first)
+    if (access_first && first_offset == 0)
       ahb_issue(first, first_id);
     @(posedge fabric_clk);
     #0.05;
     fabric_rst_n = 1'b1;
     @(negedge fabric_clk);
     fabric_release_now = 1'b0;
+    if (access_first && first_offset > 0) begin
+      repeat (first_offset - 1) @(negedge fabric_clk);
+      ahb_issue(first, first_id);
+    end
+  endtask
+
+  // Access cut by a fabric reset, then an access to another register as the slave
+  // leaves reset. A handshake that re-arms before the core's acknowledge of the cut
+  // access has come and gone answers the second access with the first one's data,
+  // or completes a write that never reached the registers.
+  task automatic fabric_reset_stale(input bit write, input int delay, input int cycles, input int offset,
+                                    input real phase);
+    ahb_req_t request;
+    bit [31:0] data;
+    bit [31:0] second_data;
+    bit err;
+    bit abort;
+    bit second_err;
+    bit second_abort;
+    bit [31:0] previous;
+    bit [31:0] written;
+    int id;
+    int second_id;
+    request.other = 1'b0;
+    request.trans = 2'b10;
+    request.size = 3'd2;
+    request.write = write;
+    previous = exp_ld_start;
+    written = (previous == 32'h2AA) ? 32'h555 : 32'h2AA;
+    if (write) begin
+      request.addr = 32'(REG_LD_START);
+      request.wdata = 32'h7FF;
+    end
+    else
+      request.addr = 32'(REG_ID);
+    ahb_issue(request, id);
+    wait_address_taken(id);
+    request.addr = 32'(REG_LD_START);
+    request.wdata = written;
+    fabric_reset_pulse(delay, cycles, 1'b1, request, second_id, offset, phase);
+    ahb_wait(id, data, err, abort);
+    ahb_wait(second_id, second_data, second_err, second_abort);
+    if (!second_err && !write && second_data !== previous)
+      fail($sformatf("LD_START read just after a fabric reset gave %08h, expected %08h", second_data, previous));
+    reg_read(REG_LD_START, data);
+    if ($test$plusargs("stale_trace"))
+      $display("stale write %0d delay %0d cycles %0d offset %0d phase %0.2f: first %s, second %s %08h, LD_START %08h",
+               write, delay, cycles, offset, phase, abort ? "cut" : err ? "ERROR" : "OKAY",
+               second_err ? "ERROR" : "OKAY", second_data, data);
+    if (write) begin
+      if (!second_err && data !== written)
+        fail($sformatf("LD_START reads %08h after an OKAY write just after a fabric reset, expected %08h",
+                       data, written));
+      else if (second_err && data !== previous && data !== 32'h7FF)
+        fail($sformatf("LD_START reads %08h after writes cut by a fabric reset", data));
+    end
+    else if (data !== previous)
+      fail($sformatf("LD_START reads %08h after reads only, expected %08h", data, previous));
+    exp_ld_start = data;
+    if (data === 32'h7FF) begin
+      reg_write(REG_LD_START, 32'h2AA);
+      exp_ld_start = 32'h2AA;
+    end
   endtask
 
   task automatic run_fabric_reset();
@@ -1343,6 +1589,11 @@ module louver_tb;
 
     $display("fabric_reset: %0d writes cut (%0d applied), first-cycle accesses %0d OKAY %0d ERROR",
              cut_aborted, cut_applied, first_okay, first_error);
+
+    // Accesses as the slave leaves reset, after one cut while the core may still answer
+    for (int trial = 0; trial < 240; trial++)
+      fabric_reset_stale(trial % 2, (trial / 2) % 10, 1 + (trial / 20) % 2, 2 + (trial / 40) % 3,
+                         0.2 + 0.65 * real'(trial / 120));
 
     // Core traffic through fabric resets
     load_gap_pct = 20;
@@ -1518,6 +1769,11 @@ module louver_tb;
     check_error_first = 1'b0;
     check_first_cycle = 1'b0;
     check_wait = 0;
+    release_edge = 0;
+    release_counting = 1'b0;
+    release_time = 0.0;
+    last_core_edge = 0.0;
+    releases_checked = 0;
     core_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
     reset_expectations();
@@ -1570,6 +1826,8 @@ module louver_tb;
     for (int p = 0; p < PORTS; p++)
       if (tile_queue[p].size() != 0)
         fail($sformatf("port %0d still holds %0d flits", p, tile_queue[p].size()));
+    if (releases_checked == 0)
+      fail("no core reset release had its first credits checked");
     finish_bench();
   end
 

@@ -1,20 +1,20 @@
 # Own tests of Louver-SRC, run outside the sign-off testbench
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
--include $(ROOT)/tools/tools.mk
+include $(ROOT)/tools/tools.mk
 
 THREADS ?= 4
 BUILD := $(ROOT)/build/tests
 
-# Two-state builds take Verilator's options. The four-state run goes through
-# four_state_sim (file list, top, plusargs), which the tools include provides.
-VERILATE ?= verilator
+# The simulator commands come from the tools include: VERILATE builds two-state
+# runs from Verilator's options, and four_state_sim takes a file list, a top and
+# plusargs.
 
 RTL := $(ROOT)/rtl/louver_pkg.sv $(filter-out %/louver_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/*.sv))) \
 	$(sort $(wildcard $(ROOT)/sim/*.sv))
 BENCH := $(ROOT)/tb/louver_model.sv $(ROOT)/tb/louver_tb.sv
 RUNS := load_drain int_ops fp_ops thresholds backpressure out_of_range r14 core_reset fabric_reset apply_exit workload
-VFLAGS := --binary --timing -j $(THREADS) --x-initial unique --x-assign unique \
+VFLAGS := --binary --timing --assert -j $(THREADS) --x-initial unique --x-assign unique \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-TIMESCALEMOD -Wno-INITIALDLY
 
 # A run passes when its last line of its own is BENCH PASS
@@ -29,9 +29,9 @@ define expect_fail
 	  echo "FAIL  $(3) passed on a bad input"; exit 1; else echo "pass  $(3) fails on a bad input"; fi
 endef
 
-.PHONY: all bench bench_random latency apply_rate nb4 xprop selfcheck clean
+.PHONY: all bench bench_random latency apply_rate nb4 xprop rearm rearm_core rearm_fabric selfcheck clean
 
-all: bench latency apply_rate nb4 xprop selfcheck
+all: bench latency apply_rate nb4 xprop selfcheck rearm_fabric
 
 # Sign-off testbench, every run, with its time
 $(BUILD)/bench/sim: $(RTL) $(BENCH)
@@ -94,8 +94,29 @@ xprop: $(BUILD)/xprop/files.f
 	@cd $(BUILD)/xprop && $(call four_state_sim,$<,louver_xprop_tb,) > xprop.log 2>&1; \
 	  grep -q '^XPROP PASS' xprop.log && echo "pass  xprop" || { tail -n 8 xprop.log; echo "FAIL  xprop"; exit 1; }
 
+# The bench on copies of the block with the handshake re-arm taken out, one side at a
+# time; the reset runs must fail on both
+REARM_EDIT_fabric := s/armed <= armed || (quiet == QUIET_BITS'(QUIET_CYCLES));/armed <= 1'b1;/
+REARM_EDIT_core := s/core_request_seen \&\& core_armed \&\& !acknowledge_line/core_request_seen \&\& !acknowledge_line/
+REARM_RUN_fabric := fabric_reset
+REARM_RUN_core := core_reset
+
+$(BUILD)/rearm_%/sim: $(RTL) $(BENCH)
+	@rm -rf $(BUILD)/rearm_$* && mkdir -p $(BUILD)/rearm_$*/rtl
+	@cp $(ROOT)/rtl/*.sv $(BUILD)/rearm_$*/rtl/
+	@sed -i "$(REARM_EDIT_$*)" $(BUILD)/rearm_$*/rtl/cdc_handshake.sv
+	@! cmp -s $(ROOT)/rtl/cdc_handshake.sv $(BUILD)/rearm_$*/rtl/cdc_handshake.sv \
+	  || { echo "FAIL  rearm_$*: the re-arm was not found in the handshake"; exit 1; }
+	$(VERILATE) $(VFLAGS) --top-module louver_tb $(subst $(ROOT)/rtl/,$(BUILD)/rearm_$*/rtl/,$(RTL)) $(BENCH) \
+	  --Mdir $(BUILD)/rearm_$* -o sim > $(BUILD)/rearm_$*/build.log 2>&1
+
+rearm: rearm_core rearm_fabric
+
+rearm_core rearm_fabric: rearm_%: $(BUILD)/rearm_%/sim
+	$(call expect_fail,$< +test=$(REARM_RUN_$*) +period_ns=0.8333,$(BUILD)/rearm_$*/run.log,rearm_$*,BENCH PASS)
+
 # Each check above fails once on a bad input
-selfcheck: $(BUILD)/probe/sim $(BUILD)/nb4/sim $(BUILD)/xprop/files.f
+selfcheck: $(BUILD)/probe/sim $(BUILD)/nb4/sim $(BUILD)/xprop/files.f rearm_core
 	$(call expect_fail,$(BUILD)/probe/sim +test=latency +latency_bound=3,$(BUILD)/probe/latency_bad.log,latency,BENCH PASS)
 	$(call expect_fail,$(BUILD)/probe/sim +test=single_bank +rate_bound=1.01,$(BUILD)/probe/apply_rate_bad.log,apply_rate,BENCH PASS)
 	$(call expect_fail,$(BUILD)/nb4/sim +banks=8 +test=load_drain,$(BUILD)/nb4/load_drain_bad.log,nb4,BENCH PASS)
