@@ -127,6 +127,96 @@ answered OKAY was applied, that a write answered ERROR leaves no register change
 applied, or a core reset follows it), that the slave never sees an acknowledge while idle, and that
 every access can finish after any reset.
 
+What the RTL does
+^^^^^^^^^^^^^^^^^
+
+The handshake RTL (``ahb_slave``, ``cdc_handshake``, ``sync_2ff`` and the top's reset synchronizers)
+was compared with the decisions that this model needed. Two of them hold and two do not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Decision
+     - RTL
+   * - Synchronizer flops without reset
+     - Holds. ``sync_2ff`` has no reset, and the core side re-arms only on an edge at which its
+       synchronized request is low.
+   * - Wait after a fabric reset
+     - Holds, with 8 quiet cycles in place of 32, for the reason below.
+   * - Answer only after the wait when a request is dropped on core-busy
+     - Does not hold. The slave drops the request and answers ERROR as soon as it sees core-ready
+       low.
+   * - Acknowledge high for at least 4 core cycles
+     - Does not hold. The acknowledge falls on the first core edge that sees the request low.
+
+A fabric reset drops the request on the first fabric edge at which the synchronized reset is low,
+and that reset stays low for at least three fabric edges. The core's synchronizer holds the dropped
+request for at most two more core edges (three if its first flop goes metastable), so the core takes
+it, if at all, within about 2.5 ns and lowers its acknowledge one core cycle after its synchronized
+request falls. The fabric synchronizer shows that acknowledge for at most two more fabric edges, so
+the handshake is quiet about four fabric edges after the drop. The slave arms only after the
+synchronized acknowledge has been low for 8 fabric cycles after its reset ends, so it loads the held
+registers no earlier than 13 fabric edges after the drop. This does not depend on the slave seeing a
+short acknowledge, and it stays within the 32 cycles of Louver-SRC interface, AHB-Lite slave.
+
+The core side re-arms on the first edge after its reset at which its synchronized request is low,
+but the slave sees that reset through the core-ready synchronizer two fabric edges late. A write
+launched in that window is taken by the re-armed core, while the slave, seeing core-ready low,
+drops the request and answers ERROR. This breaks the rule of Louver-SRC interface, AHB-Lite slave,
+that an ERROR response changes no register, and the rule there that a core reset ends a transfer
+with OKAY once the core has answered. The sequence below is the ``handshake_early_error``
+counterexample, reproduced in a simulation of the slave, the handshake and the registers wired as in
+the top, with a core clock of 0.834 ns and a fabric clock of 1.66 ns. A testbench drives it through
+the top's ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time (ns)
+     - Edge
+     - Event
+   * - 109.77
+     -
+     - ``core_rst_n`` falls, both domains idle and armed
+   * - 110.61
+     -
+     - ``core_rst_n`` rises, one core cycle later
+   * - 112.17
+     - core
+     - the handshake's core side enters its synchronous reset, core-ready falls
+   * - 112.99
+     - fabric
+     - address phase of a write to THRESHOLD, taken while the slave still sees core-ready high
+   * - 114.65
+     - fabric
+     - request raised and held registers loaded, the slave now sees core-ready low
+   * - 114.68
+     - core
+     - core side leaves reset, sees the request still low and re-arms
+   * - 116.31
+     - fabric
+     - slave drops the request, ``ahb_hresp`` high with ``ahb_hreadyout`` low
+   * - 116.34
+     - core
+     - core takes the request, THRESHOLD written, acknowledge raised for two core cycles
+   * - 119.63
+     - fabric
+     - transfer ends with ERROR, and THRESHOLD reads back the written value instead of 64
+
+Swept over the delay of the write after the reset and four clock ratios near 2:1, 87 of 323 ERROR
+responses left THRESHOLD changed.
+
+Without a minimum length, the acknowledge of a dropped request can be short. Such a request may be
+high for a single fabric cycle, two core cycles, so the core acknowledges for two core cycles, or for
+one when only one core edge samples the request. The same sweep gave acknowledges of one core cycle,
+some of which never reached the fabric synchronizer's output. In the RTL as it stands no write is
+lost to this, because the slave answers ERROR without waiting for the acknowledge and the wait after
+a fabric reset does not count on seeing it. Once the slave waits for the acknowledge after a dropped
+request, the minimum length is needed too (run ``handshake_short_acknowledge``).
+
+The simulation is zero-delay, so it shows no metastability, and the latencies above were worked out
+from the RTL rather than run.
+
 Apply model
 -----------
 
@@ -135,8 +225,124 @@ one-cycle add (INT32 add, FP32 min and max behave the same) and a two-cycle add 
 A5b). Every update adds 1, so a lost or doubled update shows in the row's sum. The bin is a stream
 that offers a bubble or an update to any row on every edge. A reference sum per row counts the
 updates that enter A2. Once the pipeline is empty each destination row must equal its reference sum.
+The rows are a symmetric type, so states that differ only by a renaming of rows are stored once.
+The word and half layout is left out, since the write mask makes the two rows of a word
+independent. A read at the edge of a write returns the old word. One rule is one edge of
+``core_clk``.
 
-One rule is one edge of ``core_clk``. The stages are registers as in the plan.
+The model holds two layouts, chosen by a constant. The plan's layout was modelled before the RTL,
+and the RTL's layout was modelled from the RTL once it was written.
+
+RTL layout
+~~~~~~~~~~
+
+The RTL sends every result through A5b, one-cycle operations too, then through A6, the write
+register that drives the masked write, and then through three history registers H1 to H3. The
+model holds each register of the RTL and its rule as below. Here a cycle is named by the register
+that holds the update, so the read that the plan puts in A3 is issued while the update is in A2, the
+compare of A4 is made while it is in A3, and the operation of A5 while it is in A4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Loaded with
+   * - A2
+     - bin entry, held during a wait
+   * - A3
+     - A2's update, held during a wait. The destination read of A2's row is issued in every cycle
+       in which A2 holds an update and no wait is under way, so the SRAM output shows A3's word.
+   * - A4
+     - A3's update, the SRAM half word, and the registered source select from the compare in A3.
+       During a wait it keeps its update and word, and the select moves one place along.
+   * - A5
+     - the result of a one-cycle operation, or the FP32 adder's stage register. A two-cycle add has
+       no result here.
+   * - A5b
+     - A5's result, or the FP32 sum
+   * - A6
+     - A5b, written to the SRAM at the edge that ends the cycle
+   * - H1, H2, H3
+     - A6, H1 and H2, one edge later each
+
+In A3 an update compares its row with A4, A5, A5b, A6, H1 and H2 and registers the youngest match as
+the source that it reads one place further on in A4 (A5, A5b, A6, H1, H2 or H3), else the SRAM word.
+An FP32 add in A3 that matches A4 sets A4's wait flag. In the next cycle A4, A3 and A2 hold, A5
+takes a bubble and no read is issued, so the SRAM output keeps the held A3 update's word. That word
+is then one cycle old when its update compares, and H3 covers the write that landed on the edge of
+its read. A source that has left the pipeline, or an A5 source for a two-cycle add, is undefined in
+the model, and reading it is an error.
+
+Run ``apply_rtl`` passes for both operation kinds. Run ``apply_rtl_short_history`` has two history
+registers and compares up to H1, which removes H3. It gives R14 of the design review with V to row s,
+two bubbles, X and Y to row r and Z to row s, all FP32 adds. Each line shows the registers during
+one cycle (row:value, with the word read for A3 and A4 and the result from A5 on).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - A2
+     - A3
+     - A4
+     - A5
+     - A5b
+     - A6
+     - H1
+     - H2
+     - row s in SRAM
+   * - 6
+     - Z s
+     - Y r
+     - X r:0
+     -
+     -
+     - V s:1
+     -
+     -
+     - 0
+   * - 7
+     -
+     - Z s:0
+     - Y r, waits
+     - X r:1
+     -
+     -
+     - V s:1
+     -
+     - 1
+   * - 8
+     -
+     - Z s:0
+     - Y r
+     -
+     - X r:1
+     -
+     -
+     - V s:1
+     - 1
+   * - 9
+     -
+     -
+     - Z s:0
+     - Y r:2
+     -
+     - X r:1
+     -
+     -
+     - 1
+
+Z's read is issued in cycle 6 and sampled on the edge of V's write, so it returns the old 0. Y waits
+in cycle 7 and Z is held in A3. In cycle 8 Z compares, but V is in H2, which the shortened compare
+leaves out, so Z takes the SRAM word 0, and in cycle 12 Z writes 1 over V's 1. Row s ends at 1
+against a reference of 2. With H3, Z matches V in H2 in cycle 8 and reads its 1 from H3 in cycle 9.
+The original R14 sequence, with V one cycle later, passes even without H3, because Z then compares
+while V is still in H1.
+
+Plan layout
+~~~~~~~~~~~
+
+The plan's stages are registers as below.
 
 .. list-table::
    :header-rows: 1
@@ -159,19 +365,14 @@ One rule is one edge of ``core_clk``. The stages are registers as in the plan.
    * - second write register
      - (one fix only) the result written one edge earlier
 
-A read at the edge of a write returns the old word. The forward mux takes the youngest matching
-result from A5 (one-cycle add only, since a two-cycle add has no result in A5), A5b, A6 and the write
-register, else the read word. An update in A4 behind a two-cycle add in A5 to the same row waits one
-cycle, and A4, A3, A2 and the bin hold while A5 takes a bubble. The word and half layout is left out,
-since the write mask makes the two rows of a word independent.
+The forward mux takes the youngest matching result from A5 (one-cycle add only, since a two-cycle add
+has no result in A5), A5b, A6 and the write register, else the read word. An update in A4 behind a
+two-cycle add in A5 to the same row waits one cycle, and A4, A3, A2 and the bin hold while A5 takes a
+bubble.
 
-Hazard and fix
-~~~~~~~~~~~~~~
-
-Without a fix, A3 issues its read once, at the end of its first cycle in A3. The run finds case R14 of
-the design review as its shortest counterexample, with V to row 0, W to row 1, X and Y to row 2 and Z to
-row 0, all FP32 adds. Each line shows the registers during one cycle (row:value, U where no value is
-loaded yet).
+Without a fix, A3 issues its read once, at the end of its first cycle in A3. Run ``apply_no_fix``
+finds case R14 of the design review as its shortest counterexample, with V to row s, a bubble, X and
+Y to row r and Z to row s, all FP32 adds.
 
 .. list-table::
    :header-rows: 1
@@ -184,77 +385,67 @@ loaded yet).
      - A5b
      - A6
      - write register
-     - row 0 in SRAM
+     - row s in SRAM
    * - 5
-     - Z r0
-     - Y r2
-     - X r2:0
-     - W r1:0
-     - V r0:1
-     - 
-     - 
+     - Z s
+     - Y r
+     - X r:0
+     -
+     - V s:1
+     -
+     -
      - 0
    * - 6
-     - 
-     - Z r0
-     - Y r2:0
-     - X r2:0
-     - W r1:1
-     - V r0:1
-     - 
+     -
+     - Z s
+     - Y r:0
+     - X r:0
+     -
+     - V s:1
+     -
      - 0
    * - 7
-     - 
-     - Z r0:0
-     - Y r2:0
-     - 
-     - X r2:1
-     - W r1:1
-     - V r0:1
+     -
+     - Z s:0
+     - Y r:0
+     -
+     - X r:1
+     -
+     - V s:1
      - 1
    * - 8
-     - 
-     - 
-     - Z r0:0
-     - Y r2:1
-     - 
-     - X r2:1
-     - W r1:1
+     -
+     -
+     - Z s:0
+     - Y r:1
+     -
+     - X r:1
+     -
      - 1
    * - 9
-     - 
-     - 
-     - 
-     - Z r0:0
-     - Y r2:2
-     - 
-     - X r2:1
+     -
+     -
+     -
+     - Z s:0
+     - Y r:2
+     -
+     - X r:1
      - 1
 
 In cycle 6 Y waits for X's sum. Z's read is sampled at the end of cycle 6, on the edge of V's write,
 and returns the old 0. In cycle 7 Z is held in A3 and V sits in the write register. In cycle 8 Z
-compares in A4, but V has left, so Z takes the stale 0, and in cycle 11 Z writes 1 over V's 1. Row 0
+compares in A4, but V has left, so Z takes the stale 0, and in cycle 11 Z writes 1 over V's 1. Row s
 ends at 1 against a reference of 2.
 
-Both fixes pass, for both operation kinds:
+Both fixes pass in the plan layout, for both operation kinds:
 
-- Re-read. A3 issues the read at the end of every cycle in which it holds a valid update, the wait
-  cycle included, and A4 registers the word of the last read.
-- Deeper forwarding. A second write register holds the result written one edge before the write
-  register's, and the forward mux covers it as the oldest source.
+- Re-read (run ``apply``). A3 issues the read at the end of every cycle in which it holds a valid
+  update, the wait cycle included, and A4 registers the word of the last read.
+- Deeper forwarding (run ``apply_second_write_register``). A second write register holds the result
+  written one edge before the write register's, and the forward mux covers it as the oldest source.
 
-The RTL uses the re-read, because it keeps the forward mux in the apply loop at four inputs. The
-rule for the RTL is:
-
-- The destination SRAM read enable is high whenever A3 holds a valid update, whether or not the
-  pipeline is held.
-- A4 registers the selected half word on the edge its update enters A4 and keeps it while held,
-  because the SRAM output then shows the read of the update in A3.
-- The forward compare and operand select are evaluated in the cycle the update leaves A4, against
-  A5 (one-cycle operations), A5b, A6 and the write register, youngest first. A compare registered
-  once when the update enters A4 is not enough.
-- An FP32 add in A4 behind an FP32 add in A5 to the same row holds A4, A3, A2 and the bin read for one
-  cycle and puts a bubble into A5.
+The RTL builds the deeper forwarding, in its own layout with H1 to H3, and issues no read during the
+wait. Run ``apply_rtl`` is the check that covers it.
 
 Decisions
 ---------
@@ -306,8 +497,10 @@ others were found by the models and must go into the specification.
      - Run ``handshake_short_acknowledge``: the core takes a dropped request and acknowledges for one
        cycle, the fabric synchronizer misses the pulse, and the write is answered ERROR though
        applied.
-   * - The A3 read is repeated while held (apply model).
-     - Run ``apply_no_fix`` gives R14 as above.
+   * - The forward history reaches the longest read-to-use distance, which in the RTL's layout
+       takes three history registers (apply model).
+     - Run ``apply_rtl_short_history`` gives R14 as above. The plan's re-read also passes (run
+       ``apply``), and the RTL builds the history instead.
 
 Results
 -------
@@ -339,14 +532,19 @@ their trace is the shortest.
      - 1
      - pass
    * - ``apply``
-     - re-read
-     - 888,320
-     - 2
+     - plan layout, re-read
+     - 149,144
+     - 1
      - pass
    * - ``apply_second_write_register``
-     - deeper forwarding
-     - 3,081,728
-     - 9
+     - plan layout, deeper forwarding
+     - 515,608
+     - 4
+     - pass
+   * - ``apply_rtl``
+     - RTL layout, H1 to H3
+     - 3,867,944
+     - 43
      - pass
    * - ``step_ended_early``
      - no emptiness in ``step_ended``
@@ -374,9 +572,14 @@ their trace is the shortest.
      - 0
      - counterexample
    * - ``apply_no_fix``
-     - read once in A3
-     - 794,855
-     - 6
+     - plan layout, read once in A3
+     - 128,085
+     - 2
+     - counterexample
+   * - ``apply_rtl_short_history``
+     - RTL layout without H3
+     - 999,522
+     - 31
      - counterexample
 
 Each counterexample becomes a directed testbench case:
@@ -400,8 +603,10 @@ Each counterexample becomes a directed testbench case:
    * - ``handshake_early_error`` and ``handshake_short_acknowledge``
      - A short ``core_rst_n`` pulse, then a write in the first fabric cycles after it, swept over the
        offset between the two. A write answered ERROR must leave its register at the reset value.
-   * - ``apply_no_fix``
-     - R14: FP32 adds to rows s, w, r, r, s on consecutive cycles in one bank, with exact sums.
+   * - ``apply_no_fix`` and ``apply_rtl_short_history``
+     - R14: FP32 adds to rows s, r, r, s on consecutive cycles in one bank, with exact sums, and
+       with one and with two idle cycles (or adds to a third row) after the first. Row s must hold
+       both of its updates.
 
 What the models leave out
 -------------------------
@@ -424,3 +629,6 @@ What the models leave out
 - The apply model leaves out the bin SRAM read (A1), row order in the bins, the word and half layout,
   and operations other than add. Mixed operation kinds in one run cannot occur, because the
   operation is set in IDLE.
+- The RTL layout takes the destination SRAM to keep its read data while no read is issued, and to
+  return the old word on a read at the edge of a write, as the macro's simulation model does. The
+  wait relies on the first.

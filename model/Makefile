@@ -10,9 +10,9 @@ THREADS := 4
 TIME_LIMIT := 300
 
 # run name, model, constant settings, expected error ("" for a pass)
-RUNS := barrier order handshake apply apply_second_write_register \
+RUNS := barrier order handshake apply apply_second_write_register apply_rtl \
         step_ended_early handshake_no_wait handshake_sync_reset apply_no_fix \
-        handshake_early_error handshake_short_acknowledge
+        handshake_early_error handshake_short_acknowledge apply_rtl_short_history
 
 barrier_MODEL := credit_barrier
 barrier_SET :=
@@ -23,12 +23,14 @@ order_SET := UPDATES=2 SUPERSTEPS=1 BINS=1
 handshake_MODEL := credit_barrier
 handshake_SET := CHECK_NETWORK=false CHECK_HANDSHAKE=true
 
-
 apply_MODEL := apply_pipeline
 apply_SET :=
 
 apply_second_write_register_MODEL := apply_pipeline
 apply_second_write_register_SET := HELD_REREAD=false SECOND_WRITE_REGISTER=true
+
+apply_rtl_MODEL := apply_pipeline
+apply_rtl_SET := RTL_LAYOUT=true
 
 # Variants without a fix, each expected to give its counterexample
 step_ended_early_MODEL := credit_barrier
@@ -54,6 +56,10 @@ handshake_short_acknowledge_EXPECT := a write answered ERROR changes no register
 apply_no_fix_MODEL := apply_pipeline
 apply_no_fix_SET := HELD_REREAD=false
 apply_no_fix_EXPECT := destination equals the sum of its updates once drained
+
+apply_rtl_short_history_MODEL := apply_pipeline
+apply_rtl_short_history_SET := RTL_LAYOUT=true HISTORY=2
+apply_rtl_short_history_EXPECT := destination equals the sum of its updates once drained
 
 .PHONY: all tools clean
 all: tools $(addprefix $(BUILD)/,$(addsuffix .result,$(RUNS)))

@@ -5,9 +5,11 @@ const
   VALUES : 4;
   HELD_REREAD : true;
   SECOND_WRITE_REGISTER : false;
+  RTL_LAYOUT : false;
+  HISTORY : 3;
 
 type
-  row_t : 0..ROWS-1;
+  row_t : scalarset(ROWS);
   value_t : 0..VALUES-1;
 
   -- value is the word read in A3 and A4, the operand in A5, the result after it
@@ -16,6 +18,31 @@ type
     row : row_t;
     value : value_t;
     read_done : boolean;
+  end;
+
+  -- RTL layout: A5, A5b, A6 and the history are sources 1 to HISTORY+3 of the forward mux
+  source_t : 0..HISTORY+3;
+
+  rtl_front_t : record
+    valid : boolean;
+    row : row_t;
+  end;
+
+  -- dest is the registered SRAM half word, used when select is 0
+  rtl_a4_t : record
+    valid : boolean;
+    row : row_t;
+    dest : value_t;
+    select : source_t;
+    wait : boolean;
+  end;
+
+  -- result is the one-cycle result, sum the FP32 adder's stage register
+  rtl_result_t : record
+    valid : boolean;
+    row : row_t;
+    result : value_t;
+    sum : value_t;
   end;
 
 var
@@ -28,6 +55,14 @@ var
   a6 : stage_t;
   write_register : stage_t;
   write_register_2 : stage_t;
+  rtl_a2 : rtl_front_t;
+  rtl_a3 : rtl_front_t;
+  rtl_a4 : rtl_a4_t;
+  rtl_a5 : rtl_result_t;
+  rtl_a5b : rtl_result_t;
+  rtl_a6 : rtl_result_t;
+  rtl_history : array[1..HISTORY] of rtl_result_t;
+  sram_output : value_t;
   memory : array[row_t] of value_t;
   reference : array[row_t] of value_t;
 
@@ -45,12 +80,27 @@ end;
 function drained() : boolean;
 begin
   return !a2.valid & !a3.valid & !a4.valid & !a5.valid & !a5b.valid & !a6.valid
-       & !write_register.valid & !write_register_2.valid;
+       & !write_register.valid & !write_register_2.valid
+       & !rtl_a2.valid & !rtl_a3.valid & !rtl_a4.valid & !rtl_a5.valid & !rtl_a5b.valid
+       & !rtl_a6.valid & forall h : 1..HISTORY do !rtl_history[h].valid end;
+end;
+
+-- Source k of the forward mux, read one place further on than the compare saw it
+function rtl_source(k : source_t) : rtl_result_t;
+begin
+  switch k
+  case 1: return rtl_a5;
+  case 2: return rtl_a5b;
+  case 3: return rtl_a6;
+  else return rtl_history[k-3];
+  end;
 end;
 
 -- Every update adds 1, so a lost or doubled update shows in the row's sum
-ruleset offer : 0..ROWS do
+ruleset offered : boolean; offer : row_t do
 rule "core clock edge"
+  !RTL_LAYOUT
+==>
   var
     wait_cycle : boolean;
     operand : value_t;
@@ -137,7 +187,7 @@ rule "core clock edge"
         next_a3.read_done := false;
       end;
       empty(next_a2);
-      if offer < ROWS then
+      if offered then
         next_a2.valid := true;
         next_a2.row := offer;
         reference[offer] := add_one(reference[offer]);
@@ -160,6 +210,137 @@ rule "core clock edge"
   end;
 end;
 
+-- RTL layout: every result passes A5b, A6 drives the write, history 1 to HISTORY follow
+ruleset offered : boolean; offer : row_t do
+rule "core clock edge, RTL layout"
+  RTL_LAYOUT
+==>
+  var
+    hold : boolean;
+    advance : boolean;
+    select : source_t;
+    operand : value_t;
+    source : rtl_result_t;
+    read_issued : boolean;
+    next_a2 : rtl_front_t;
+    next_a3 : rtl_front_t;
+    next_a4 : rtl_a4_t;
+    next_a5 : rtl_result_t;
+    next_sram_output : value_t;
+  begin
+    hold := rtl_a4.valid & rtl_a4.wait;
+    advance := rtl_a4.valid & !hold;
+
+    -- compare in A3 against A4, A5, A5b, A6 and history 1 to HISTORY-1, youngest first
+    select := 0;
+    if rtl_a3.valid then
+      for k := HISTORY+3 to 1 by -1 do
+        if k = 1 then
+          if rtl_a4.valid & rtl_a4.row = rtl_a3.row then select := 1; end;
+        else
+          source := rtl_source(k-1);
+          if source.valid & source.row = rtl_a3.row then select := k; end;
+        end;
+      end;
+    end;
+
+    -- forward mux in A4, a two-cycle add has no result in A5
+    if advance then
+      if rtl_a4.select = 0 then
+        operand := rtl_a4.dest;
+      else
+        source := rtl_source(rtl_a4.select);
+        operand := source.result;
+      end;
+    end;
+
+    -- No read is issued during the wait, so the SRAM output keeps the word of the update in A3.
+    read_issued := rtl_a2.valid & !hold;
+    if read_issued then
+      next_sram_output := memory[rtl_a2.row];
+    end;
+
+    -- A4, held for the wait with the select moved one place along
+    if hold then
+      next_a4 := rtl_a4;
+      next_a4.wait := false;
+      if rtl_a4.select = HISTORY+3 then
+        next_a4.select := 0;
+      elsif rtl_a4.select > 0 then
+        next_a4.select := rtl_a4.select + 1;
+      end;
+    else
+      undefine next_a4;
+      next_a4.valid := rtl_a3.valid;
+      if rtl_a3.valid then
+        next_a4.row := rtl_a3.row;
+        next_a4.select := select;
+        next_a4.wait := two_cycle_add & select = 1;
+        if select = 0 then
+          next_a4.dest := sram_output;
+        end;
+      end;
+    end;
+
+    -- A5 operation, the FP32 adder loads only on an advance
+    undefine next_a5;
+    next_a5.valid := advance;
+    if advance then
+      next_a5.row := rtl_a4.row;
+      if two_cycle_add then
+        next_a5.sum := add_one(operand);
+      else
+        next_a5.result := add_one(operand);
+      end;
+    end;
+
+    -- A2 and A3, held for the wait
+    if hold then
+      next_a3 := rtl_a3;
+      next_a2 := rtl_a2;
+    else
+      next_a3 := rtl_a2;
+      undefine next_a2;
+      next_a2.valid := offered;
+      if offered then
+        next_a2.row := offer;
+        reference[offer] := add_one(reference[offer]);
+      end;
+    end;
+
+    -- destination write on this edge, after the read above
+    if rtl_a6.valid then
+      memory[rtl_a6.row] := rtl_a6.result;
+    end;
+
+    -- history, A6 and A5b shift every edge
+    for h := HISTORY to 2 by -1 do
+      rtl_history[h] := rtl_history[h-1];
+    end;
+    rtl_history[1] := rtl_a6;
+    rtl_a6 := rtl_a5b;
+    undefine rtl_a5b;
+    rtl_a5b.valid := rtl_a5.valid;
+    if rtl_a5.valid then
+      rtl_a5b.row := rtl_a5.row;
+      if two_cycle_add then
+        rtl_a5b.result := rtl_a5.sum;
+      else
+        rtl_a5b.result := rtl_a5.result;
+      end;
+    end;
+    rtl_a5 := next_a5;
+    rtl_a4 := next_a4;
+    rtl_a3 := next_a3;
+    rtl_a2 := next_a2;
+    if read_issued then
+      sram_output := next_sram_output;
+    elsif !rtl_a3.valid then
+      undefine sram_output;
+    end;
+  end;
+end;
+
 ruleset kind : boolean do
 startstate "empty pipeline"
   two_cycle_add := kind;
@@ -171,6 +352,23 @@ startstate "empty pipeline"
   empty(a6);
   empty(write_register);
   empty(write_register_2);
+  undefine rtl_a2;
+  rtl_a2.valid := false;
+  undefine rtl_a3;
+  rtl_a3.valid := false;
+  undefine rtl_a4;
+  rtl_a4.valid := false;
+  undefine rtl_a5;
+  rtl_a5.valid := false;
+  undefine rtl_a5b;
+  rtl_a5b.valid := false;
+  undefine rtl_a6;
+  rtl_a6.valid := false;
+  for h : 1..HISTORY do
+    undefine rtl_history[h];
+    rtl_history[h].valid := false;
+  end;
+  undefine sram_output;
   for row : row_t do
     memory[row] := 0;
     reference[row] := 0;
