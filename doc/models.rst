@@ -131,7 +131,7 @@ What the RTL does
 ^^^^^^^^^^^^^^^^^
 
 The handshake RTL (``ahb_slave``, ``cdc_handshake``, ``sync_2ff`` and the top's reset synchronizers)
-was compared with the decisions that this model needed. Two of them hold and two do not.
+was compared with the decisions that this model needed.
 
 .. list-table::
    :header-rows: 1
@@ -143,11 +143,14 @@ was compared with the decisions that this model needed. Two of them hold and two
        synchronized request is low.
    * - Wait after a fabric reset
      - Holds, with 8 quiet cycles in place of 32, for the reason below.
-   * - Answer only after the wait when a request is dropped on core-busy
-     - Does not hold. The slave drops the request and answers ERROR as soon as it sees core-ready
-       low.
+   * - A write answered ERROR changes no register
+     - Held only after a fix. The slave answers ERROR as soon as it sees core-ready low, so the core
+       side now stays unarmed for 16 core cycles after its reset (``SETTLE_CYCLES``), which is
+       longer than the slave takes to see the reset, drop its request and have the drop reach the
+       core. The model's own fix (wait for the acknowledge before answering) is not built.
    * - Acknowledge high for at least 4 core cycles
-     - Does not hold. The acknowledge falls on the first core edge that sees the request low.
+     - Not built, and not needed by the fix above, since the slave never waits for the acknowledge
+       of a dropped request.
 
 A fabric reset drops the request on the first fabric edge at which the synchronized reset is low,
 and that reset stays low for at least three fabric edges. The core's synchronizer holds the dropped
@@ -159,15 +162,13 @@ synchronized acknowledge has been low for 8 fabric cycles after its reset ends, 
 registers no earlier than 13 fabric edges after the drop. This does not depend on the slave seeing a
 short acknowledge, and it stays within the 32 cycles of Louver-SRC interface, AHB-Lite slave.
 
-The core side re-arms on the first edge after its reset at which its synchronized request is low,
-but the slave sees that reset through the core-ready synchronizer two fabric edges late. A write
-launched in that window is taken by the re-armed core, while the slave, seeing core-ready low,
-drops the request and answers ERROR. This breaks the rule of Louver-SRC interface, AHB-Lite slave,
-that an ERROR response changes no register, and the rule there that a core reset ends a transfer
-with OKAY once the core has answered. The sequence below is the ``handshake_early_error``
-counterexample, reproduced in a simulation of the slave, the handshake and the registers wired as in
-the top, with a core clock of 0.834 ns and a fabric clock of 1.66 ns. A testbench drives it through
-the top's ports.
+Before the fix, the core side re-armed on the first edge after its reset at which its synchronized
+request was low, while the slave saw that reset through the core-ready synchronizer two fabric edges
+late. A write launched in that window was taken by the re-armed core, and the slave, seeing
+core-ready low, dropped the request and answered ERROR. That broke the rule of Louver-SRC interface,
+AHB-Lite slave, that an ERROR response changes no register. The sequence below is the
+``handshake_early_error`` counterexample, reproduced in a simulation of the slave, the handshake and
+the registers wired as in the top, with a core clock of 0.834 ns and a fabric clock of 1.66 ns.
 
 .. list-table::
    :header-rows: 1
@@ -203,16 +204,11 @@ the top's ports.
      - fabric
      - transfer ends with ERROR, and THRESHOLD reads back the written value instead of 64
 
-Swept over the delay of the write after the reset and four clock ratios near 2:1, 87 of 323 ERROR
-responses left THRESHOLD changed.
-
-Without a minimum length, the acknowledge of a dropped request can be short. Such a request may be
-high for a single fabric cycle, two core cycles, so the core acknowledges for two core cycles, or for
-one when only one core edge samples the request. The same sweep gave acknowledges of one core cycle,
-some of which never reached the fabric synchronizer's output. In the RTL as it stands no write is
-lost to this, because the slave answers ERROR without waiting for the acknowledge and the wait after
-a fabric reset does not count on seeing it. Once the slave waits for the acknowledge after a dropped
-request, the minimum length is needed too (run ``handshake_short_acknowledge``).
+The ``core_reset`` run of the testbench now drives this case through the ports: 448 short core
+resets at eight phases, each followed by a write or read of THRESHOLD on fabric edges 1 to 14 after
+the release. It failed on the old handshake with 20 ERROR answers that left THRESHOLD written, and
+passes with the fix. The own test ``settle_core`` keeps that failure in view on a copy without the
+settle count.
 
 The simulation is zero-delay, so it shows no metastability, and the latencies above were worked out
 from the RTL rather than run.

@@ -9,7 +9,8 @@
 // the other side's line low, so a request or acknowledge from before a reset is
 // never taken as a new one.
 module cdc_handshake #(
-  parameter int QUIET_CYCLES = 8
+  parameter int QUIET_CYCLES = 8,
+  parameter int SETTLE_CYCLES = 16
 ) (
   // Fabric side
   input  logic fabric_clk,
@@ -36,6 +37,7 @@ module cdc_handshake #(
 );
 
   localparam int QUIET_BITS = $clog2(QUIET_CYCLES + 1);
+  localparam int SETTLE_BITS = $clog2(SETTLE_CYCLES + 1);
 
   logic request_line;
   logic acknowledge_line;
@@ -119,12 +121,32 @@ module cdc_handshake #(
   assign core_write = held_write;
   assign core_write_data = held_write_data;
 
+  // Core re-arm
+  // A short core reset can end before the slave's synchronizer shows it, so the
+  // slave may still launch a request that it will then abandon with ERROR. We
+  // keep core_armed low for SETTLE_CYCLES after the reset, long enough for the
+  // slave to see it (three fabric edges), drop the request (one more) and for
+  // that drop to reach us (three core edges), and re-arm only on a request line
+  // seen low after that.
+  logic [SETTLE_BITS-1:0] settle;
+  logic settled;
+
+  assign settled = (settle == SETTLE_BITS'(SETTLE_CYCLES));
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      settle <= '0;
+    end else if (!settled) begin
+      settle <= settle + 1'b1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       core_armed <= 1'b0;
       acknowledge_line <= 1'b0;
     end else begin
-      core_armed <= core_armed || !core_request_seen;
+      core_armed <= core_armed || (settled && !core_request_seen);
       if (core_request) begin
         acknowledge_line <= 1'b1;
       end else if (!core_request_seen) begin

@@ -1313,6 +1313,108 @@ module louver_tb;
     reg_check(REG_ID, 32'h4C53_0000 | 32'(num_banks), "ID after a core reset across a write");
   endtask
 
+  // Short core reset, then an access to THRESHOLD some fabric edges after the release
+  // The slave sees the core through a synchronizer, so for a few edges after a short
+  // reset it may still take an address phase as if the core were ready. The release
+  // falls rise_delay after fabric edge 0, and the address phase is sampled at edge
+  // 1 + offset, from inside the ERROR window to the first OKAY answers (edge 13).
+  localparam int SHORT_PHASES = 8;
+  localparam int SHORT_OFFSETS = 14;
+  int short_write_okay;
+  int short_write_error;
+  int short_read_okay;
+  int short_read_error;
+
+  task automatic short_core_reset_access(input int trial);
+    ahb_req_t request;
+    bit [31:0] previous;
+    bit [31:0] written;
+    bit [31:0] data;
+    bit [31:0] after;
+    bit err;
+    bit abort;
+    bit taken;
+    bit write;
+    int id;
+    int offset;
+    int phase;
+    int cycles;
+    real rise_delay;
+    real fall_time;
+    real rise_time;
+    real address_time;
+    string kind;
+    string what;
+
+    write = (trial % 2) == 0;
+    kind = "read";
+    if (write)
+      kind = "write";
+    offset = (trial / 2) % SHORT_OFFSETS;
+    phase = (trial / (2 * SHORT_OFFSETS)) % SHORT_PHASES;
+    cycles = 1 + trial / (2 * SHORT_OFFSETS * SHORT_PHASES);
+    previous = 32'(2 + trial % 31);
+    written = 32'(33 + trial % 31);
+    rise_delay = fabric_period * (real'(phase) + 0.5) / real'(SHORT_PHASES);
+    request.other = 1'b0;
+    request.trans = 2'b10;
+    request.write = write;
+    request.addr = 32'(REG_THRESHOLD);
+    request.wdata = written;
+    request.size = 3'd2;
+    reg_write(REG_THRESHOLD, previous);
+
+    // Edge -2, then the reset and the access side by side
+    @(posedge fabric_clk);
+    fork
+      begin
+        #(2.0 * fabric_period + rise_delay - real'(cycles) * core_period);
+        core_rst_n = 1'b0;
+        fall_time = $realtime;
+        #(real'(cycles) * core_period);
+        core_rst_n = 1'b1;
+        rise_time = $realtime;
+      end
+      begin
+        repeat (1 + offset) @(posedge fabric_clk);
+        @(negedge fabric_clk);
+        ahb_issue(request, id);
+        @(posedge fabric_clk);
+        @(posedge fabric_clk);
+        address_time = $realtime;
+        taken = ahb_hsel && ahb_htrans[1] && ahb_hready && ahb_hwrite == write;
+      end
+    join
+    ahb_wait(id, data, err, abort);
+    reg_read(REG_THRESHOLD, after);
+
+    what = $sformatf("%s of THRESHOLD at fabric edge %0d after a %0d-cycle core reset (low %0.3f to %0.3f ns, address phase %0.3f ns): %s",
+                     kind, 1 + offset, cycles, fall_time, rise_time, address_time, abort ? "cut" : err ? "ERROR" : "OKAY");
+    if ($test$plusargs("short_reset_trace"))
+      $display("%s, data %08h, THRESHOLD then %08h (previous %08h, written %08h)", what, data, after, previous, written);
+    if (!taken)
+      fail({"address phase not at its edge: ", what});
+    if (write && !err && after !== written)
+      fail($sformatf("%s, THRESHOLD reads %08h, expected the written %08h", what, after, written));
+    else if (write && err && after !== 32'd64)
+      fail($sformatf("%s, THRESHOLD reads %08h, expected its reset value 64 (written %08h, previous %08h)",
+                     what, after, written, previous));
+    else if (!write && after !== 32'd64)
+      fail($sformatf("%s, THRESHOLD reads %08h afterwards, expected 64 (previous %08h)", what, after, previous));
+    if (!write && !err && data !== 32'd64)
+      fail($sformatf("%s with %08h, expected 64 (previous %08h)", what, data, previous));
+
+    if (write && !err)
+      short_write_okay++;
+    else if (write)
+      short_write_error++;
+    else if (!err)
+      short_read_okay++;
+    else
+      short_read_error++;
+    exp_threshold = after;
+  endtask
+
   // Core reset while a drain streams: no beat after the reset, and IDLE afterwards
   task automatic core_reset_during_drain();
     drain_ready_pct = 70;
@@ -1374,6 +1476,20 @@ module louver_tb;
     // Resets across register writes, then across a drain
     for (int trial = 0; trial < 24; trial++)
       core_reset_during_write(trial);
+
+    // One- and two-cycle resets with an access just after the release
+    short_write_okay = 0;
+    short_write_error = 0;
+    short_read_okay = 0;
+    short_read_error = 0;
+    for (int trial = 0; trial < 4 * SHORT_OFFSETS * SHORT_PHASES; trial++)
+      short_core_reset_access(trial);
+    $display("core_reset: after short resets, writes %0d OKAY %0d ERROR, reads %0d OKAY %0d ERROR",
+             short_write_okay, short_write_error, short_read_okay, short_read_error);
+    data = exp_threshold;
+    reset_expectations();
+    exp_threshold = data;
+    check_registers("after short core resets");
     core_reset_during_drain();
 
     // Reset in the middle of a load

@@ -29,7 +29,7 @@ define expect_fail
 	  echo "FAIL  $(3) passed on a bad input"; exit 1; else echo "pass  $(3) fails on a bad input"; fi
 endef
 
-.PHONY: all bench bench_random latency apply_rate nb4 xprop rearm rearm_core rearm_fabric selfcheck clean
+.PHONY: all bench bench_random latency apply_rate nb4 xprop rearm rearm_core rearm_fabric settle_core selfcheck clean
 
 all: bench latency apply_rate nb4 xprop selfcheck rearm_fabric
 
@@ -115,8 +115,27 @@ rearm: rearm_core rearm_fabric
 rearm_core rearm_fabric: rearm_%: $(BUILD)/rearm_%/sim
 	$(call expect_fail,$< +test=$(REARM_RUN_$*) +period_ns=0.8333,$(BUILD)/rearm_$*/run.log,rearm_$*,BENCH PASS)
 
+# The bench on a copy whose core side re-arms at once after its reset, without the
+# settle count. The short resets of core_reset must then leave a register changed by
+# a write answered ERROR.
+SETTLE_EDIT := s/core_armed <= core_armed || (settled \&\& !core_request_seen);/core_armed <= core_armed || !core_request_seen;/
+
+$(BUILD)/settle_core/sim: $(RTL) $(BENCH)
+	@rm -rf $(BUILD)/settle_core && mkdir -p $(BUILD)/settle_core/rtl
+	@cp $(ROOT)/rtl/*.sv $(BUILD)/settle_core/rtl/
+	@sed -i "$(SETTLE_EDIT)" $(BUILD)/settle_core/rtl/cdc_handshake.sv
+	@! cmp -s $(ROOT)/rtl/cdc_handshake.sv $(BUILD)/settle_core/rtl/cdc_handshake.sv \
+	  || { echo "FAIL  settle_core: the settle count was not found in the handshake"; exit 1; }
+	$(VERILATE) $(VFLAGS) --top-module louver_tb $(subst $(ROOT)/rtl/,$(BUILD)/settle_core/rtl/,$(RTL)) $(BENCH) \
+	  --Mdir $(BUILD)/settle_core -o sim > $(BUILD)/settle_core/build.log 2>&1
+
+settle_core: $(BUILD)/settle_core/sim
+	$(call expect_fail,$< +test=core_reset +period_ns=0.8333,$(BUILD)/settle_core/run.log,settle_core,BENCH PASS)
+	@grep -q '^ERROR: .*THRESHOLD reads .*, expected its reset value 64' $(BUILD)/settle_core/run.log \
+	  || { echo "FAIL  settle_core failed, but not on a write answered ERROR"; exit 1; }
+
 # Each check above fails once on a bad input
-selfcheck: $(BUILD)/probe/sim $(BUILD)/nb4/sim $(BUILD)/xprop/files.f rearm_core
+selfcheck: $(BUILD)/probe/sim $(BUILD)/nb4/sim $(BUILD)/xprop/files.f rearm_core settle_core
 	$(call expect_fail,$(BUILD)/probe/sim +test=latency +latency_bound=3,$(BUILD)/probe/latency_bad.log,latency,BENCH PASS)
 	$(call expect_fail,$(BUILD)/probe/sim +test=single_bank +rate_bound=1.01,$(BUILD)/probe/apply_rate_bad.log,apply_rate,BENCH PASS)
 	$(call expect_fail,$(BUILD)/nb4/sim +banks=8 +test=load_drain,$(BUILD)/nb4/load_drain_bad.log,nb4,BENCH PASS)
