@@ -118,7 +118,7 @@ bank-place: $(BANK_RESULTS)/3_place.odb $(BANK)/place.rpt $(BANK)/placed.def
 # Bank abstract for the top
 # Each corner's timing view comes from a session of its own with no port drivers in the SDC. The flow
 # reads the slow and fast views, and sign-off also the typical one.
-BANK_ABSTRACT_STAGE ?= 3_place
+BANK_ABSTRACT_STAGE ?= 6_final
 BANK_LEF := $(BANK)/abstract/louver_bank.lef
 BANK_LIB_SLOW := $(BANK)/abstract/louver_bank_slow.lib
 BANK_LIB_FAST := $(BANK)/abstract/louver_bank_fast.lib

@@ -69,7 +69,14 @@ set_output_delay {*}$outside -min 0 $outputs
 # Reset feed-through
 # core_rst_n forces upd_credit low the moment it asserts, and that assertion is asynchronous. Its
 # release can't move upd_credit, because the credit register is still held by the registered reset,
-# so we bound the assertion to 100 ps inside the bank on top of the two port budgets.
-set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] -to [get_ports upd_credit] [expr {2 * $budget + 100}]
+# so we bound the assertion to 100 ps inside the bank on top of the two port budgets. Once the tree is
+# built, the input budget starts at the reference register's late clock arrival, which
+# -ignore_clock_latency keeps on the input side alone, so the bound grows by that arrival.
+set reference_arrival 0.0
+if {[dict exists $outside -reference_pin]} {
+    set reference_arrival [get_property [dict get $outside -reference_pin] arrival_max_rise]
+}
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] -to [get_ports upd_credit] \
+    [expr {2 * $budget + 100 + $reference_arrival}]
 # An asynchronous assertion has no hold relation to the clock that captures upd_credit.
 set_false_path -hold -from [get_ports core_rst_n] -to [get_ports upd_credit]

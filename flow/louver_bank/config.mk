@@ -4,8 +4,9 @@ include $(LOUVER_ROOT)/flow/common/asap7.mk
 
 export DESIGN_NAME = louver_bank
 export DESIGN_NICKNAME = louver_bank
-export SDC_FILE = $(LOUVER_ROOT)/constraints/louver_bank.sdc
-LOUVER_BANK = $(LOUVER_ROOT)/flow/louver_bank
+export LOUVER_SDC = $(LOUVER_ROOT)/constraints/louver_bank.sdc
+export SDC_FILE = $(LOUVER_SDC)
+export LOUVER_BANK = $(LOUVER_ROOT)/flow/louver_bank
 
 # Floorplan
 # The SRAMs set the outline. The destination row (8 x 8.36 um and four 4.07 um channels) fixes the
@@ -17,6 +18,7 @@ export DIE_AREA = 0 0 83.16 123.12
 export CORE_AREA = 0 0 83.16 123.12
 export POST_FLOORPLAN_TCL = $(LOUVER_COMMON)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LOUVER_BANK)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(LOUVER_BANK)/sram_track_snap.tcl
 # Rows come within 0.54 um of the SRAMs' pin sides, so the narrow channels keep rows for the clock
 # buffer and the hold buffers at the SRAM pins.
 export MACRO_ROWS_HALO_X = 0.54
@@ -30,5 +32,22 @@ export MAX_ROUTING_LAYER = M6
 
 # Placement
 export PLACE_DENSITY = 0.45
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LOUVER_BANK)/channel_blockages.tcl
 export POST_GLOBAL_PLACE_TCL = $(LOUVER_COMMON)/scan_stitch.tcl
 export SCAN_CHAINS = 4
+
+# Clock tree
+# The tree is BUFx12 on M5, and each SRAM clock pin is one of its sinks behind a buffer of its own.
+# Its buffers are LVT, because an RVT tree estimated 245 ps at the slow corner against the 250 ps
+# budget. Timing is repaired once the tree stands. The tree builder's own options come in
+# LOUVER_TREE_OPTIONS.
+export PRE_CTS_TCL = $(LOUVER_BANK)/pre_cts.tcl
+export POST_CTS_TCL = $(LOUVER_BANK)/post_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_ARGS = -buf_list $(CTS_BUF_LIST) -root_buf $(CTS_BUF_LIST) -sink_clustering_enable -repair_clock_nets \
+	$(LOUVER_TREE_OPTIONS)
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Timing repair
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
