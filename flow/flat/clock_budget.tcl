@@ -1,0 +1,194 @@
+# Clock budget table from the flat run's clock arrivals at the slow and fast corners
+
+set corners {slow fast}
+set budget_choice $::env(PARTITION_BUDGET)
+if {[regexp {^([\d.]+)/([\d.]+)$} $budget_choice -> agreed(slow) agreed(fast)]} {
+    set budget_choice agreed
+} elseif {$budget_choice ni {plan routed}} {
+    error "clock budget: PARTITION_BUDGET is $budget_choice, not plan, routed or SLOW/FAST in ps"
+}
+
+# Limits in ps
+set plan_inside 250.0
+set inside_tolerance 15.0
+set plan_pin 300.0
+set pin_spread_limit $::env(PIN_SPREAD_LIMIT)
+set top_offset_limit 60.0
+set latest_limit 650.0
+set partition_skew_limit 60.0
+set total_skew_limit 120.0
+
+proc read_lines {file} {
+    if {![file readable $file]} {
+        error "clock budget: no file $file"
+    }
+    set channel [open $file]
+    set lines [split [string trim [read $channel]] \n]
+    close $channel
+    return $lines
+}
+
+# Arrivals from the flat run
+set sink_pattern {sinks (\d+) early (-?[\d.]+) late (-?[\d.]+) mean (-?[\d.]+) skew ([\d.]+)}
+foreach corner $corners {
+    set partitions($corner) {}
+    foreach line [read_lines [dict get $::env(FLAT_CLOCKS) $corner]] {
+        if {[regexp "^partition (\\S+) pin early (-?\[\\d.\]+) late (-?\[\\d.\]+) mean (-?\[\\d.\]+) $sink_pattern\$" \
+                $line -> name pin_early pin_late pin_mean count early late mean skew]} {
+            lappend partitions($corner) $name
+            set pin($corner,$name) [list $pin_early $pin_late $pin_mean]
+            set sinks($corner,$name) [list $count $early $late $mean $skew]
+        } elseif {[regexp "^(top|partitions|all) $sink_pattern\$" $line -> group count early late mean skew]} {
+            set sinks($corner,$group) [list $count $early $late $mean $skew]
+        } else {
+            error "clock budget: unparsed line at the $corner corner: $line"
+        }
+    }
+    if {[llength $partitions($corner)] != 8} {
+        error "clock budget: [llength $partitions($corner)] partitions at the $corner corner, not eight"
+    }
+    foreach group {top partitions all} {
+        if {![info exists sinks($corner,$group)]} {
+            error "clock budget: no $group line at the $corner corner"
+        }
+    }
+}
+
+# The bank's own routed mean over its flops and SRAM clock pins
+foreach corner $corners {
+    set total 0
+    set sum 0.0
+    foreach line [read_lines [dict get $::env(BANK_CLOCK_REPORTS) $corner]] {
+        if {[regexp {^insertion (flops|srams) +(\d+) sinks, .* mean (-?[\d.]+) ps$} $line -> kind count mean]} {
+            set seen($corner,$kind) 1
+            incr total $count
+            set sum [expr {$sum + $count * $mean}]
+        }
+    }
+    if {![info exists seen($corner,flops)] || ![info exists seen($corner,srams)]} {
+        error "clock budget: the bank's $corner clock report has no flop or SRAM insertion line"
+    }
+    set routed($corner) [expr {$sum / $total}]
+}
+
+# Checks
+set results {}
+proc judge {name limit corner figure pass} {
+    global results
+    lappend results [list $name $limit $corner $figure [expr {$pass ? "pass" : "FAIL"}]]
+}
+
+foreach corner $corners {
+    set pin_means [lmap name $partitions($corner) {lindex $pin($corner,$name) 2}]
+    set spread [expr {[tcl::mathfunc::max {*}$pin_means] - [tcl::mathfunc::min {*}$pin_means]}]
+    judge "Partition clock pins, spread" "$pin_spread_limit ps" $corner [format %.1f $spread] \
+        [expr {$spread <= $pin_spread_limit}]
+    set pin_late [tcl::mathfunc::max {*}[lmap name $partitions($corner) {lindex $pin($corner,$name) 1}]]
+    judge "Partition clock pins, latest" "$plan_pin ps" $corner [format %.1f $pin_late] \
+        [expr {$pin_late <= $plan_pin}]
+
+    foreach name $partitions($corner) {
+        lassign $pin($corner,$name) pin_early pin_late pin_mean
+        lassign $sinks($corner,$name) count early late mean skew
+        set inside($corner,$name) [list [expr {$early - $pin_early}] [expr {$mean - $pin_mean}] \
+            [expr {$late - $pin_late}]]
+        set inside_mean [lindex $inside($corner,$name) 1]
+        set off_plan($corner,$name) [expr {$inside_mean - $plan_inside}]
+        set off_routed($corner,$name) [expr {$inside_mean - $routed($corner)}]
+        switch $budget_choice {
+            plan { set budget $plan_inside }
+            routed { set budget $routed($corner) }
+            agreed { set budget $agreed($corner) }
+        }
+        judge "$name inside, mean against [format %.1f $budget] ps" "$inside_tolerance ps" $corner \
+            [format %+.1f [expr {$inside_mean - $budget}]] [expr {abs($inside_mean - $budget) <= $inside_tolerance}]
+        judge "$name skew" "$partition_skew_limit ps" $corner [format %.1f $skew] \
+            [expr {$skew <= $partition_skew_limit}]
+    }
+
+    set offset [expr {[lindex $sinks($corner,top) 3] - [lindex $sinks($corner,partitions) 3]}]
+    judge "Top flops against partition sinks, means" "$top_offset_limit ps" $corner [format %+.1f $offset] \
+        [expr {abs($offset) <= $top_offset_limit}]
+    set latest [lindex $sinks($corner,all) 2]
+    judge "Latest sink" "$latest_limit ps" $corner [format %.1f $latest] [expr {$latest <= $latest_limit}]
+    set total_skew [lindex $sinks($corner,all) 4]
+    judge "Skew over both levels" "$total_skew_limit ps" $corner [format %.1f $total_skew] \
+        [expr {$total_skew <= $total_skew_limit}]
+}
+
+# Table
+proc table {header rows} {
+    set widths [lmap cell $header {string length $cell}]
+    foreach row $rows {
+        set widths [lmap width $widths cell $row {expr {max($width, [string length $cell])}}]
+    }
+    set rule [join [lmap width $widths {string repeat = $width}] "  "]
+    set format [join [lmap width $widths {string cat %- $width s}] "  "]
+    set lines [list $rule [string trimright [format $format {*}$header]] $rule]
+    foreach row $rows {
+        lappend lines [string trimright [format $format {*}$row]]
+    }
+    lappend lines $rule
+    return [join $lines \n]
+}
+
+set text {}
+lappend text ".. Generated by flow/flat/clock_budget.tcl from $::env(FLAT_RUN)" ""
+lappend text "Clock budget" "============" ""
+lappend text [join [list \
+    "Arrivals are taken in the flat run of both levels with each level's extracted parasitics, one corner" \
+    "a session, with the 5% derates of the top's constraints. Each figure is in ps from the core_clk pin." \
+    "A sink's arrival is the midpoint of its early and late arrivals, and skew is the spread of those" \
+    "midpoints. A partition's clock pin is timed at the clock buffer input just inside it, so the top's" \
+    "wire up to the pin counts to the top. Inside latency is sink arrival less pin arrival. The bank's own" \
+    "routed mean comes from its final clock report, whose port carries the constraints' driving cell" \
+    "(BUFx4), so it holds that cell's delay, and the flat run holds none."] \n] ""
+
+foreach corner $corners {
+    set title "Partitions at the $corner corner"
+    lappend text $title [string repeat - [string length $title]] ""
+    set rows {}
+    foreach name $partitions($corner) {
+        lassign $sinks($corner,$name) count early late mean skew
+        lassign $inside($corner,$name) inside_early inside_mean inside_late
+        lappend rows [list $name [format %.1f [lindex $pin($corner,$name) 2]] $count \
+            [format %.1f $early] [format %.1f $mean] [format %.1f $late] \
+            [format %.1f $inside_early] [format %.1f $inside_mean] [format %.1f $inside_late] \
+            [format %+.1f $off_plan($corner,$name)] [format %+.1f $off_routed($corner,$name)] [format %.1f $skew]]
+    }
+    lappend text [table [list Instance Pin Sinks "Sink min" "Sink mean" "Sink max" "Inside min" \
+        "Inside mean" "Inside max" "Off 250" [format "Off %.1f" $routed($corner)] Skew] $rows] ""
+    lassign $sinks($corner,top) count early late mean skew
+    lappend text [format "The top's own %d flops arrive from %.1f to %.1f ps (mean %.1f ps, skew %.1f ps)." \
+        $count $early $late $mean $skew] ""
+}
+
+set title "Targets"
+lappend text $title [string repeat - [string length $title]] ""
+lappend text [join [list \
+    "The partition latency budget judged here is [dict get {plan {the plan's first 250 ps} routed {the bank's own routed mean} agreed {the one agreed between the levels}} $budget_choice]," \
+    "and each instance's mean inside latency must lie within 15 ps of it."] \n] ""
+set rows {}
+foreach result $results {
+    lappend rows $result
+}
+lappend text [table {Target Limit Corner Figure Result} $rows]
+
+set channel [open $::env(BUDGET_TABLE) w]
+puts $channel [join $text \n]
+close $channel
+
+# Verdict
+set failed 0
+foreach result $results {
+    lassign $result name limit corner figure verdict
+    puts [format "%-4s  %-5s %-52s %9s  (limit %s)" $verdict $corner $name $figure $limit]
+    if {$verdict ne "pass"} {
+        incr failed
+    }
+}
+if {$failed} {
+    puts "clock budget: $failed of [llength $results] targets missed"
+    exit 1
+}
+puts "clock budget: all [llength $results] targets met"

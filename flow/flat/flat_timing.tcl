@@ -1,0 +1,212 @@
+# Flat timing of both levels at one corner and one mode, with each level's extracted parasitics
+
+# Libraries and netlists
+# The bank's netlist defines louver_bank, so the top's eight instances link to it as a module and
+# not to the abstract.
+foreach lef $::env(FLAT_LEFS) {
+    read_lef $lef
+}
+foreach library $::env(CORNER_LIBS) {
+    read_liberty $library
+}
+read_verilog $::env(BANK_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design -hier louver_src
+
+# Linking copies the module once for each instance after the first, as louver_bank_INSTANCE.
+set partitions {}
+foreach instance [[ord::get_db_block] getModInsts] {
+    if {[string match louver_bank* [[$instance getMaster] getName]]} {
+        lappend partitions [$instance getHierarchicalName]
+    }
+}
+set partitions [lsort $partitions]
+if {[llength $partitions] != 8} {
+    utl::error FLW 201 "flat timing: [llength $partitions] louver_bank instances, not eight"
+}
+
+# Parasitics
+read_spef $::env(TOP_SPEF)
+foreach path $::env(BANK_PATHS) {
+    read_spef -path $path $::env(BANK_SPEF)
+}
+
+# Every driver with a load must have its wires. Those left out are the unused SRAM outputs and
+# adder carries, whose nets end at the driver.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set missing {}
+set listed 0
+foreach line [split $annotation \n] {
+    set line [string trim $line]
+    if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line -> count]} {
+        incr listed
+        continue
+    }
+    if {$line eq ""} {
+        continue
+    }
+    set pin [get_pins -quiet $line]
+    if {![llength $pin]} {
+        utl::error FLW 202 "flat timing: unparsed line in the annotation report: $line"
+    }
+    if {[llength [get_pins -of_objects [get_nets -of_objects $pin]]] > 1} {
+        lappend missing $line
+    }
+}
+if {$listed != 2} {
+    utl::error FLW 203 "flat timing: the annotation report has no driver counts"
+}
+if {[llength $missing]} {
+    utl::error FLW 204 "flat timing: [llength $missing] driven nets without parasitics, such as [lrange $missing 0 4]"
+}
+
+# Constraints
+# The SDC's port budgets read the clock arrivals, so the tree counts as built.
+set ::clock_tree_built 1
+read_sdc $::env(DESIGN_SDC)
+foreach clock [all_clocks] {
+    if {![get_property $clock is_propagated]} {
+        utl::error FLW 205 "flat timing: [get_name $clock] is not propagated"
+    }
+}
+
+set mode $::env(SIGNOFF_MODE)
+set corner $::env(FLAT_CORNER)
+set summary {}
+
+# Slack at both checks
+# Setup is judged at the slow corner and hold at the fast one. The other check is printed alone.
+foreach {check side} {setup max hold min} {
+    set wns [worst_slack -$side]
+    set tns [total_negative_slack -$side]
+    if {![string is double -strict $wns] || ![string is double -strict $tns]} {
+        utl::error FLW 206 "flat timing: no $check slack"
+    }
+    set judged [expr {($check eq "setup" && $corner eq "slow") || ($check eq "hold" && $corner eq "fast")}]
+    lappend summary [format "%s %s %s wns %.2f tns %.2f %s" $mode $corner $check $wns $tns \
+        [expr {$judged ? "judged" : "shown"}]]
+}
+
+# Paths across the partition boundary
+# Inbound paths run from the spine register through the partition's input pins, and outbound ones
+# from its output pins back to the spine.
+proc worst_through {pins side} {
+    set ends [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -sort_by_slack]
+    if {![llength $ends]} {
+        return {}
+    }
+    set end [lindex $ends 0]
+    return [list [get_property $end slack] [get_full_name [get_property $end startpoint]] \
+        [get_full_name [get_property $end endpoint]]]
+}
+
+set boundary {}
+foreach partition $partitions {
+    set inputs [get_pins $partition/* -filter "direction == input"]
+    set inputs [lsearch -all -inline -not -exact $inputs [get_pins $partition/core_clk]]
+    set outputs [get_pins $partition/* -filter "direction == output"]
+    foreach {check side} {setup max hold min} {
+        foreach {way pins} [list in $inputs out $outputs] {
+            set worst [worst_through $pins $side]
+            if {![llength $worst]} {
+                utl::error FLW 207 "flat timing: no $check path $way of $partition"
+            }
+            lassign $worst slack from to
+            lappend summary [format "%s %s boundary %s %s %s %.2f %s -> %s" $mode $corner $partition $way \
+                $check $slack $from $to]
+            dict lappend boundary $check,$way [list $slack $pins]
+        }
+    }
+}
+
+puts "\nFlat timing, mode $mode, $corner corner\n"
+foreach line $summary {
+    puts $line
+}
+
+# Worst paths
+set judged_side [expr {$corner eq "slow" ? "max" : "min"}]
+puts "\nWorst endpoints"
+report_checks -path_delay $judged_side -group_path_count 20 -endpoint_path_count 1 -format end
+puts "\nWorst paths"
+report_checks -path_delay $judged_side -group_path_count 3 -endpoint_path_count 1 \
+    -fields {slew capacitance input_pin} -digits 1
+foreach way {in out} {
+    set check [expr {$judged_side eq "max" ? "setup" : "hold"}]
+    set worst [lindex [lsort -real -index 0 [dict get $boundary $check,$way]] 0]
+    puts "\nWorst $check path $way of a partition"
+    report_checks -path_delay $judged_side -through [lindex $worst 1] -fields {slew capacitance input_pin} -digits 1
+}
+
+# Clock arrivals for the budget table
+# Early and late arrivals carry the derates, so a sink's time is the midpoint of the two, as in the
+# levels' own clock reports. A partition's clock pin is timed at the inputs just inside it, because
+# a hierarchical pin has no arrival of its own beyond its driver's.
+proc arrival {pin} {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $late] || abs($late) > 1e6} {
+        utl::error FLW 208 "flat timing: no clock reaches [get_full_name $pin]"
+    }
+    return [list $early $late [expr {($early + $late) / 2.0}]]
+}
+
+proc spread {entries} {
+    set early [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 0}]]
+    set late [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 1}]]
+    set middles [lmap entry $entries {lindex $entry 2}]
+    set mean [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
+    set skew [expr {[tcl::mathfunc::max {*}$middles] - [tcl::mathfunc::min {*}$middles]}]
+    return [format "sinks %d early %.2f late %.2f mean %.2f skew %.2f" [llength $entries] $early $late $mean $skew]
+}
+
+if {[info exists ::env(FLAT_CLOCKS)] && $::env(FLAT_CLOCKS) ne ""} {
+    set sinks {}
+    foreach register [all_registers -clock core_clk -cells] {
+        if {1 in [lmap out [get_pins -of_objects $register -filter "direction == output"] {sta::is_clock $out}]} {
+            continue
+        }
+        set owner [lindex [split [get_full_name $register] /] 0]
+        if {$owner ni $partitions} {
+            set owner top
+        }
+        foreach pin [get_pins -of_objects $register -filter "direction == input"] {
+            if {[sta::is_clock $pin]} {
+                dict lappend sinks $owner [arrival $pin]
+            }
+        }
+    }
+
+    set lines {}
+    foreach partition $partitions {
+        set root [get_pins -of_objects [get_nets $partition/core_clk] -filter "direction == input && is_hierarchical == 0"]
+        if {![llength $root]} {
+            utl::error FLW 209 "flat timing: nothing behind the clock pin of $partition"
+        }
+        set entries [lmap pin $root {arrival $pin}]
+        set early [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 0}]]
+        set late [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 1}]]
+        if {![dict exists $sinks $partition]} {
+            utl::error FLW 210 "flat timing: no clock sinks in $partition"
+        }
+        lappend lines [format "partition %s pin early %.2f late %.2f mean %.2f %s" $partition $early $late \
+            [expr {($early + $late) / 2.0}] [spread [dict get $sinks $partition]]]
+    }
+    if {![dict exists $sinks top]} {
+        utl::error FLW 211 "flat timing: no clock sinks at the top"
+    }
+    lappend lines "top [spread [dict get $sinks top]]"
+    lappend lines "partitions [spread [concat {*}[lmap partition $partitions {dict get $sinks $partition}]]]"
+    lappend lines "all [spread [concat {*}[dict values $sinks]]]"
+
+    set channel [open $::env(FLAT_CLOCKS) w]
+    puts $channel [join $lines \n]
+    close $channel
+    puts "\nClock arrivals"
+    puts [join $lines \n]
+}
+
+# Summary last, so that a run cut short leaves none
+set channel [open $::env(FLAT_SUMMARY) w]
+puts $channel [join $summary \n]
+close $channel

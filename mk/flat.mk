@@ -1,0 +1,129 @@
+# Checks across both levels: flat timing, the clock budget table and each level's cell shares
+
+.PHONY: flat-timing clock-budget level-shares flat-selftest
+
+FLAT := $(BUILD)/flat
+FLAT_BANK_DB ?= $(BANK_RESULTS)/6_final.odb
+FLAT_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
+FLAT_PARTITIONS := u_bank0 u_bank1 u_bank2 u_bank3 g_bank4.u_bank4 g_bank5.u_bank5 g_bank6.u_bank6 g_bank7.u_bank7
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+FLAT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(MEMORIES:%=$(PLATFORM_DIR)/lef/%.lef)
+FLAT_LIBS_slow = $(STD_LIBS_SLOW) $(MEMORY_LIBS)
+FLAT_LIBS_fast = $(STD_LIBS_FAST) $(MEMORY_LIBS)
+
+# Limits
+HOLD_AREA_LIMIT ?= 7
+SLVT_LIMIT ?= 28
+PIN_SPREAD_LIMIT ?= 20
+# The partition latency budget that the 15 ps rule is judged against, in ps at the slow and fast
+# corners: partition clock pin to the mean of its flops and SRAM clock pins, as the levels agreed
+# once the bank was routed. plan (the plan's first 250 ps) and routed (the bank's own mean, with its
+# port's driving cell) are shown beside it in the table.
+PARTITION_BUDGET ?= 140/83
+
+# Each level's netlist and SPEF, written from its final database
+# $(call flat_views,DATABASE,NAME)
+define flat_views
+	mkdir -p $(FLAT)
+	FLOW_HOME=$(FLOW_HOME) STAGE_DB=$(1) VIEW_NETLIST=$(FLAT)/$(2).v VIEW_SPEF=$(FLAT)/$(2).spef \
+		$(PNR_RUN) flow/flat/level_views.tcl > $(FLAT)/$(2)_views.log 2>&1 || (tail -20 $(FLAT)/$(2)_views.log; false)
+endef
+
+$(FLAT)/louver_bank.v $(FLAT)/louver_bank.spef &: $(FLAT_BANK_DB) flow/flat/level_views.tcl
+	$(call flat_views,$<,louver_bank)
+
+$(FLAT)/louver_src.v $(FLAT)/louver_src.spef &: $(FLAT_TOP_DB) flow/flat/level_views.tcl
+	$(call flat_views,$<,louver_src)
+
+FLAT_VIEWS := $(foreach level,louver_bank louver_src,$(FLAT)/$(level).v $(FLAT)/$(level).spef)
+
+# One flat session at one mode and corner
+# $(call flat_session,MODE,CORNER,PARTITION PATHS,BANK SPEF,TOP NETLIST,SDC,OUTPUT STEM)
+# The report stays as a log until the session ends cleanly, and the summary is written last.
+flat_session = mkdir -p $(dir $(7)) && rm -f $(7).sum $(7).clocks && \
+	{ FLAT_LEFS='$(FLAT_LEFS)' CORNER_LIBS='$(FLAT_LIBS_$(2))' BANK_NETLIST=$(FLAT)/louver_bank.v \
+	TOP_NETLIST=$(5) TOP_SPEF=$(FLAT)/louver_src.spef BANK_SPEF=$(4) BANK_PATHS='$(3)' \
+	DESIGN_SDC=$(6) SIGNOFF_MODE=$(1) FLAT_CORNER=$(2) FLAT_SUMMARY=$(7).sum \
+	FLAT_CLOCKS=$(if $(filter func,$(1)),$(7).clocks) \
+	$(PNR_RUN) flow/flat/flat_timing.tcl > $(7).log 2>&1 || { tail -20 $(7).log; false; }; } && \
+	mv $(7).log $(7).rpt
+
+$(FLAT)/timing_%.rpt: $(FLAT_VIEWS) $(SRC_SDC) flow/flat/flat_timing.tcl
+	$(call flat_session,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(FLAT_PARTITIONS),$(FLAT)/louver_bank.spef,$(FLAT)/louver_src.v,$(ROOT)/$(SRC_SDC),$(FLAT)/timing_$*)
+
+FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+
+# Verdicts are rerun on every call, so a miss keeps failing.
+# $(call flat_verdict,SUMMARY FILES,VERDICT FILE)
+flat_verdict = FLAT_SUMMARIES='$(1)' FLAT_VERDICT=$(2) tclsh flow/flat/timing_verdict.tcl
+
+flat-timing: $(FLAT_RUNS:%=$(FLAT)/timing_%.rpt)
+	$(call flat_verdict,$(FLAT_RUNS:%=$(FLAT)/timing_%.sum),$(FLAT)/timing.rpt)
+
+# Clock budget table
+FLAT_RUN_NAME = the flat run in build/flat on $(patsubst $(ROOT)/%,%,$(FLAT_TOP_DB)) and \
+	$(patsubst $(ROOT)/%,%,$(FLAT_BANK_DB)) at commit $$(git -C $(ROOT) rev-parse --short HEAD 2>/dev/null || echo none), \
+	$$(date -u +%Y-%m-%d)
+
+# $(call clock_budget,TABLE,MORE SETTINGS)
+clock_budget = FLAT_CLOCKS='slow $(FLAT)/timing_func_slow.clocks fast $(FLAT)/timing_func_fast.clocks' \
+	BANK_CLOCK_REPORTS='slow $(BANK_FINAL)/clock_slow.rpt fast $(BANK_FINAL)/clock_fast.rpt' \
+	FLAT_RUN="$(FLAT_RUN_NAME)" BUDGET_TABLE=$(1) PARTITION_BUDGET=$(PARTITION_BUDGET) \
+	PIN_SPREAD_LIMIT=$(PIN_SPREAD_LIMIT) $(2) tclsh flow/flat/clock_budget.tcl
+
+clock-budget: $(FLAT)/timing_func_slow.rpt $(FLAT)/timing_func_fast.rpt $(BANK_FINAL)/clock_slow.rpt \
+		$(BANK_FINAL)/clock_fast.rpt
+	$(call clock_budget,$(FLAT)/clock_budget.rst)
+
+# Hold-buffer area and SLVT share of each level
+# $(call level_shares,DATABASE,LEVEL,MORE SETTINGS)
+level_shares = LEVEL_NAME=$(2) STAGE_DB=$(1) HOLD_AREA_LIMIT=$(HOLD_AREA_LIMIT) SLVT_LIMIT=$(SLVT_LIMIT) $(3) \
+	$(PNR_RUN) flow/flat/level_shares.tcl
+
+level-shares: $(FLAT_BANK_DB) $(FLAT_TOP_DB)
+	@mkdir -p $(FLAT)
+	@status=0; for level in louver_bank:$(FLAT_BANK_DB) louver_src:$(FLAT_TOP_DB); do \
+		$(call level_shares,$${level#*:},$${level%%:*}) > $(FLAT)/shares_$${level%%:*}.log 2>&1 || status=1; \
+		grep -E '^(pass|FAIL) ' $(FLAT)/shares_$${level%%:*}.log || { tail -5 $(FLAT)/shares_$${level%%:*}.log; status=1; }; \
+	done; exit $$status
+
+# Bad inputs
+# Each case must fail, and on the item that it breaks.
+SELFTEST := $(FLAT)/selftest
+
+# $(call expect_failure,CASE,PATTERN IN THE LOG,COMMAND)
+define expect_failure
+	@mkdir -p $(SELFTEST); log=$(SELFTEST)/$(1).log; \
+	if ( $(3) ) > $$log 2>&1; then \
+		echo "FAIL  $(1): the check passed on a bad input"; exit 1; \
+	elif grep -qE '$(2)' $$log; then \
+		echo "pass  $(1): $$(grep -m1 -E '$(2)' $$log | cut -c1-150)"; \
+	else \
+		tail -n 3 $$log; echo "FAIL  $(1): the check failed, but not on '$(2)'"; exit 1; \
+	fi
+endef
+
+SELFTEST_PARTITIONS := $(filter-out g_bank7.u_bank7,$(FLAT_PARTITIONS))
+
+flat-selftest: $(FLAT_VIEWS) $(FLAT)/timing_func_slow.rpt $(FLAT)/timing_func_fast.rpt
+	@mkdir -p $(SELFTEST)
+	head -n $$(( $$(wc -l < $(FLAT)/louver_bank.spef) / 2 )) $(FLAT)/louver_bank.spef > $(SELFTEST)/cut.spef
+	sed 's/set core_period 833.3$$/set core_period 780.0/' $(SRC_SDC) > $(SELFTEST)/fast_clock.sdc
+	grep -q 'core_period 780.0' $(SELFTEST)/fast_clock.sdc
+	sed 's/ slow setup wns \([0-9.]*\) / slow setup wns -\1 /' $(FLAT)/timing_func_slow.sum > $(SELFTEST)/negative.sum
+	{ cat $(FLAT)/timing_func_slow.sum; echo 'func slow setup slack unknown'; } > $(SELFTEST)/unparsed.sum
+	head -n 5 $(FLAT)/timing_func_slow.clocks > $(SELFTEST)/cut.clocks
+	$(call expect_failure,spef_path_missing,FLW-0204,$(call flat_session,func,slow,$(SELFTEST_PARTITIONS),$(FLAT)/louver_bank.spef,$(FLAT)/louver_src.v,$(ROOT)/$(SRC_SDC),$(SELFTEST)/spef_path_missing_run))
+	$(call expect_failure,spef_cut,ERROR|FLW-0204,$(call flat_session,func,slow,$(FLAT_PARTITIONS),$(SELFTEST)/cut.spef,$(FLAT)/louver_src.v,$(ROOT)/$(SRC_SDC),$(SELFTEST)/spef_cut_run))
+	$(call expect_failure,netlist_missing,ERROR,$(call flat_session,func,slow,$(FLAT_PARTITIONS),$(FLAT)/louver_bank.spef,$(SELFTEST)/none.v,$(ROOT)/$(SRC_SDC),$(SELFTEST)/netlist_missing_run))
+	$(call expect_failure,setup_negative,^FAIL +func +slow +setup +-,$(call flat_session,func,slow,$(FLAT_PARTITIONS),$(FLAT)/louver_bank.spef,$(FLAT)/louver_src.v,$(SELFTEST)/fast_clock.sdc,$(SELFTEST)/setup_negative_run) && $(call flat_verdict,$(SELFTEST)/setup_negative_run.sum,$(SELFTEST)/setup_negative.rpt))
+	$(call expect_failure,summary_negative,^FAIL +func +slow +setup,$(call flat_verdict,$(SELFTEST)/negative.sum,$(SELFTEST)/negative.rpt))
+	$(call expect_failure,summary_unparsed,^FAIL +unparsed line,$(call flat_verdict,$(SELFTEST)/unparsed.sum,$(SELFTEST)/unparsed.rpt))
+	$(call expect_failure,summary_missing,^FAIL +no summary,$(call flat_verdict,$(SELFTEST)/none.sum,$(SELFTEST)/none.rpt))
+	$(call expect_failure,pin_spread_limit,^FAIL +slow +Partition clock pins. spread,$(call clock_budget,$(SELFTEST)/pin_spread.rst,PIN_SPREAD_LIMIT=1))
+	$(call expect_failure,clocks_cut,no top line|partitions at the,$(call clock_budget,$(SELFTEST)/cut.rst,FLAT_CLOCKS='slow $(SELFTEST)/cut.clocks fast $(FLAT)/timing_func_fast.clocks'))
+	$(call expect_failure,hold_area_limit,^FAIL louver_bank hold buffers,$(call level_shares,$(FLAT_BANK_DB),louver_bank,HOLD_AREA_LIMIT=1))
+	$(call expect_failure,slvt_limit,^FAIL louver_src SLVT,$(call level_shares,$(FLAT_TOP_DB),louver_src,SLVT_LIMIT=1))
