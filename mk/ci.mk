@@ -58,6 +58,7 @@ ci:
 	@$(CI_SHELL); step signoff-top-bench 'signoff run signoff/louver_src.toml --only lock,design,bench --out build/ci/top_bench && signoff_verdict'
 	@$(CI_SHELL); step signoff-bank-bench 'signoff run signoff/louver_bank.toml --only lock,design,bench --out build/ci/bank_bench && signoff_verdict'
 	@$(CI_SHELL); step signoff-top-mutants 'signoff run signoff/louver_src.toml --only mutants --out build/ci/top_mutants && signoff_verdict'
+	@$(CI_SHELL); step signoff-top-coverage 'signoff run signoff/louver_src.toml --only coverage --out build/ci/top_coverage && signoff_verdict'
 
 	@# Own tests
 	@$(CI_SHELL); for test in $(CI_TESTS); do step tests-$$test $(MAKE) --no-print-directory -C $(ROOT)/tests $$test; done

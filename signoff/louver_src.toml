@@ -37,7 +37,87 @@ gds = "build/louver_bank/final/louver_bank.gds"
 lib = { slow = "build/louver_bank/abstract/louver_bank_slow.lib", typical = "build/louver_bank/abstract/louver_bank_typical.lib", fast = "build/louver_bank/abstract/louver_bank_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "*u_bank*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched by location after synthesis"
+reason = "scan flops are swapped in and stitched by location after synthesis, and the top's chains end on the banks' scan_in pins, which a bank reads only while scan_en is high"
+
+# Inputs that the spine never reads
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[8]", "ahb_haddr[9]", "ahb_haddr[1*]", "ahb_haddr[2*]", "ahb_haddr[30]", "ahb_haddr[31]",
+  "ahb_htrans[0]", "ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
+reason = "the AHB-Lite slave decodes address bits 7:0 and NONSEQ from htrans[1] alone, and ignores burst, protection and lock"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]",
+  "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[2*]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no register is wider than 12 bits, and reserved bits are ignored on write"
+
+# Crossings between core_clk and fabric_clk, and the raw resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_handshake.request_line", "u_cdc_handshake.acknowledge_line", "u_cdc_handshake.core_armed"]
+reason = "the handshake's request, acknowledge and ready lines each reach the other domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_handshake.held_address", "u_cdc_handshake.held_write", "u_cdc_handshake.held_write_data"]
+reason = "the fabric side's held fields change only at launch, and the core side reads them only while its synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_handshake.read_hold"]
+to = ["u_ahb_slave.ahb_hrdata"]
+reason = "the core side's read value is held from its acknowledge on, and the slave loads it only once the synchronized acknowledge is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage_n", "u_core_reset_sync.rst_out_n"]
+modes = ["func"]
+reason = "core_rst_n is asserted asynchronously and released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["fabric_rst_n"]
+to = ["u_ahb_slave.reset_pending"]
+modes = ["func"]
+reason = "the raw fabric reset clears the slave's monitor of address phases in reset, so that the monitor is right from power-up; its release is not synchronized, and the monitor is not a synchronizer chain"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["u_fabric_reset_sync.stage_n", "u_fabric_reset_sync.rst_out_n"]
+modes = ["func"]
+reason = "fabric_rst_n is asserted asynchronously and released through the fabric reset synchronizer"
+
+# Supply bumps
+# The grid is fed at the 50 um bump array, VDD and VSS alternating, each bump at the nearest M9
+# strap of its net, within 3.2 um of the bump centre.
+[power]
+sources.VDD = [
+  ["M9", 26.600, 25.000], ["M9", 26.600, 125.000], ["M9", 26.600, 225.000], ["M9", 26.600, 325.000],
+  ["M9", 76.600, 75.000], ["M9", 76.600, 175.000], ["M9", 76.600, 275.000], ["M9", 76.600, 375.000],
+  ["M9", 126.600, 25.000], ["M9", 126.600, 125.000], ["M9", 126.600, 225.000], ["M9", 126.600, 325.000],
+  ["M9", 176.600, 75.000], ["M9", 176.600, 175.000], ["M9", 176.600, 275.000], ["M9", 176.600, 375.000],
+  ["M9", 226.600, 25.000], ["M9", 226.600, 125.000], ["M9", 226.600, 225.000], ["M9", 226.600, 325.000],
+  ["M9", 276.600, 75.000], ["M9", 276.600, 175.000], ["M9", 276.600, 275.000], ["M9", 276.600, 375.000],
+  ["M9", 326.600, 25.000], ["M9", 326.600, 125.000], ["M9", 326.600, 225.000], ["M9", 326.600, 325.000],
+  ["M9", 376.600, 75.000], ["M9", 376.600, 175.000], ["M9", 376.600, 275.000], ["M9", 376.600, 375.000],
+  ["M9", 426.600, 25.000], ["M9", 426.600, 125.000], ["M9", 426.600, 225.000], ["M9", 476.600, 75.000],
+  ["M9", 476.600, 175.000], ["M9", 476.600, 275.000]
+]
+sources.VSS = [
+  ["M9", 21.800, 75.000], ["M9", 21.800, 175.000], ["M9", 21.800, 275.000], ["M9", 21.800, 375.000],
+  ["M9", 71.800, 25.000], ["M9", 71.800, 125.000], ["M9", 71.800, 225.000], ["M9", 71.800, 325.000],
+  ["M9", 121.800, 75.000], ["M9", 121.800, 175.000], ["M9", 121.800, 275.000], ["M9", 121.800, 375.000],
+  ["M9", 171.800, 25.000], ["M9", 171.800, 125.000], ["M9", 171.800, 225.000], ["M9", 171.800, 325.000],
+  ["M9", 221.800, 75.000], ["M9", 221.800, 175.000], ["M9", 221.800, 275.000], ["M9", 221.800, 375.000],
+  ["M9", 271.800, 25.000], ["M9", 271.800, 125.000], ["M9", 271.800, 225.000], ["M9", 271.800, 325.000],
+  ["M9", 321.800, 75.000], ["M9", 321.800, 175.000], ["M9", 321.800, 275.000], ["M9", 321.800, 375.000],
+  ["M9", 371.800, 25.000], ["M9", 371.800, 125.000], ["M9", 371.800, 225.000], ["M9", 371.800, 325.000],
+  ["M9", 421.800, 75.000], ["M9", 421.800, 175.000], ["M9", 421.800, 275.000], ["M9", 471.800, 25.000],
+  ["M9", 471.800, 125.000], ["M9", 471.800, 225.000]
+]

@@ -54,5 +54,39 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(LOUVER_FLOW_DIR)/scan_stitch.tcl
 
+# Clock tree
+# The trunk, H-tree and partition taps are placed by hand, and the tree builder fans out only the
+# spine's flops below each column's root and the fabric clock. The spine's flops are then delayed
+# to the partitions' sinks, as far behind each partition clock pin as the bank's slow view gives,
+# or by the plan's 250 ps where the view has no clock tree path.
+export LOUVER_SDC = $(LOUVER_ROOT)/constraints/louver_src.sdc
+export LOUVER_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export LOUVER_COLUMN_BUFFER = BUFx12_ASAP7_75t_L
+export LOUVER_BANK_CLOCK_LATENCY = 250
+export LOUVER_CLOCK_DELAY_MAX = 16
+export LOUVER_PORT_BUFFER = BUFx4_ASAP7_75t_R
+export PRE_CTS_TCL = $(LOUVER_FLOW_DIR)/clock_trunk.tcl
+export POST_CTS_TCL = $(LOUVER_FLOW_DIR)/post_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_ARGS = -clk_nets {core_clk_column0 core_clk_column1 core_clk_column2 core_clk_column3 fabric_clk} \
+  -buf_list $(CTS_BUF_LIST) -root_buf $(CTS_BUF_LIST) -max_skew 30 -max_slew 60 -no_timing
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Timing repair
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(LOUVER_FLOW_DIR)/global_route.tcl
+
+# GDS merge
+# The bank's routed layout goes in once it exists, and until then the bank stays an empty cell of
+# its abstract.
+ifneq ($(wildcard $(BANK_GDS)),)
+export ADDITIONAL_GDS += $(BANK_GDS)
+else
+export GDS_ALLOW_EMPTY = fake.*|$(LOUVER_BANK_MASTER)
+endif
+
 # Reports
 export PRE_FINAL_REPORT_TCL = $(LOUVER_FLOW_DIR)/final_report.tcl

@@ -1,0 +1,117 @@
+# Top level back end: clock tree, routing, final layout and its picture
+
+.PHONY: top-cts top-grt top-route top-final top-picture
+
+TOP_REPORTS := $(TOP)/orfs/reports/asap7/louver_src/base
+TOP_LOGS := $(TOP)/orfs/logs/asap7/louver_src/base
+TOP_FINAL := $(TOP)/final
+TOP_IMAGE := $(ROOT)/doc/images/louver_src.png
+TOP_BANK_GDS := $(BANK)/final/louver_bank.gds
+TOP_ROUTER_SETTINGS := $(TOOLS_DIR)/router_settings.tcl
+
+# The GDS merge takes the bank's routed layout once there is one, and leaves the bank's abstract
+# as an empty cell until then.
+TOP_BACKEND_FLOW = $(TOP_FLOW) LOUVER_ROUTER_SETTINGS=$(TOP_ROUTER_SETTINGS) BANK_GDS=$(TOP_BANK_GDS)
+
+TOP_LIBS_slow = $(STD_LIBS_SLOW) $(MEMORY_LIBS) $(BANK_LIB_SLOW)
+TOP_LIBS_fast = $(STD_LIBS_FAST) $(MEMORY_LIBS) $(BANK_LIB_FAST)
+TOP_LIBS_typical = $(STD_LIBS_TYPICAL) $(MEMORY_LIBS) $(BANK_LIB_TYPICAL)
+TOP_VIEW_slow = $(BANK_LIB_SLOW)
+TOP_VIEW_fast = $(BANK_LIB_FAST)
+TOP_VIEW_typical = $(BANK_LIB_TYPICAL)
+
+# $(call top_clock_report,DATABASE,CORNER,EXTRACT): insertion delay to each partition clock pin and to
+# the spine's flops, the skew over both levels and the worst slacks at one corner
+define top_clock_report
+	FLOW_HOME=$(FLOW_HOME) LOUVER_FLOW_DIR=$(ROOT)/flow/louver_src STAGE_DB=$(1) DESIGN_SDC=$(ROOT)/$(SRC_SDC) \
+		CORNER_LIBS='$(TOP_LIBS_$(2))' VIEW_LIB=$(TOP_VIEW_$(2)) STAGE_EXTRACT=$(3) \
+		$(PNR_RUN) flow/louver_src/clock_report.tcl > $@.log 2>&1 || (tail -20 $@.log; false)
+	mv $@.log $@
+	grep -E '^(partition pins|partition sinks|spine|skew|latest|fabric|worst|tns)' $@
+endef
+
+# Every flow script and setting is in the floorplan's digest already, so each later stage's digest
+# follows the one before it and adds what only it reads.
+
+# Clock tree and timing repair
+$(TOP)/cts.sha256: $(TOP)/place.sha256 FORCE
+	$(call digest,$(TOP)/place.sha256 $(TOP_ROUTER_SETTINGS),cts)
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP)/cts.sha256 $(TOP_RESULTS)/3_place.odb
+	$(TOP_BACKEND_FLOW) do-cts
+
+$(TOP)/cts.rpt: $(TOP_RESULTS)/4_cts.odb
+	STAGE_TREE=1 $(call stage_report,$<,$(SRC_SDC),$(TOP_LIBS_slow))
+
+$(TOP)/cts_hold.rpt: $(TOP_RESULTS)/4_cts.odb
+	STAGE_TREE=1 $(call stage_report,$<,$(SRC_SDC),$(TOP_LIBS_fast))
+
+$(TOP)/cts_clock_%.rpt: $(TOP_RESULTS)/4_cts.odb flow/louver_src/clock_report.tcl
+	$(call top_clock_report,$<,$*,0)
+
+top-cts: $(TOP_RESULTS)/4_cts.odb $(TOP)/cts.rpt $(TOP)/cts_hold.rpt $(TOP)/cts_clock_slow.rpt \
+	$(TOP)/cts_clock_fast.rpt
+
+# Global routing with its repair
+# The flow stops here when global routing overflows.
+$(TOP)/grt.sha256: $(TOP)/cts.sha256 FORCE
+	$(call digest,$(TOP)/cts.sha256,grt)
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP)/grt.sha256 $(TOP_RESULTS)/4_cts.odb
+	$(TOP_BACKEND_FLOW) do-grt
+	@grep -A12 'GRT-0096' $(TOP_LOGS)/5_1_grt.log | grep -E '^(M[0-9]|Total)' || true
+
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+
+# Detailed routing and fill
+$(TOP)/route.sha256: $(TOP)/grt.sha256 FORCE
+	$(call digest,$(TOP)/grt.sha256,route)
+
+$(TOP_RESULTS)/5_route.odb: $(TOP)/route.sha256 $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_BACKEND_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@echo "router violations: $$(grep -c 'violation type' $(TOP_REPORTS)/5_route_drc.rpt || true)"
+
+$(TOP)/route.rpt: $(TOP_RESULTS)/5_route.odb
+	STAGE_TREE=1 STAGE_EXTRACT=1 $(call stage_report,$<,$(SRC_SDC),$(TOP_LIBS_slow))
+
+top-route: $(TOP_RESULTS)/5_route.odb $(TOP)/route.rpt
+
+# Final database, DEF and GDS, at the paths that sign-off reads
+$(TOP)/final.sha256: $(TOP)/route.sha256 FORCE
+	$(call digest,$(TOP)/route.sha256 $(wildcard $(TOP_BANK_GDS)),final)
+
+$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds &: $(TOP)/final.sha256 \
+		$(TOP_RESULTS)/5_route.odb
+	$(TOP_BACKEND_FLOW) do-finish do-gds
+
+$(TOP_FINAL)/louver_src.def: $(TOP_RESULTS)/6_final.def
+	mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_FINAL)/louver_src.gds: $(TOP_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_FINAL)/setup.rpt: $(TOP_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	STAGE_TREE=1 STAGE_EXTRACT=1 $(call stage_report,$<,$(SRC_SDC),$(TOP_LIBS_slow))
+
+$(TOP_FINAL)/hold.rpt: $(TOP_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	STAGE_TREE=1 STAGE_EXTRACT=1 $(call stage_report,$<,$(SRC_SDC),$(TOP_LIBS_fast))
+
+$(TOP_FINAL)/clock_%.rpt: $(TOP_RESULTS)/6_final.odb flow/louver_src/clock_report.tcl
+	mkdir -p $(@D)
+	$(call top_clock_report,$<,$*,1)
+
+top-final: $(TOP_FINAL)/louver_src.def $(TOP_FINAL)/louver_src.gds $(TOP_FINAL)/setup.rpt $(TOP_FINAL)/hold.rpt \
+	$(TOP_FINAL)/clock_slow.rpt $(TOP_FINAL)/clock_fast.rpt $(TOP_FINAL)/clock_typical.rpt
+
+# Picture of the routed top for the README
+$(TOP_IMAGE): $(TOP_FINAL)/louver_src.def flow/louver_src/layout_image.tcl
+	mkdir -p $(@D)
+	FLOW_HOME=$(FLOW_HOME) BANK_LEF=$(BANK_LEF) LAYOUT_DEF=$< LAYOUT_IMAGE=$@ IMAGE_WIDTH=600 \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/louver_src/layout_image.tcl \
+		> $(TOP_FINAL)/image.log 2>&1 || (tail -20 $(TOP_FINAL)/image.log; false)
+
+top-picture: $(TOP_IMAGE)
