@@ -88,9 +88,9 @@ if {[llength $delay_cells]} {
 }
 
 # Input port buffers
-# Sign-off wants a buffer between each switching port and the logic, and the placement's port
-# buffering passed over ld_out_ready. An input that still meets logic gets a buffer at its pin, kept
-# through the repairs that follow.
+# Sign-off wants a buffer between each switching port and the logic, and after placement a few
+# load and drain inputs (ld_out_ready, some ld_in_data bits) meet logic directly. An input that
+# still does gets a buffer at its pin, kept through the repairs that follow.
 set port_buffer [[ord::get_db] findMaster $::env(LOUVER_PORT_BUFFER)]
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]

@@ -1,0 +1,226 @@
+Louver-SRC implementation plan
+==============================
+
+Louver-SRC is the scatter-reduce memory controller of the sparse-tensor accelerator. Eight tiles send
+it updates, each a 32-bit row and a 32-bit value, and it applies every update to that row's
+destination value with INT32 add, min or max, or FP32 add, min or max. A three-stage butterfly on an
+east-west spine steers each update to one of eight bank partitions, which file updates into row-range
+bins and then apply them in row order. Software loads and drains the destination rows over a 256-bit
+port and sets the operation over AHB-Lite. The die carries 16 copies, one per HBM channel pair.
+
+The block is built in ASAP7 at 1.2 GHz. The bank partition ``louver_bank`` is hardened once and placed
+eight times (``u_bank0`` to ``u_bank7``) north and south of the spine, which holds the top level
+``louver_src``. The ports, registers and behaviour are specified in *Louver-SRC interface*, and the
+review of this plan is kept in *Design review*.
+
+Sizes
+-----
+
+``NUM_BANKS`` is 8, and the architecture accepts 4 to 8. A bank's size does not depend on it, and
+fewer banks only shrink the spine, so 8 stays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - First synthesis
+     - Ceiling in the limits
+   * - ``louver_bank``
+     - 28,000
+     - 5,744 (1,214 registers, 9 clock gates, 12 SRAMs)
+     - 56,000
+   * - ``louver_src``
+     - 35,000
+     - 41,791 (14,304 registers, with the partitions as black boxes)
+     - 70,000
+
+The planned sizes came from an estimate of 0.13 um2 a cell before any RTL existed. The first
+synthesis of the bank gives a fifth of that, because a bank is mostly SRAM: the input buffer, the bin
+counters and a six-stage apply pipeline with one FP32 adder are all the logic it needs. We keep the
+function as specified and correct the planned size of a bank to about 6,000 cells. The top comes out
+a fifth over its plan, mostly in the butterfly's split queues (12 switches with four 2-entry queues of
+65 bits each) and the ingress buffers. Both stay inside the locked ceilings. The cell reports are
+``build/LEVEL/cells.rpt`` (``make bank-synth``, ``make top-synth``).
+
+Outlines
+--------
+
+The bank is 83.16 x 123.12 um. Its SRAMs set the outline: the row of eight destination register files
+with their pin channels fixes the width, and the two bin SRAM columns plus that row fix the height.
+SRAMs take 5,056 um2 of the 10,239 um2 core, so the bank starts at 56.5% utilization from the
+synthesized area and 59.8% once placed, under the specified 62%, because a tighter outline would push
+a bin SRAM column into the destination row. The routed bank is at 60.2%.
+
+The top is 511.434 x 393.390 um less a northeast notch of 102.276 x 98.280 um, 191,141 um2. The notch
+sets the height, since the northeast partition must sit below it with the east spine segment at least
+40 um tall. The spine is 138.51 um tall and the east segment 40.25 um. The derivation, the partition
+positions and the pins are in *Top-level floorplan*.
+
+Data flow and pipeline
+----------------------
+
+An update passes these registers from the ingress pins to its bin SRAM. With no contention it is
+written at edge 7, inside the specified 8 edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Unit
+   * - 0
+     - Pin register (the 8-entry credit FIFO falls through when empty)
+     - ``ingress_port``
+   * - 1 to 3
+     - Switch stages, steering by bank bits 2, 1 and 0
+     - ``butterfly_switch``
+   * - 4
+     - Spine register toward the partition's column
+     - ``spine_pipe``
+   * - 5
+     - Partition input register (the 8-entry buffer falls through when empty)
+     - ``bank_ingress``
+   * - 6
+     - Bin address register
+     - ``bin_manager``
+   * - 7
+     - Bin SRAM write
+     - ``bin_sram``
+
+The credit loops set the buffer depths. A tile's credit returns three cycles after its flit leaves
+the port buffer, so 8 credits cover the loop with room to spare. Between switch stages the loop is two
+cycles, which two-entry queues cover at full rate. The bank link's loop (stage-3 output, spine
+register, partition input register, credit register, credit return) is four cycles with the real
+bank, against eight credits.
+
+Each switch input holds two 2-entry queues, one per output, so a flit blocked at one output never
+holds a flit for the other. The review's cycle model gives 0.74 updates per bank per cycle with
+uniform destinations against the specified 0.6; the testbench's workload run measures the RTL.
+
+Bank partition
+--------------
+
+Each bank owns the rows whose index modulo ``NUM_BANKS`` equals its number. Its 2,048 local rows
+are divided into eight bins of 256 rows (local row bits 10 to 8). The four bin SRAMs (256x64) form two
+sets of two, one filling while the other drains, with bins 0 to 3 in one SRAM and 4 to 7 in the other.
+A bin entry carries the local row and the value. The sets swap when the draining set is empty and a
+superstep has ended, a bin has reached ``THRESHOLD``, or the APPLY exit sequence asks for a flush. A
+bin that reaches ``THRESHOLD`` while the draining set is busy stops filing, and the bank withholds link
+credits until the swap.
+
+The apply pipeline drains the bins in bin order at one entry a cycle. It reads the destination word
+from one of eight 128x64 register files (local row ``r`` in file ``r[10:8]``, word ``r[7:1]``, half
+``r[0]``), applies the operation and writes the half back under a write mask.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - A1
+     - Bin SRAM read issued
+   * - A2
+     - Bin entry registered
+   * - A3
+     - Destination read issued
+   * - A4
+     - Word and half select, forward compare, registered
+   * - A5
+     - Operation unit (FP32 add continues in A5b)
+   * - A6
+     - Write register, masked write
+
+Every result passes A5b, then A6, then three history registers. The forward compare in A4 looks at
+every younger result that the SRAM word can miss, so the loop through the operation unit is one cycle.
+An FP32 add right behind an FP32 add to the same row waits one cycle. The third history register exists
+for that wait, because the update held in A3 then has a read one cycle old (design-review case R14).
+The apply model of *Protocol models* checks the rule cycle by cycle.
+
+Clocks
+------
+
+``core_clk`` runs at 1.2 GHz (833.3 ps) and ``fabric_clk`` at 600 MHz (1666.7 ps), asynchronous to each
+other. The fabric clock reaches only the AHB-Lite slave and its side of the handshake. In the scan
+shift mode both run at 10 ns with ``scan_en`` high.
+
+.. list-table:: Clock latency budget, and the routed design in the flat run at the slow corner
+   :header-rows: 1
+
+   * - Segment
+     - Budget
+     - Routed
+   * - ``core_clk`` pin to each partition clock pin
+     - 300 ps, the eight within 20 ps of each other
+     - 202 to 207 ps, 4.8 ps apart
+   * - Partition clock pin to the mean of its flops and SRAM clock pins
+     - 140 ps at the slow corner and 83 ps at the fast one, each instance within 15 ps
+     - 135.8 to 141.4 ps (fast 81.0 to 84.3 ps)
+   * - ``core_clk`` pin to the top's flops
+     - mean within 60 ps of the partitions' sinks
+     - 354.8 ps, 10.3 ps after them
+   * - Any sink
+     - at most 650 ps
+     - 392.7 ps
+   * - Skew
+     - 60 ps in a partition, 120 ps across both levels
+     - 14.3 ps, 33.2 ps
+
+The plan first gave the partition 250 ps and its pin 300 ps, which add up to 550 ps and leave 100 ps
+of the 650 ps limit for the spread between instances and corners. The routed partition tree is an
+LVT tree of BUFx12 on M5 and needs far less, so the partition latency budget was set from it once the
+bank was routed, and the top balances its own flops to the partitions' real sinks. Inside a partition
+every SRAM clock pin (25 fF, two of them on a destination register file) stays a sink of the tree
+behind its own clock buffer at the pin, balanced with the flops (R5). At the top a trunk runs from the
+north clock pin down the middle channel, and an H-tree along the spine taps a quarter and an eighth of
+the row's width from the trunk's foot, so the four columns see equal wire (R10). The table's
+figures come from ``make clock-budget``, whose generated table is kept with the run records as
+*Clock budget*.
+
+Partition ports are registered on both sides of the boundary. The partition constraints give every
+port 400 ps of outside delay against the mean clock arrival, which leaves the top 400 ps less
+uncertainty and setup for its hop from the spine register to the partition pin (R12).
+
+Power
+-----
+
+The specified static IR drop of 3% per rail is shared between the levels, since their drops add: 1%
+inside a partition and 2% at the top. The partition uses M1 and M2 rails, M5 and M6 straps, M5 straps
+over the SRAMs' M4 supply bars and supply pins on M6. The top adds an M8 and M9 mesh fed from a 50 um
+bump array, with VDD and VSS alternating, and reaches the partitions' M6 pins through M7. For the drop
+we count 2.0 mW for each 256x64 bin SRAM and 2.5 mW for each 128x64 register file, 28 mW a bank and
+224 mW for the eight. Those SRAM figures are estimates, since the SRAM models are abstracts with a
+typical view only.
+
+Scan
+----
+
+Each partition has four chains. At the top, chain ``k`` below 32 passes through a share of the top's
+core flops and then chain ``k mod 4`` of bank ``k div 4``. Chain 32 holds the fabric flops, so the
+domains never share a chain and no lockup latch is needed. Clock gates take their test enable from
+``scan_en``. Flops are swapped for scan flops after the floorplan and stitched by location after
+global placement.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit FREEZE_COMMIT on, with these outlines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Area (um2)
+     - Notch
+   * - ``louver_bank``
+     - 83.16 x 123.12, die equal to core
+     - 10,238.66
+     - none
+   * - ``louver_src``
+     - 511.434 x 393.390
+     - 191,141
+     - 102.276 x 98.280 at the northeast corner, from (409.158, 295.110)
+
+After the freeze an RTL change needs a reason from a report, a review or a failing test, written in
+its commit message, and coverage runs in CI.
