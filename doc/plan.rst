@@ -204,7 +204,7 @@ global placement.
 RTL freeze
 ----------
 
-The RTL is frozen from commit FREEZE_COMMIT on, with these outlines:
+The RTL is frozen at commit 769dc96, its last change, with these outlines:
 
 .. list-table::
    :header-rows: 1
