@@ -93,7 +93,7 @@ top-level testbench (``+test=NAME``) and to the project's own tests in ``tests/`
      - The top's IR drop would leave out the partitions' 224 mW of SRAM power.
      - rejected
      - No change, because sign-off adds each hardened block's power from its own run.
-     - Top IR drop report, which must show the partitions' power (first full pass).
+     - Top IR drop run, which counts each partition with the 97.9 mW of its own run.
    * - R14
      - Five FP32 adds V (row s), W, X (row r), Y (row r), Z (row s): Y waits for X's sum while V
        moves on, so Z reads the old word after V has left the forward history, and Z's write wipes

@@ -162,18 +162,29 @@ carry only power.
      - 0.12, 0.072, 10.8 and 0.288, 0.096, 10.8
      - spine straps down to the rails
    * - M7
-     - 0.544, 0.544, 10.0
+     - 0.544, 0.544, 5.0
      - everywhere, joins the partitions' M6 pins (vias at a 0.078 um cut pitch)
    * - M8, M9
-     - 1.6, 3.2, 10.0
-     - mesh, every fifth pair centred on a bump row or column (M8 to M9 vias at 0.114 um)
+     - 2.0, 1.0, 6.25
+     - mesh, every eighth pair centred on a bump row or column (M8 to M9 vias at 0.114 um)
 
 The bumps stand on a 50 um array starting at (25, 25) um, VDD and VSS alternating like a
-checkerboard (VDD where the column and row indices add up to an even number). Under each bump the
-VDD strap lies 2.4 um below or west of the centre and the VSS strap 2.4 um above or east, so both
-rails pass under every 16 um pad. Of the 80 sites, the 4 in the notch are left out, which leaves 38
-bumps on each rail. ``pdn.tcl`` prints each one as a source point (layer, x and y on its net's M9
-strap) for the IR-drop run. The platform gives M8 and M9 no resistance, so the final report sets
+checkerboard (VDD where the column and row indices add up to an even number). Of the 80 sites, the 4
+in the notch are left out, which leaves 38 bumps on each rail. The mesh pair under a bump column has
+its VSS strap 1.5 um west of the centre and its VDD strap 1.5 um east, and the next strap of each
+net lies 4.75 um to the other side, so a 16 um bump pad covers two straps of its own net. The pad
+sits above M9 and joins only the straps of its own net. For the IR-drop run we feed each bump at
+points 2 um apart along those straps, inside the pad's outline, rather than at one point, since a
+single point on a strap of the thin M9 puts the whole bump current through one spot that the real
+pad does not have. ``bump_sources.py`` writes the points from the routed DEF (``make
+bump-sources``), and CI fails when the committed list no longer matches the grid.
+
+The partitions draw most of the top's current: each counts with the 97.9 mW of its own sign-off run,
+0.78 W for the eight against 39 mW for the spine. That current enters the partitions' M6 pins from
+M7, so M7 runs at a 5 um pitch and M8 and M9 are as wide as their width rule allows. With the first
+grid (M7 at 10 um, M8 and M9 1.6 um wide at 10 um) the drop was 6.2% on VDD, at the centre of the
+south partitions.
+The platform gives M8 and M9 no resistance, so the final report sets
 them to the extraction rules' 8.4e-3 and 8.9e-3 ohm a square (``final_report.tcl``).
 
 Clock

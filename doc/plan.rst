@@ -190,7 +190,10 @@ over the SRAMs' M4 supply bars and supply pins on M6. The top adds an M8 and M9 
 bump array, with VDD and VSS alternating, and reaches the partitions' M6 pins through M7. For the drop
 we count 2.0 mW for each 256x64 bin SRAM and 2.5 mW for each 128x64 register file, 28 mW a bank and
 224 mW for the eight. Those SRAM figures are estimates, since the SRAM models are abstracts with a
-typical view only.
+typical view only. Sign-off adds them to the power that the SRAMs' Liberty views give for their clock
+pins (about 6.5 mW for a register file and 3.4 mW for a bin SRAM at 1.2 GHz), so a bank's SRAMs count
+94 mW and the whole bank 97.9 mW in its own run, and the top carries 0.78 W for the eight. The drop
+figures are therefore on the high side of the specified estimate.
 
 Scan
 ----

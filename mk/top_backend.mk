@@ -115,3 +115,22 @@ $(TOP_IMAGE): $(TOP_FINAL)/louver_src.def flow/louver_src/layout_image.tcl
 		> $(TOP_FINAL)/image.log 2>&1 || (tail -20 $(TOP_FINAL)/image.log; false)
 
 top-picture: $(TOP_IMAGE)
+
+# Feed points of the supply bumps for the IR-drop run, from the routed grid
+BUMP_SOURCES := signoff/louver_src.bumps.toml
+
+.PHONY: bump-sources bump-sources-check
+bump-sources: $(TOP_FINAL)/louver_src.def
+	python3 flow/louver_src/bump_sources.py $< $(BUMP_SOURCES)
+
+# The committed list must match the grid that the flow builds now
+bump-sources-check: $(TOP_FINAL)/louver_src.def
+	python3 flow/louver_src/bump_sources.py $< $(TOP_FINAL)/bumps.toml
+	diff -q $(TOP_FINAL)/bumps.toml $(BUMP_SOURCES) || \
+		(echo "bump sources: $(BUMP_SOURCES) does not match the routed grid; run make bump-sources"; false)
+
+# The check must refuse a list that is one point off
+.PHONY: bump-sources-selftest
+bump-sources-selftest: $(TOP_FINAL)/louver_src.def
+	sed '0,/"M9", /s/"M9", \([0-9.]*\), /"M9", 1\1, /' $(BUMP_SOURCES) > $(TOP_FINAL)/bumps_bad.toml
+	! $(MAKE) --no-print-directory bump-sources-check BUMP_SOURCES=$(TOP_FINAL)/bumps_bad.toml

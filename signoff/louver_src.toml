@@ -1,5 +1,5 @@
 # Top level: spine, ports and control around eight bank partitions
-include = "signoff/louver_src.limits.toml"
+include = ["signoff/louver_src.limits.toml", "signoff/louver_src.bumps.toml"]
 design = "designs/louver_src.json"
 patience = 3
 
@@ -92,32 +92,3 @@ from = ["fabric_rst_n"]
 to = ["u_fabric_reset_sync.stage_n", "u_fabric_reset_sync.rst_out_n"]
 modes = ["func"]
 reason = "fabric_rst_n is asserted asynchronously and released through the fabric reset synchronizer"
-
-# Supply bumps
-# The grid is fed at the 50 um bump array, VDD and VSS alternating, each bump at the nearest M9
-# strap of its net, within 3.2 um of the bump centre.
-[power]
-sources.VDD = [
-  ["M9", 26.600, 25.000], ["M9", 26.600, 125.000], ["M9", 26.600, 225.000], ["M9", 26.600, 325.000],
-  ["M9", 76.600, 75.000], ["M9", 76.600, 175.000], ["M9", 76.600, 275.000], ["M9", 76.600, 375.000],
-  ["M9", 126.600, 25.000], ["M9", 126.600, 125.000], ["M9", 126.600, 225.000], ["M9", 126.600, 325.000],
-  ["M9", 176.600, 75.000], ["M9", 176.600, 175.000], ["M9", 176.600, 275.000], ["M9", 176.600, 375.000],
-  ["M9", 226.600, 25.000], ["M9", 226.600, 125.000], ["M9", 226.600, 225.000], ["M9", 226.600, 325.000],
-  ["M9", 276.600, 75.000], ["M9", 276.600, 175.000], ["M9", 276.600, 275.000], ["M9", 276.600, 375.000],
-  ["M9", 326.600, 25.000], ["M9", 326.600, 125.000], ["M9", 326.600, 225.000], ["M9", 326.600, 325.000],
-  ["M9", 376.600, 75.000], ["M9", 376.600, 175.000], ["M9", 376.600, 275.000], ["M9", 376.600, 375.000],
-  ["M9", 426.600, 25.000], ["M9", 426.600, 125.000], ["M9", 426.600, 225.000], ["M9", 476.600, 75.000],
-  ["M9", 476.600, 175.000], ["M9", 476.600, 275.000]
-]
-sources.VSS = [
-  ["M9", 21.800, 75.000], ["M9", 21.800, 175.000], ["M9", 21.800, 275.000], ["M9", 21.800, 375.000],
-  ["M9", 71.800, 25.000], ["M9", 71.800, 125.000], ["M9", 71.800, 225.000], ["M9", 71.800, 325.000],
-  ["M9", 121.800, 75.000], ["M9", 121.800, 175.000], ["M9", 121.800, 275.000], ["M9", 121.800, 375.000],
-  ["M9", 171.800, 25.000], ["M9", 171.800, 125.000], ["M9", 171.800, 225.000], ["M9", 171.800, 325.000],
-  ["M9", 221.800, 75.000], ["M9", 221.800, 175.000], ["M9", 221.800, 275.000], ["M9", 221.800, 375.000],
-  ["M9", 271.800, 25.000], ["M9", 271.800, 125.000], ["M9", 271.800, 225.000], ["M9", 271.800, 325.000],
-  ["M9", 321.800, 75.000], ["M9", 321.800, 175.000], ["M9", 321.800, 275.000], ["M9", 321.800, 375.000],
-  ["M9", 371.800, 25.000], ["M9", 371.800, 125.000], ["M9", 371.800, 225.000], ["M9", 371.800, 325.000],
-  ["M9", 421.800, 75.000], ["M9", 421.800, 175.000], ["M9", 421.800, 275.000], ["M9", 471.800, 25.000],
-  ["M9", 471.800, 125.000], ["M9", 471.800, 225.000]
-]
