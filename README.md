@@ -12,56 +12,53 @@ placed eight times around the top level `louver_src`, 96 SRAMs in all.
 
 ## Targets and results
 
-Figures come from the layouts built at commit c7390d0 (the flow's inputs are unchanged since) and
-from the runs named in the last column, which `runs/` records. Setup is at the slow corner (SS,
+Figures come from the layouts built at commit 4f29999 (the bank's flow inputs are unchanged since
+commit c7390d0) and from the runs named in the last column, which `runs/` records. Setup is at the slow corner (SS,
 0.63 V, 100 C) and hold at the fast one, with extracted parasitics and 5% derates. SRAM timing and
 power rest on the macros' typical-only abstract views, so every figure that involves them is an
 estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.2 GHz, setup and hold met | bank +36.7 ps / +9.0 ps, top +57.8 ps / +12.0 ps, flat across both levels +38.5 ps / +5.9 ps | bank and top sign-off, `make flat-timing` |
+| Core clock | 1.2 GHz, setup and hold met | bank +36.7 ps / +9.0 ps, top +51.0 ps / +11.8 ps, flat across both levels +38.5 ps / +5.4 ps | bank and top sign-off, `make flat-timing` |
 | Fabric clock | 600 MHz | met in the top's sign-off slack check | top sign-off |
 | Modes | functional and scan shift at 100 MHz | both timed at every corner, shift setup +6.5 ns | top sign-off, flat run |
 | Port budgets | ingress 460/420, load and drain 330/330, AHB 750/750 ps | in the constraints against the mean clock arrival, checked by sign-off's sdc check at both levels | bank sign-off, CI early runs |
-| Insertion delay | at most 650 ps | 392.7 ps latest sink | `make clock-budget` |
-| Skew | 60 ps in a partition, 120 ps across | 14.3 ps, 33.2 ps | `make clock-budget` |
-| Partition clock pins | within 20 ps of each other | 202 to 207 ps, 4.8 ps apart | `make clock-budget` |
-| Partition latency budget | 140 ps (slow), each instance within 15 ps | 135.8 to 141.4 ps | `make clock-budget` |
+| Insertion delay | at most 650 ps | 408.4 ps latest sink | `make clock-budget` |
+| Skew | 60 ps in a partition, 120 ps across | 14.3 ps, 35.8 ps | `make clock-budget` |
+| Partition clock pins | within 20 ps of each other | 215.5 to 219.2 ps, 3.7 ps apart | `make clock-budget` |
+| Partition latency budget | 140 ps (slow), each instance within 15 ps | 135.9 to 143.6 ps | `make clock-budget` |
 | Hold buffers | under 7% of cell area per level | bank 3.1%, top 3.5% | `make level-shares` |
-| SLVT | at most 28% of cells per level | bank 6.4%, top 2.8% | `make level-shares` |
-| Static IR drop | 3% per rail, 1% in a partition and 2% at the top | bank 0.98%; top VDD 1.73%, **VSS 2.25%** | bank and top sign-off |
+| SLVT | at most 28% of cells per level | bank 6.4%, top 3.0% | `make level-shares` |
+| Static IR drop | 3% per rail, 1% in a partition and 2% at the top | bank 0.98%; top VDD 1.81%, VSS 1.78%, with each partition's 97.9 mW | bank and top sign-off |
 | Throughput | at least 0.6 updates per bank per cycle | 0.741 | testbench `workload` run |
 | Ingress to bin write | at most 8 edges | 7 edges | own test `latency` |
 | Utilization | partitions start at 62% | bank 59.4% placed, 60.2% routed | floorplan check, bank sign-off |
 | Channels | at most 12 um | 12 um | floorplan check |
 | Cells | 28,000 a partition, 35,000 at the top (plan) | 5,744 and 41,791 at synthesis | `make bank-synth top-synth` |
-| Sign-off | SIGNOFF PASS at both levels | bank **SIGNOFF PASS**; top not signed off | runs 005 and 006 |
+| Sign-off | SIGNOFF PASS at both levels | bank **SIGNOFF PASS**, top **SIGNOFF PASS** | runs 005 and 007 |
 
 ## Status
 
-The design is **not signed off**: the bank partition gives SIGNOFF PASS, and the top does not yet.
+Both levels give **SIGNOFF PASS**: the bank partition (run 005) and the top (run 007), each in a
+whole run of the sign-off command on its routed GDS.
 
 Closed: the specification, protocol models, RTL and testbench; both levels synthesized, placed,
-clocked, routed and merged to GDS at full size; the bank's whole sign-off run; flat timing across
+clocked, routed and merged to GDS at full size; both levels' whole sign-off runs; flat timing across
 both levels in every mode, the clock budget table for all eight instances, the hold-buffer and SLVT
 shares, the scan shift check of all 37 chains, the four-state reset check and the equivalence of each
 level's final netlist with the RTL. Coverage is 99.4% of lines and 99.3% of branches. The RTL is
 frozen (see the plan's section "RTL freeze").
 
-Open, each listed in `signoff/pending`:
-
-- The top's static drop on VSS is 2.25% against its 2% share. The bump array alternates the rails in
-  a checkerboard, so each rail's bumps stand 71 um apart, and the mesh sits off the bump centres.
-- The top's whole sign-off run did not finish in its session: DRC had done 107 of 416 windows and
-  already showed M5 width and M2 spacing markers in the spine that the router's own check passes.
-  Every other check of that run passed, except the drop above.
-- The run record of the top (`runs/signoff.csv`) waits for that whole run.
-- One own test stays in as a listed miss: no legal reset shows the fabric side's re-arm at the ports.
+Open, listed in `signoff/pending`: one own test stays in as a listed miss, since no legal reset shows
+the fabric side's re-arm at the ports.
 
 Known weaknesses: one mutant survives (extra reads of one destination SRAM that no port can see),
-hold margins are thin (bank +9.0 ps, flat +5.9 ps), the bank's IR drop is 0.98% of its 1% share on
-estimated SRAM power, and the top counts no power for the partitions yet.
+and hold margins are thin (bank +9.0 ps, top +11.8 ps, flat +5.4 ps). The IR drop leaves little
+margin at both levels (bank 0.98% of its 1%, top 1.81% of its 2%), on SRAM power that adds the
+specified estimates to the macros' own Liberty power. The top's DRC ran on a fifth of its windows, as
+sign-off draws them. Global routing of the top leaves two M4 edges one track over capacity, which
+detailed routing resolves.
 
 ## Building and testing
 
@@ -76,6 +73,7 @@ each step are listed in [tools/README.rst](tools/README.rst).
 | `make bank-place`, `make top-place` | placed databases, DEF and a slow-corner timing report |
 | `make bank-final`, `make top-final` | routed databases, DEF and GDS in `build/LEVEL/final/` |
 | `make bank-abstract` | the partition's LEF and a Liberty view per corner, for the top |
+| `make bump-sources` | the top's IR-drop feed points under each bump pad, from the routed grid, into `signoff/louver_src.bumps.toml` |
 | `make scan-check` | a shift through every scan chain of both levels |
 | `make -C tests all` | the own tests (latency, apply rate, four banks, four-state reset, self-checks) |
 | `make model` | the Murphi protocol models (outside CI; needs Debian's rumur) |
