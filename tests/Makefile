@@ -29,9 +29,9 @@ define expect_fail
 	  echo "FAIL  $(3) passed on a bad input"; exit 1; else echo "pass  $(3) fails on a bad input"; fi
 endef
 
-.PHONY: all bench bench_random latency apply_rate nb4 xprop rearm rearm_core rearm_fabric settle_core selfcheck clean
+.PHONY: all bench bench_random latency apply_rate dest_reads nb4 xprop rearm rearm_core rearm_fabric settle_core selfcheck clean
 
-all: bench latency apply_rate nb4 xprop selfcheck rearm_fabric
+all: bench latency apply_rate dest_reads nb4 xprop selfcheck rearm_fabric
 
 # Sign-off testbench, every run, with its time
 $(BUILD)/bench/sim: $(RTL) $(BENCH)
@@ -69,6 +69,23 @@ latency: $(BUILD)/probe/sim
 apply_rate: $(BUILD)/probe/sim
 	$(call expect_pass,$< +test=single_bank,$(BUILD)/probe/apply_rate.log,apply_rate)
 	@grep -h '^FIGURE' $(BUILD)/probe/apply_rate.log
+
+# One destination SRAM read a bank and cycle, over the workload on all eight banks
+dest_reads: $(BUILD)/probe/sim
+	$(call expect_pass,$< +test=workload,$(BUILD)/probe/dest_reads.log,dest_reads)
+	@grep -h '^FIGURE destination' $(BUILD)/probe/dest_reads.log
+
+# The probe on a copy in which destination SRAM 5 of every bank reads with every apply read
+DEST_READ_EDIT := s/(apply_read \&\& (a2_row\[10:8\] == 3'(s)))/(apply_read \&\& (a2_row[10:8] == 3'(s) || s == 5))/
+
+$(BUILD)/dest_reads_bad/sim: $(RTL) $(BENCH) louver_probe_tb.sv
+	@rm -rf $(BUILD)/dest_reads_bad && mkdir -p $(BUILD)/dest_reads_bad/rtl
+	@cp $(ROOT)/rtl/*.sv $(BUILD)/dest_reads_bad/rtl/
+	@sed -i "$(DEST_READ_EDIT)" $(BUILD)/dest_reads_bad/rtl/apply_pipeline.sv
+	@! cmp -s $(ROOT)/rtl/apply_pipeline.sv $(BUILD)/dest_reads_bad/rtl/apply_pipeline.sv \
+	  || { echo "FAIL  dest_reads: the read enable was not found in the apply pipeline"; exit 1; }
+	$(VERILATE) $(VFLAGS) --top-module louver_probe_tb $(subst $(ROOT)/rtl/,$(BUILD)/dest_reads_bad/rtl/,$(RTL)) $(BENCH) \
+	  $(CURDIR)/louver_probe_tb.sv --Mdir $(BUILD)/dest_reads_bad -o sim > $(BUILD)/dest_reads_bad/build.log 2>&1
 
 # The testbench on a four-bank block
 $(BUILD)/nb4/sim: $(RTL) $(BENCH) louver_src_nb4.sv
@@ -135,10 +152,11 @@ settle_core: $(BUILD)/settle_core/sim
 	  || { echo "FAIL  settle_core failed, but not on a write answered ERROR"; exit 1; }
 
 # Each check above fails once on a bad input
-selfcheck: $(BUILD)/probe/sim $(BUILD)/nb4/sim $(BUILD)/xprop/files.f rearm_core settle_core
+selfcheck: $(BUILD)/probe/sim $(BUILD)/nb4/sim $(BUILD)/xprop/files.f $(BUILD)/dest_reads_bad/sim rearm_core settle_core
 	$(call expect_fail,$(BUILD)/probe/sim +test=latency +latency_bound=3,$(BUILD)/probe/latency_bad.log,latency,BENCH PASS)
 	$(call expect_fail,$(BUILD)/probe/sim +test=single_bank +rate_bound=1.01,$(BUILD)/probe/apply_rate_bad.log,apply_rate,BENCH PASS)
 	$(call expect_fail,$(BUILD)/nb4/sim +banks=8 +test=load_drain,$(BUILD)/nb4/load_drain_bad.log,nb4,BENCH PASS)
+	$(call expect_fail,$(BUILD)/dest_reads_bad/sim +test=workload,$(BUILD)/dest_reads_bad/run.log,dest_reads,BENCH PASS)
 	@if [ -z '$(value four_state_sim)' ]; then echo "FAIL  xprop: no four-state simulator (four_state_sim) in the tools include"; exit 1; fi
 	@cd $(BUILD)/xprop && $(call four_state_sim,$(BUILD)/xprop/files.f,louver_xprop_tb,+skip_reset) > xprop_bad.log 2>&1; \
 	  if grep -q '^XPROP PASS' xprop_bad.log; then echo "FAIL  xprop passed on a bad input"; exit 1; \

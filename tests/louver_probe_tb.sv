@@ -1,4 +1,4 @@
-// Latency and single-bank rate probes around the top-level testbench
+// Latency, single-bank rate and destination read probes around the top-level testbench
 `timescale 1ns/1ps
 
 module louver_probe_tb;
@@ -12,6 +12,9 @@ module louver_probe_tb;
   int latency_samples;
   int latency_worst;
   bit [7:0] bin_write;
+  bit [7:0] dest_read [8];
+  longint dest_reads;
+  longint double_reads;
   longint window_cycles;
   longint link_updates;
   longint applied_updates;
@@ -35,8 +38,47 @@ module louver_probe_tb;
   assign bin_write[7] = |{tb.dut.g_bank7.u_bank7.u_bins.g_sram[0].u_sram.write_enable, tb.dut.g_bank7.u_bank7.u_bins.g_sram[1].u_sram.write_enable,
                           tb.dut.g_bank7.u_bank7.u_bins.g_sram[2].u_sram.write_enable, tb.dut.g_bank7.u_bank7.u_bins.g_sram[3].u_sram.write_enable};
 
+  // Destination SRAM read enables of each bank
+  // The apply pipeline and the load and drain lane read one destination SRAM of a bank at a time,
+  // since they share its read address. A second read in the same cycle wastes power and no port
+  // shows it, so it is counted here.
+  assign dest_read[0] = {tb.dut.u_bank0.u_apply.g_dest[7].u_sram.read_enable, tb.dut.u_bank0.u_apply.g_dest[6].u_sram.read_enable,
+                         tb.dut.u_bank0.u_apply.g_dest[5].u_sram.read_enable, tb.dut.u_bank0.u_apply.g_dest[4].u_sram.read_enable,
+                         tb.dut.u_bank0.u_apply.g_dest[3].u_sram.read_enable, tb.dut.u_bank0.u_apply.g_dest[2].u_sram.read_enable,
+                         tb.dut.u_bank0.u_apply.g_dest[1].u_sram.read_enable, tb.dut.u_bank0.u_apply.g_dest[0].u_sram.read_enable};
+  assign dest_read[1] = {tb.dut.u_bank1.u_apply.g_dest[7].u_sram.read_enable, tb.dut.u_bank1.u_apply.g_dest[6].u_sram.read_enable,
+                         tb.dut.u_bank1.u_apply.g_dest[5].u_sram.read_enable, tb.dut.u_bank1.u_apply.g_dest[4].u_sram.read_enable,
+                         tb.dut.u_bank1.u_apply.g_dest[3].u_sram.read_enable, tb.dut.u_bank1.u_apply.g_dest[2].u_sram.read_enable,
+                         tb.dut.u_bank1.u_apply.g_dest[1].u_sram.read_enable, tb.dut.u_bank1.u_apply.g_dest[0].u_sram.read_enable};
+  assign dest_read[2] = {tb.dut.u_bank2.u_apply.g_dest[7].u_sram.read_enable, tb.dut.u_bank2.u_apply.g_dest[6].u_sram.read_enable,
+                         tb.dut.u_bank2.u_apply.g_dest[5].u_sram.read_enable, tb.dut.u_bank2.u_apply.g_dest[4].u_sram.read_enable,
+                         tb.dut.u_bank2.u_apply.g_dest[3].u_sram.read_enable, tb.dut.u_bank2.u_apply.g_dest[2].u_sram.read_enable,
+                         tb.dut.u_bank2.u_apply.g_dest[1].u_sram.read_enable, tb.dut.u_bank2.u_apply.g_dest[0].u_sram.read_enable};
+  assign dest_read[3] = {tb.dut.u_bank3.u_apply.g_dest[7].u_sram.read_enable, tb.dut.u_bank3.u_apply.g_dest[6].u_sram.read_enable,
+                         tb.dut.u_bank3.u_apply.g_dest[5].u_sram.read_enable, tb.dut.u_bank3.u_apply.g_dest[4].u_sram.read_enable,
+                         tb.dut.u_bank3.u_apply.g_dest[3].u_sram.read_enable, tb.dut.u_bank3.u_apply.g_dest[2].u_sram.read_enable,
+                         tb.dut.u_bank3.u_apply.g_dest[1].u_sram.read_enable, tb.dut.u_bank3.u_apply.g_dest[0].u_sram.read_enable};
+  assign dest_read[4] = {tb.dut.g_bank4.u_bank4.u_apply.g_dest[7].u_sram.read_enable, tb.dut.g_bank4.u_bank4.u_apply.g_dest[6].u_sram.read_enable,
+                         tb.dut.g_bank4.u_bank4.u_apply.g_dest[5].u_sram.read_enable, tb.dut.g_bank4.u_bank4.u_apply.g_dest[4].u_sram.read_enable,
+                         tb.dut.g_bank4.u_bank4.u_apply.g_dest[3].u_sram.read_enable, tb.dut.g_bank4.u_bank4.u_apply.g_dest[2].u_sram.read_enable,
+                         tb.dut.g_bank4.u_bank4.u_apply.g_dest[1].u_sram.read_enable, tb.dut.g_bank4.u_bank4.u_apply.g_dest[0].u_sram.read_enable};
+  assign dest_read[5] = {tb.dut.g_bank5.u_bank5.u_apply.g_dest[7].u_sram.read_enable, tb.dut.g_bank5.u_bank5.u_apply.g_dest[6].u_sram.read_enable,
+                         tb.dut.g_bank5.u_bank5.u_apply.g_dest[5].u_sram.read_enable, tb.dut.g_bank5.u_bank5.u_apply.g_dest[4].u_sram.read_enable,
+                         tb.dut.g_bank5.u_bank5.u_apply.g_dest[3].u_sram.read_enable, tb.dut.g_bank5.u_bank5.u_apply.g_dest[2].u_sram.read_enable,
+                         tb.dut.g_bank5.u_bank5.u_apply.g_dest[1].u_sram.read_enable, tb.dut.g_bank5.u_bank5.u_apply.g_dest[0].u_sram.read_enable};
+  assign dest_read[6] = {tb.dut.g_bank6.u_bank6.u_apply.g_dest[7].u_sram.read_enable, tb.dut.g_bank6.u_bank6.u_apply.g_dest[6].u_sram.read_enable,
+                         tb.dut.g_bank6.u_bank6.u_apply.g_dest[5].u_sram.read_enable, tb.dut.g_bank6.u_bank6.u_apply.g_dest[4].u_sram.read_enable,
+                         tb.dut.g_bank6.u_bank6.u_apply.g_dest[3].u_sram.read_enable, tb.dut.g_bank6.u_bank6.u_apply.g_dest[2].u_sram.read_enable,
+                         tb.dut.g_bank6.u_bank6.u_apply.g_dest[1].u_sram.read_enable, tb.dut.g_bank6.u_bank6.u_apply.g_dest[0].u_sram.read_enable};
+  assign dest_read[7] = {tb.dut.g_bank7.u_bank7.u_apply.g_dest[7].u_sram.read_enable, tb.dut.g_bank7.u_bank7.u_apply.g_dest[6].u_sram.read_enable,
+                         tb.dut.g_bank7.u_bank7.u_apply.g_dest[5].u_sram.read_enable, tb.dut.g_bank7.u_bank7.u_apply.g_dest[4].u_sram.read_enable,
+                         tb.dut.g_bank7.u_bank7.u_apply.g_dest[3].u_sram.read_enable, tb.dut.g_bank7.u_bank7.u_apply.g_dest[2].u_sram.read_enable,
+                         tb.dut.g_bank7.u_bank7.u_apply.g_dest[1].u_sram.read_enable, tb.dut.g_bank7.u_bank7.u_apply.g_dest[0].u_sram.read_enable};
+
   initial begin
     cycle = 0;
+    dest_reads = 0;
+    double_reads = 0;
     latency_samples = 0;
     latency_worst = 0;
     window_cycles = 0;
@@ -84,7 +126,24 @@ module louver_probe_tb;
     end
   end
 
+  // Destination reads of every bank, in every run
+  always @(posedge tb.core_clk) begin
+    if (tb.core_rst_n) begin
+      for (int b = 0; b < 8; b++) begin
+        dest_reads += $countones(dest_read[b]);
+        if ($countones(dest_read[b]) > 1) begin
+          if (double_reads < 5)
+            $display("ERROR: bank %0d reads destination SRAMs %b in one cycle", b, dest_read[b]);
+          double_reads++;
+        end
+      end
+    end
+  end
+
   always @(tb.finishing) begin
+    $display("FIGURE destination_reads %0d, %0d cycles with two or more in a bank", dest_reads, double_reads);
+    if (double_reads > 0)
+      tb.errors++;
     if (tb.test_name == "latency") begin
       $display("FIGURE ingress_to_bin_edges %0d over %0d updates", latency_worst, latency_samples);
       if (latency_samples < 20 || latency_worst > latency_bound) begin

@@ -53,12 +53,13 @@ frozen (see the plan's section "RTL freeze").
 Open, listed in `signoff/pending`: one own test stays in as a listed miss, since no legal reset shows
 the fabric side's re-arm at the ports.
 
-Known weaknesses: one mutant survives (extra reads of one destination SRAM that no port can see),
-and hold margins are thin (bank +9.0 ps, top +11.8 ps, flat +5.4 ps). The IR drop leaves little
-margin at both levels (bank 0.98% of its 1%, top 1.81% of its 2%), on SRAM power that adds the
-specified estimates to the macros' own Liberty power. The top's DRC ran on a fifth of its windows, as
-sign-off draws them. Global routing of the top leaves two M4 edges one track over capacity, which
-detailed routing resolves.
+Known weaknesses: one mutant survives the sign-off testbench (extra reads of one destination SRAM,
+which no port can see), and the own test `dest_reads` catches that fault from inside the block. Hold
+margins are thin (bank +9.0 ps, top +11.8 ps, flat +5.4 ps). The IR drop leaves little margin at both
+levels (bank 0.98% of its 1%, top 1.81% of its 2%), on SRAM power that adds the specified estimates
+to the macros' own Liberty power. The top's DRC ran on a fifth of its windows, as sign-off draws
+them. Global routing of the top leaves two M4 edges one track over capacity, which detailed routing
+resolves.
 
 ## Building and testing
 
@@ -75,7 +76,7 @@ each step are listed in [tools/README.rst](tools/README.rst).
 | `make bank-abstract` | the partition's LEF and a Liberty view per corner, for the top |
 | `make bump-sources` | the top's IR-drop feed points under each bump pad, from the routed grid, into `signoff/louver_src.bumps.toml` |
 | `make scan-check` | a shift through every scan chain of both levels |
-| `make -C tests all` | the own tests (latency, apply rate, four banks, four-state reset, self-checks) |
+| `make -C tests all` | the own tests (latency, apply rate, destination reads, four banks, four-state reset, self-checks) |
 | `make model` | the Murphi protocol models (outside CI; needs Debian's rumur) |
 | `make ci` | everything CI runs, ending with `N passed, N failed` |
 | `signoff run signoff/louver_bank.toml` | the partition's sign-off; then the same for `louver_src` |
