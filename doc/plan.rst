@@ -152,19 +152,19 @@ shift mode both run at 10 ns with ``scan_en`` high.
      - Routed
    * - ``core_clk`` pin to each partition clock pin
      - 300 ps, the eight within 20 ps of each other
-     - 202 to 207 ps, 4.8 ps apart
+     - 215.5 to 219.2 ps, 3.7 ps apart
    * - Partition clock pin to the mean of its flops and SRAM clock pins
      - 140 ps at the slow corner and 83 ps at the fast one, each instance within 15 ps
-     - 135.8 to 141.4 ps (fast 81.0 to 84.3 ps)
+     - 135.9 to 143.6 ps (fast 81.0 to 85.6 ps)
    * - ``core_clk`` pin to the top's flops
      - mean within 60 ps of the partitions' sinks
-     - 354.8 ps, 10.3 ps after them
+     - 370.4 ps, 12.2 ps after them
    * - Any sink
      - at most 650 ps
-     - 392.7 ps
+     - 408.4 ps
    * - Skew
      - 60 ps in a partition, 120 ps across both levels
-     - 14.3 ps, 33.2 ps
+     - 14.3 ps, 35.8 ps
 
 The plan first gave the partition 250 ps and its pin 300 ps, which add up to 550 ps and leave 100 ps
 of the 650 ps limit for the spread between instances and corners. The routed partition tree is an
