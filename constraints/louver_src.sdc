@@ -150,7 +150,7 @@ set_input_delay {*}$fabric_outside -min 0 [get_ports fabric_rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $core_period
 # Removal against an input that has no clock means nothing, since reset_sync releases on its own edge.
 set_false_path -hold -from [get_ports core_rst_n]
-# fabric_rst_n likewise reaches only the fabric reset_sync and the AHB response, within one fabric cycle.
+# fabric_rst_n likewise reaches only the fabric reset_sync, within one fabric cycle.
 set_max_delay -ignore_clock_latency -from [get_ports fabric_rst_n] $fabric_period
 # Removal against an input that has no clock means nothing, since reset_sync releases on its own edge.
 set_false_path -hold -from [get_ports fabric_rst_n]

@@ -2,10 +2,11 @@ Design review
 =============
 
 The plan was reviewed before any design work by reviewers who had no part in it and who were given
-only the requirements and the plan. They worked concrete cases through it and reported the faults they
-could show. A second reading of the plan and the requirements added the cases S1 to S4. The table
-keeps each finding, its fix and the test or run that covers it. Test names refer to the runs of the
-top-level testbench (``+test=NAME``) and to the project's own tests in ``tests/``.
+only the requirements and the plan. They worked concrete cases through it and reported the faults
+they could show. A second reading of the plan and the requirements added the cases S1 to S4, and a
+reading of the landed design added S5. The table keeps each finding, its fix and the test or run
+that covers it. Test names refer to the runs of the top-level testbench (``+test=NAME``) and to the
+project's own tests in ``tests/``.
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +133,14 @@ top-level testbench (``+test=NAME``) and to the project's own tests in ``tests/`
      - A bus monitor outside the synchronized reset holds ``ahb_hreadyout`` low until the release and
        then gives the two-cycle ERROR response.
      - ``fabric_reset`` run, access in the first fabric cycle after the release.
+   * - S5
+     - The S4 monitor is cleared by the raw ``fabric_rst_n``. An address phase in the cycle of the
+       reset's release gives it an input of 1 while its clear is released, and since the release is
+       asynchronous the flop can go metastable while it drives ``ahb_hreadyout``. No timing check sees
+       it, since the path from the reset pin has no clock.
+     - serious
+     - The monitor is replaced by two flops without reset that sample only the bus and the synchronized
+       reset. An address phase taken while the slave is held in reset gets the two-cycle ERROR response
+       at once, and the raw reset reaches only the reset synchronizer, which the crossing check
+       confirms.
+     - Own test ``reset_release``, ``fabric_reset`` run, sign-off's crossing check.

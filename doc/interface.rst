@@ -33,7 +33,10 @@ Clocks and resets
      - Active low, asynchronous assertion. Resets the fabric domain.
 
 Each reset is synchronized inside its domain. Either reset may be asserted alone at any time, for any
-length of at least one cycle of its clock, and the other domain keeps running.
+length of at least one cycle of its clock, and the other domain keeps running. Both resets are also
+released asynchronously: the release may fall anywhere relative to the clock edges, so neither reset
+needs a source that is synchronous to ``core_clk`` or ``fabric_clk``. Inside the block each raw reset
+reaches only the two flops of its reset synchronizer, and all other logic sees the synchronized reset.
 
 Ingress ports
 -------------
@@ -195,8 +198,8 @@ both high) in these cases:
 - the fabric domain left reset less than 32 fabric cycles ago and the slave has not yet seen the
   handshake idle;
 - the address phase was taken while the slave's own logic was still held in reset (after
-  ``fabric_rst_n`` rises, the slave's logic stays in reset for two more fabric edges). The slave keeps
-  ``ahb_hreadyout`` low until its reset ends and then gives the ERROR response.
+  ``fabric_rst_n`` rises, the slave's logic stays in reset for two more fabric edges). The ERROR
+  response then follows at once, in the next two cycles.
 
 An ERROR response changes no register. Software is expected to retry.
 

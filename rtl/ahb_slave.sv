@@ -4,13 +4,11 @@
 // until the handshake is idle, launches one request to the core and waits for
 // its answer. A bad address or size, a core domain in reset and a handshake not
 // yet re-armed after a reset all end with the two-cycle ERROR response instead.
-// A small monitor outside the synchronized reset records an address phase taken
-// while the slave's own logic is still held in reset and has it end with ERROR
-// once that reset is released.
+// An address phase taken while the slave's own logic is still held in reset
+// gets the ERROR response at once, from two flops that need no reset.
 module ahb_slave (
   input  logic clk,
   input  logic rst_n,
-  input  logic rst_raw_n,
 
   // AHB-Lite
   input  logic ahb_hsel,
@@ -53,8 +51,8 @@ module ahb_slave (
   logic write;
   logic address_phase;
   logic transfer_ok;
-  logic reset_pending;
-  logic reset_pending_taken;
+  logic reset_error_first;
+  logic reset_error_second;
   logic [23:0] address_unused;
   logic [8:0] attributes_unused;
 
@@ -64,7 +62,6 @@ module ahb_slave (
 
   assign address_phase = ahb_hsel && ahb_htrans[1] && ahb_hready;
   assign transfer_ok = (ahb_haddr[1:0] == 2'b00) && (ahb_haddr[7:2] <= 6'd8) && (ahb_hsize == 3'd2) && core_ready && armed;
-  assign reset_pending_taken = reset_pending && (state == ST_IDLE);
 
   // Transfer state
   always_ff @(posedge clk) begin
@@ -73,9 +70,7 @@ module ahb_slave (
     end else begin
       case (state)
         ST_IDLE, ST_ERROR_SECOND: begin
-          if (reset_pending_taken) begin
-            state <= ST_ERROR_FIRST;
-          end else if (address_phase) begin
+          if (address_phase) begin
             state <= transfer_ok ? ST_WAIT : ST_ERROR_FIRST;
           end else begin
             state <= ST_IDLE;
@@ -127,20 +122,17 @@ module ahb_slave (
   end
 
   // Response
-  assign ahb_hreadyout = ((state == ST_IDLE) || (state == ST_ERROR_SECOND)) && !reset_pending;
-  assign ahb_hresp = (state == ST_ERROR_FIRST) || (state == ST_ERROR_SECOND);
+  assign ahb_hreadyout = ((state == ST_IDLE) || (state == ST_ERROR_SECOND)) && !reset_error_first;
+  assign ahb_hresp = (state == ST_ERROR_FIRST) || (state == ST_ERROR_SECOND) || reset_error_first || reset_error_second;
 
-  // Monitor of address phases during the slave's reset
-  // This flop is cleared by the raw fabric_rst_n, so it is correct from power-up
-  // and is armed from the moment the reset pin rises, two edges before the
-  // slave's own synchronous reset ends. It is a non-scan flop like those of
-  // reset_sync.
-  always_ff @(posedge clk or negedge rst_raw_n) begin
-    if (!rst_raw_n) begin
-      reset_pending <= 1'b0;
-    end else begin
-      reset_pending <= (reset_pending && !(rst_n && reset_pending_taken)) || (!rst_n && address_phase);
-    end
+  // Address phases during the slave's reset
+  // These flops sample only the bus and the synchronized reset, never the raw
+  // fabric_rst_n, so an asynchronous release can't leave them metastable. While
+  // the slave is held in reset the state register stays idle, and with the bus
+  // stalled by the first cycle no new address phase is taken before the second.
+  always_ff @(posedge clk) begin
+    reset_error_first <= address_phase && !rst_n;
+    reset_error_second <= reset_error_first;
   end
 
 endmodule

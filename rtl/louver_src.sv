@@ -415,7 +415,6 @@ module louver_src
   ahb_slave u_ahb_slave (
     .clk(fabric_clk),
     .rst_n(fabric_rst_sync_n),
-    .rst_raw_n(fabric_rst_n),
     .ahb_hsel(ahb_hsel),
     .ahb_haddr(ahb_haddr),
     .ahb_htrans(ahb_htrans),

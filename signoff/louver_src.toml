@@ -80,13 +80,6 @@ modes = ["func"]
 reason = "core_rst_n is asserted asynchronously and released through the core reset synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["fabric_rst_n"]
-to = ["u_ahb_slave.reset_pending"]
-modes = ["func"]
-reason = "the raw fabric reset clears the slave's monitor of address phases in reset, so that the monitor is right from power-up; its release is not synchronized, and the monitor is not a synchronizer chain"
-
-[[crossing]]
 scheme = "reset"
 from = ["fabric_rst_n"]
 to = ["u_fabric_reset_sync.stage_n", "u_fabric_reset_sync.rst_out_n"]
