@@ -29,9 +29,9 @@ define expect_fail
 	  echo "FAIL  $(3) passed on a bad input"; exit 1; else echo "pass  $(3) fails on a bad input"; fi
 endef
 
-.PHONY: all bench bench_random latency apply_rate dest_reads nb4 xprop rearm rearm_core rearm_fabric settle_core selfcheck clean
+.PHONY: all bench bench_random latency apply_rate dest_reads nb4 xprop reset_release rearm rearm_core rearm_fabric settle_core selfcheck clean
 
-all: bench latency apply_rate dest_reads nb4 xprop selfcheck rearm_fabric
+all: bench latency apply_rate dest_reads nb4 xprop reset_release selfcheck rearm_fabric
 
 # Sign-off testbench, every run, with its time
 $(BUILD)/bench/sim: $(RTL) $(BENCH)
@@ -111,6 +111,28 @@ xprop: $(BUILD)/xprop/files.f
 	@cd $(BUILD)/xprop && $(call four_state_sim,$<,louver_xprop_tb,) > xprop.log 2>&1; \
 	  grep -q '^XPROP PASS' xprop.log && echo "pass  xprop" || { tail -n 8 xprop.log; echo "FAIL  xprop"; exit 1; }
 
+# Fabric reset released at many phases of fabric_clk, in four states, with register
+# transfers from the cycle of the release
+$(BUILD)/reset_release/files.f: $(RTL) louver_reset_tb.sv
+	@mkdir -p $(BUILD)/reset_release
+	@printf '%s\n' $(RTL) $(CURDIR)/louver_reset_tb.sv > $@
+
+reset_release: $(BUILD)/reset_release/files.f
+	@if [ -z '$(value four_state_sim)' ]; then echo "FAIL  reset_release: no four-state simulator (four_state_sim) in the tools include"; exit 1; fi
+	$(call expect_pass,cd $(BUILD)/reset_release && $(call four_state_sim,$<,louver_reset_tb,),$(BUILD)/reset_release/run.log,reset_release)
+	@grep -h '^RESULT' $(BUILD)/reset_release/run.log
+
+# The same on a copy whose slave answers an address phase taken in its reset with OKAY
+RESET_ERROR_EDIT := s/reset_error_first <= address_phase \&\& !rst_n;/reset_error_first <= 1'b0;/
+
+$(BUILD)/reset_release_bad/files.f: $(RTL) louver_reset_tb.sv
+	@rm -rf $(BUILD)/reset_release_bad && mkdir -p $(BUILD)/reset_release_bad/rtl
+	@cp $(ROOT)/rtl/*.sv $(BUILD)/reset_release_bad/rtl/
+	@sed -i "$(RESET_ERROR_EDIT)" $(BUILD)/reset_release_bad/rtl/ahb_slave.sv
+	@! cmp -s $(ROOT)/rtl/ahb_slave.sv $(BUILD)/reset_release_bad/rtl/ahb_slave.sv \
+	  || { echo "FAIL  reset_release: the ERROR flop for address phases in reset was not found in the slave"; exit 1; }
+	@printf '%s\n' $(subst $(ROOT)/rtl/,$(BUILD)/reset_release_bad/rtl/,$(RTL)) $(CURDIR)/louver_reset_tb.sv > $@
+
 # The bench on copies of the block with the handshake re-arm taken out, one side at a
 # time; the reset runs must fail on both
 REARM_EDIT_fabric := s/armed <= armed || (quiet == QUIET_BITS'(QUIET_CYCLES));/armed <= 1'b1;/
@@ -152,7 +174,8 @@ settle_core: $(BUILD)/settle_core/sim
 	  || { echo "FAIL  settle_core failed, but not on a write answered ERROR"; exit 1; }
 
 # Each check above fails once on a bad input
-selfcheck: $(BUILD)/probe/sim $(BUILD)/nb4/sim $(BUILD)/xprop/files.f $(BUILD)/dest_reads_bad/sim rearm_core settle_core
+selfcheck: $(BUILD)/probe/sim $(BUILD)/nb4/sim $(BUILD)/xprop/files.f $(BUILD)/dest_reads_bad/sim $(BUILD)/reset_release_bad/files.f \
+	  rearm_core settle_core
 	$(call expect_fail,$(BUILD)/probe/sim +test=latency +latency_bound=3,$(BUILD)/probe/latency_bad.log,latency,BENCH PASS)
 	$(call expect_fail,$(BUILD)/probe/sim +test=single_bank +rate_bound=1.01,$(BUILD)/probe/apply_rate_bad.log,apply_rate,BENCH PASS)
 	$(call expect_fail,$(BUILD)/nb4/sim +banks=8 +test=load_drain,$(BUILD)/nb4/load_drain_bad.log,nb4,BENCH PASS)
@@ -161,6 +184,9 @@ selfcheck: $(BUILD)/probe/sim $(BUILD)/nb4/sim $(BUILD)/xprop/files.f $(BUILD)/d
 	@cd $(BUILD)/xprop && $(call four_state_sim,$(BUILD)/xprop/files.f,louver_xprop_tb,+skip_reset) > xprop_bad.log 2>&1; \
 	  if grep -q '^XPROP PASS' xprop_bad.log; then echo "FAIL  xprop passed on a bad input"; exit 1; \
 	  else echo "pass  xprop fails on a bad input"; fi
+	$(call expect_fail,cd $(BUILD)/reset_release_bad && $(call four_state_sim,$(BUILD)/reset_release_bad/files.f,louver_reset_tb,),$(BUILD)/reset_release_bad/run.log,reset_release,BENCH PASS)
+	@grep -q 'taken in reset: OKAY' $(BUILD)/reset_release_bad/run.log && grep -q 'answered OKAY at edge .* was lost' $(BUILD)/reset_release_bad/run.log \
+	  || { echo "FAIL  reset_release failed, but not on a write taken in reset, answered OKAY and lost"; exit 1; }
 
 clean:
 	rm -rf $(BUILD)
