@@ -84,11 +84,15 @@ $(BANK)/synth/inputs.sha256: FORCE
 $(BANK_NETLIST): $(BANK)/synth/inputs.sha256
 	rm -rf $(BANK)/synth/stages
 	$(call synthesize,louver_bank,$(BANK_RTL),$(BANK_SDC),$(BANK)/synth,,$(MEMORY_LIBS))
-	python3 flow/common/count_cells.py --level louver_bank --planned 28000 --ceiling 56000 \
-		$(BANK_NETLIST) > $(BANK)/cells.rpt
-	cat $(BANK)/cells.rpt
 
-bank-synth: $(BANK_NETLIST)
+# Cells and the synthesized area against the corrected plan of about 6,000 cells
+$(BANK)/cells.rpt: $(BANK_NETLIST) flow/common/count_cells.py
+	python3 flow/common/count_cells.py --level louver_bank --planned 6000 --ceiling 12000 \
+		$(BANK_NETLIST) --liberty $(STD_LIBS_SLOW) $(MEMORY_LIBS) > $@.new
+	mv $@.new $@
+	cat $@
+
+bank-synth: $(BANK_NETLIST) $(BANK)/cells.rpt
 
 BANK_FLOW_SCRIPTS = $(filter-out %/abstract.tcl,$(wildcard flow/louver_bank/*.tcl flow/louver_bank/*.mk))
 
@@ -162,11 +166,14 @@ $(TOP)/synth/inputs.sha256: $(BANK_LIB_SLOW) FORCE
 $(TOP_NETLIST): $(TOP)/synth/inputs.sha256
 	rm -rf $(TOP)/synth/stages
 	$(call synthesize,louver_src,$(SRC_RTL),$(SRC_SDC),$(TOP)/synth,louver_bank,$(MEMORY_LIBS) $(BANK_LIB_SLOW))
-	python3 flow/common/count_cells.py --level louver_src --planned 35000 --ceiling 70000 \
-		$(TOP_NETLIST) > $(TOP)/cells.rpt
-	cat $(TOP)/cells.rpt
 
-top-synth: $(TOP_NETLIST)
+$(TOP)/cells.rpt: $(TOP_NETLIST) flow/common/count_cells.py
+	python3 flow/common/count_cells.py --level louver_src --planned 35000 --ceiling 70000 \
+		$(TOP_NETLIST) > $@.new
+	mv $@.new $@
+	cat $@
+
+top-synth: $(TOP_NETLIST) $(TOP)/cells.rpt
 
 $(TOP)/floorplan.sha256: $(TOP_NETLIST) $(BANK_LEF) $(BANK_LIB_FAST) FORCE
 	$(call digest,$(TOP_NETLIST) $(BANK_LEF) $(BANK_LIB_SLOW) $(BANK_LIB_FAST) $(SRC_SDC) tools/tools.mk \

@@ -27,9 +27,9 @@ fewer banks only shrink the spine, so 8 stays.
      - First synthesis
      - Ceiling in the limits
    * - ``louver_bank``
-     - 28,000
-     - 5,744 (1,214 registers, 9 clock gates, 12 SRAMs)
-     - 56,000
+     - 6,000 (corrected from 28,000)
+     - 5,771 (1,214 registers, 9 clock gates, 12 SRAMs)
+     - 12,000
    * - ``louver_src``
      - 35,000
      - 41,791 (14,304 registers, with the partitions as black boxes)
@@ -38,7 +38,8 @@ fewer banks only shrink the spine, so 8 stays.
 The planned sizes came from an estimate of 0.13 um2 a cell before any RTL existed. The first
 synthesis of the bank gives a fifth of that, because a bank is mostly SRAM: the input buffer, the bin
 counters and a six-stage apply pipeline with one FP32 adder are all the logic it needs. We keep the
-function as specified and correct the planned size of a bank to about 6,000 cells. The top comes out
+function as specified and correct the planned size of a bank to about 6,000 cells, and the limits'
+ceiling to twice that. The top comes out
 a fifth over its plan, mostly in the butterfly's split queues (12 switches with four 2-entry queues of
 65 bits each) and the ingress buffers. Both stay inside the locked ceilings. The cell reports are
 ``build/LEVEL/cells.rpt`` (``make bank-synth``, ``make top-synth``).
@@ -46,11 +47,16 @@ a fifth over its plan, mostly in the butterfly's split queues (12 switches with 
 Outlines
 --------
 
-The bank is 83.16 x 123.12 um. Its SRAMs set the outline: the row of eight destination register files
-with their pin channels fixes the width, and the two bin SRAM columns plus that row fix the height.
-SRAMs take 5,056 um2 of the 10,239 um2 core, so the bank starts at 56.5% utilization from the
-synthesized area and 59.8% once placed, under the specified 62%, because a tighter outline would push
-a bin SRAM column into the destination row. The routed bank is at 60.2%.
+The bank is 83.16 x 112.32 um and starts at the specified 62% utilization: the first synthesis of the
+frozen RTL gives 5,794 um2 of cells and SRAMs (Liberty areas), 62.0% of the 9,341 um2 core. The SRAMs
+take 5,056 um2 of it and stand in two rows along the north edge, the far side from the spine. The four
+bin SRAMs (4 x 16.72 um) line the edge and the eight destination register files (8 x 8.36 um) stand
+below them, both rows as pairs whose pins face one channel, so that the same 66.88 um of SRAM and the
+channels fill the width. The logic fills the 34.56 um strip between the destination row and the port
+edge, so the SRAMs of the apply loop are the nearest to it, and the bin SRAMs' read data, at their south
+end, crosses the destination row on M5 to reach it. The floorplan check holds the start utilization to
+61.5% to 62.5%. The first outline, 83.16 x 123.12 um with the bin SRAMs in two columns at the west and
+east edges, started at 56.5%, and the check fails on it.
 
 The top is 511.434 x 393.390 um less a northeast notch of 102.276 x 98.280 um, 191,141 um2. The notch
 sets the height, since the northeast partition must sit below it with the east spine segment at least

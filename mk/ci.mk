@@ -111,9 +111,12 @@ FLOORPLAN_SETTINGS ?=
 
 .PHONY: check-floorplan-bank check-floorplan-top
 
-check-floorplan-bank:
+FLOORPLAN_BANK_CONFIG ?= $(ROOT)/flow/louver_bank/config.mk
+
+check-floorplan-bank: $(BANK)/cells.rpt
 	$(FLOORPLAN_CHECK) --level louver_bank --def $(FLOORPLAN_BANK_DEF) $(FLOORPLAN_TECH) \
-		--lef $(FLOORPLAN_LEFS) --config $(ROOT)/flow/louver_bank/config.mk --config-vars $(FLOORPLAN_SETTINGS)
+		--lef $(FLOORPLAN_LEFS) --config $(FLOORPLAN_BANK_CONFIG) --synth-report $(BANK)/cells.rpt \
+		--config-vars $(FLOORPLAN_SETTINGS)
 
 check-floorplan-top:
 	$(FLOORPLAN_CHECK) --level louver_src --def $(FLOORPLAN_TOP_DEF) $(FLOORPLAN_TECH) \
@@ -127,12 +130,12 @@ check-floorplan: check-floorplan-bank check-floorplan-top
 # Each copy of a placed DEF, or setting, breaks one target, and the check must fail on that item.
 FLOORPLAN_BAD := $(CI)/floorplan_bad
 
-# $(call floorplan_bad,CASE,LEVEL,ITEM,COMMAND WRITING THE BAD DEF FROM $$source,MORE SETTINGS)
+# $(call floorplan_bad,CASE,LEVEL,ITEM,COMMAND WRITING THE BAD DEF FROM $$source,MORE SETTINGS,MAKE VARIABLES)
 define floorplan_bad
 	@mkdir -p $(FLOORPLAN_BAD); source=$(FLOORPLAN_$(2)_DEF); bad=$(FLOORPLAN_BAD)/$(1).def; log=$(FLOORPLAN_BAD)/$(1).log; \
 	$(4) > $$bad; \
 	if $(MAKE) --no-print-directory -s check-floorplan-$(if $(filter BANK,$(2)),bank,top) FLOORPLAN_$(2)_DEF=$$bad \
-			FLOORPLAN_SETTINGS='$(5)' > $$log 2>&1; then \
+			FLOORPLAN_SETTINGS='$(5)' $(6) > $$log 2>&1; then \
 		echo "FAIL  $(1): the check passed on a bad input"; exit 1; \
 	elif grep -q '^FAIL  floorplan-$(3)  ' $$log; then \
 		echo "pass  $(1): $$(grep '^FAIL  floorplan-$(3)  ' $$log | cut -c1-160)"; \
@@ -165,7 +168,15 @@ BAD_NOTCH_CELL = awk '/^DIEAREA/ { x = $$15 + 10000; y = $$16 + 10000 } !done &&
 # u_bank0 placed MX in the north row
 BAD_TURNED_PARTITION = sed 's/^\(    - u_bank0 louver_bank + FIXED ( [0-9]* [0-9]* )\) N ;/\1 FS ;/' $$source
 
+# The bank's settings with the outline of 83.16 x 123.12 um that it had before the specified 62%
+OLD_OUTLINE_CONFIG := $(FLOORPLAN_BAD)/old_outline_config.mk
+
 check-floorplan-selftest:
+	@mkdir -p $(FLOORPLAN_BAD)
+	sed 's/^export \(DIE\|CORE\)_AREA = 0 0 83.16 112.32$$/export \1_AREA = 0 0 83.16 123.12/' \
+		$(ROOT)/flow/louver_bank/config.mk > $(OLD_OUTLINE_CONFIG)
+	test $$(grep -c '_AREA = 0 0 83.16 123.12$$' $(OLD_OUTLINE_CONFIG)) -eq 2
+	$(call floorplan_bad,old_outline,BANK,bank-utilization,cat $$source,,FLOORPLAN_BANK_CONFIG=$(OLD_OUTLINE_CONFIG))
 	$(call floorplan_bad,turned_sram,BANK,bank-macros,$(BAD_TURNED_SRAM))
 	$(call floorplan_bad,pin_north,BANK,bank-pins,$(BAD_PIN_NORTH))
 	$(call floorplan_bad,open_chain,BANK,bank-chains,$(BAD_OPEN_CHAIN))

@@ -80,3 +80,9 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_bank_updates_per_cycle"
 min = 0.6
+
+# Outline fixed at RTL freeze: 511.434 x 393.390 um less the 102.276 x 98.280 um
+# northeast notch. The figure counts the bounding box, 201,193 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 201200

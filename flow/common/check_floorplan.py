@@ -17,7 +17,7 @@ class CheckError(Exception):
 TARGETS = {
     "louver_bank": {
         "short": "bank",
-        "utilization": (0.55, 0.70),
+        "utilization": (0.615, 0.625),
         "chains": 4,
         "signal_top": "M6",
         "supply_pin_layer": "M6",
@@ -705,7 +705,7 @@ def um(value, units):
     return value / units
 
 
-def check_utilization(report, design, macros, settings, target, units):
+def check_utilization(report, design, macros, settings, target, units, synth_report):
     area = 0
     for master, place in design.components.values():
         if master not in macros:
@@ -722,11 +722,22 @@ def check_utilization(report, design, macros, settings, target, units):
         die_points = [(round(x * units), round(y * units)) for x, y in
                       [(die[0], die[1]), (die[0], die[3]), (die[2], die[3]), (die[2], die[1])]]
         same_die = sorted(die_points) == sorted(design.die)
+        if not synth_report:
+            raise CheckError("no synthesis cell report for the start utilization")
+        try:
+            text = open(synth_report).read()
+        except OSError as error:
+            raise CheckError(f"missing file {synth_report}: {error.strerror}")
+        match = re.search(r"^area +([\d.]+) um2 of cells and macros$", text, re.M)
+        if not match:
+            raise CheckError(f"{synth_report} has no area line")
+        synthesized = float(match.group(1))
         low, high = target["utilization"]
-        share = area / core_area
+        share = synthesized / core_area
         report.item("utilization", low <= share <= high and same_die,
-                    f"{100 * share:.1f}% ({area:,.0f} of {core_area:,.0f} um2 core; band {100 * low:.0f} to "
-                    f"{100 * high:.0f}%; DIEAREA {'equals' if same_die else 'differs from'} DIE_AREA)")
+                    f"{100 * share:.1f}% at start ({synthesized:,.0f} um2 synthesized over {core_area:,.0f} um2 "
+                    f"core; band {100 * low:.1f} to {100 * high:.1f}%), {100 * area / core_area:.1f}% placed; "
+                    f"DIEAREA {'equals' if same_die else 'differs from'} DIE_AREA")
     else:
         space = float(settings["LOUVER_CORE_SPACE"])
         die_area = polygon_area(design.die) / units ** 2
@@ -855,38 +866,54 @@ def check_pins(report, design, target, units):
 
 def check_macros_bank(report, design, macros, settings, units):
     core = [round(float(value) * units) for value in settings["CORE_AREA"].split()]
-    rows, columns, faults = [], [], []
+    found = {"fakeram_256x64": [], "fakeregfile_128x64": []}
+    faults = []
     for name, (master, place) in design.components.items():
         if not macros[master].kind.startswith("BLOCK"):
             continue
-        box = placed_box(macros[master], place, units)
-        sides = macro_pin_side(macros[master], place, units)
-        if master == "fakeregfile_128x64":
-            rows.append((box, place[2], name))
-        elif master == "fakeram_256x64":
-            columns.append((box, place[2], name, sides))
-        else:
+        if master not in found:
             faults.append(f"unexpected macro {name} ({master})")
-    rows.sort()
-    orientations = [orientation for box, orientation, name in rows]
-    if len(rows) != 8:
-        faults.append(f"{len(rows)} destination SRAMs, not 8")
-    if len({box[1] for box, orientation, name in rows}) > 1 or any(box[3] != core[3] for box, o, n in rows):
-        faults.append("destination SRAMs not in one row flush with the north edge")
-    if orientations != ["FN", "N"] * (len(rows) // 2):
-        faults.append(f"destination SRAMs west to east are {' '.join(orientations)}, not MY/R0 pairs")
-    west = [entry for entry in columns if entry[0][0] == core[0]]
-    east = [entry for entry in columns if entry[0][2] == core[2]]
-    if len(columns) != 4 or len(west) != 2 or len(east) != 2:
-        faults.append(f"bin SRAMs: {len(west)} flush west and {len(east)} flush east of {len(columns)}")
-    for box, orientation, name, sides in west + east:
-        inward = "east" if (box, orientation, name, sides) in west else "west"
-        if set(sides) != {inward}:
-            faults.append(f"{name} ({orientation}) has its pins on the {'/'.join(sorted(sides))} side, not {inward}")
+            continue
+        box = placed_box(macros[master], place, units)
+        found[master].append((box, place[2], name, macro_pin_side(macros[master], place, units)))
+    bins = sorted(found["fakeram_256x64"])
+    dest = sorted(found["fakeregfile_128x64"])
+    if len(bins) != 4 or len(dest) != 8:
+        faults.append(f"{len(bins)} bin and {len(dest)} destination SRAMs, not 4 and 8")
+
+    # Each row: one height, MY/R0 pairs west to east whose pins face the channel between them
+    def row(entries, label):
+        if not entries:
+            return None
+        if len({entry[0][1] for entry in entries}) > 1:
+            faults.append(f"{label} SRAMs not in one row")
+        orientations = [entry[1] for entry in entries]
+        if orientations != ["FN", "N"] * (len(entries) // 2):
+            faults.append(f"{label} SRAMs west to east are {' '.join(orientations)}, not MY/R0 pairs")
+        for index in range(0, len(entries) - 1, 2):
+            (west, _, west_name, west_sides), (east, _, east_name, east_sides) = entries[index:index + 2]
+            if set(west_sides) != {"east"} or set(east_sides) != {"west"}:
+                faults.append(f"{west_name} and {east_name} don't face their channel")
+            if east[0] - west[2] < 3 * units:
+                faults.append(f"channel of {(east[0] - west[2]) / units:.2f} um between {west_name} and {east_name}")
+        return min(entry[0][1] for entry in entries), max(entry[0][3] for entry in entries)
+
+    bin_rows = row(bins, "bin")
+    dest_rows = row(dest, "destination")
+    if bin_rows and dest_rows:
+        if bin_rows[1] != core[3]:
+            faults.append("bin SRAMs not flush with the north edge")
+        if dest_rows[1] > bin_rows[0]:
+            faults.append("destination row not below the bin row")
+        if dest_rows[0] - core[1] < 20 * units:
+            faults.append(f"logic strip of {(dest_rows[0] - core[1]) / units:.2f} um below the destination row")
     names = {"N": "R0", "FN": "MY", "FS": "MX", "S": "R180"}
-    figure = (f"{len(rows)} destination SRAMs along the north edge "
-              f"({' '.join(names.get(orientation, orientation) for orientation in orientations)}), "
-              f"{len(west)} + {len(east)} bin SRAMs in the west and east columns with pins facing inward")
+    figure = (f"{len(bins)} bin SRAMs along the north edge "
+              f"({' '.join(names.get(entry[1], entry[1]) for entry in bins)}), {len(dest)} destination SRAMs "
+              f"in a row below them ({' '.join(names.get(entry[1], entry[1]) for entry in dest)}), pairs facing "
+              f"their channels")
+    if dest_rows:
+        figure += f", logic strip {(dest_rows[0] - core[1]) / units:.2f} um"
     if faults:
         figure += "; " + "; ".join(faults[:3])
     report.item("macros", not faults, figure)
@@ -1128,6 +1155,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--config-vars", nargs="*", default=[])
+    parser.add_argument("--synth-report", help="synthesis cell report with the area line")
     arguments = parser.parse_args()
     target = TARGETS[arguments.level]
     report = Report(target["short"])
@@ -1153,7 +1181,7 @@ def main():
         for master, place in design.components.values():
             if master not in macros:
                 raise CheckError(f"no LEF for master {master}")
-        check_utilization(report, design, macros, settings, target, units)
+        check_utilization(report, design, macros, settings, target, units, arguments.synth_report)
         check_keepouts(report, design, macros, settings, target, units)
         check_pins(report, design, target, units)
         if target["short"] == "bank":

@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import gzip
 import re
 import sys
 
@@ -42,15 +43,45 @@ def count(path):
     return masters
 
 
+# Cell areas from Liberty files, plain or gzipped
+def liberty_areas(paths):
+    areas = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        try:
+            with opener(path, "rt") as handle:
+                text = handle.read()
+        except OSError as error:
+            sys.exit(f"count_cells: can't read {path}: {error}")
+        cell = None
+        for line in text.splitlines():
+            match = re.match(r"\s*cell\s*\(\s*\"?([\w$]+)\"?\s*\)", line)
+            if match:
+                cell = match.group(1)
+                continue
+            match = re.match(r"\s*area\s*:\s*([\d.eE+-]+)\s*;?\s*$", line)
+            if match and cell is not None and cell not in areas:
+                areas[cell] = float(match.group(1))
+    return areas
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
     parser.add_argument("--planned", type=int, required=True)
     parser.add_argument("--ceiling", type=int, required=True)
+    parser.add_argument("--liberty", nargs="+", default=[], help="cell views, for the synthesized area")
     parser.add_argument("netlist")
     args = parser.parse_args()
 
     masters = count(args.netlist)
+    area = None
+    if args.liberty:
+        areas = liberty_areas(args.liberty)
+        unknown = sorted(name for name in masters if name not in areas)
+        if unknown:
+            sys.exit(f"count_cells: no Liberty area for {', '.join(unknown[:5])}")
+        area = sum(areas[name] * n for name, n in masters.items())
     macros = {name: n for name, n in masters.items() if name.startswith(MACROS)}
     cells = sum(n for name, n in masters.items() if name not in macros)
     if cells == 0:
@@ -78,6 +109,8 @@ def main():
             print(f"{flavour:<20}{flavours[flavour]} ({100.0 * flavours[flavour] / cells:.1f}%)")
     for name, n in sorted(macros.items()):
         print(f"macro {name:<20}{n}")
+    if area is not None:
+        print(f"area                {area:.1f} um2 of cells and macros")
     print(f"slvt share          {'PASS' if slvt_share <= SLVT_SHARE_LIMIT else 'MISS'} "
           f"{slvt_share:.1f}% against {SLVT_SHARE_LIMIT:.0f}%")
     print(f"ceiling check       {'PASS' if cells <= args.ceiling else 'MISS'}")

@@ -9,13 +9,13 @@ export SDC_FILE = $(LOUVER_SDC)
 export LOUVER_BANK = $(LOUVER_ROOT)/flow/louver_bank
 
 # Floorplan
-# The SRAMs set the outline. The destination row (8 x 8.36 um and four 4.07 um channels) fixes the
-# width, and the bin columns (2 x 42 um), a 5.52 um strip and the row (33.6 um) fix the height. The
-# first synthesis gave 5,780 um2 of cells and SRAMs, which is 56.5% of this core, since 5,056 um2
-# of it is SRAM. The height is a multiple of both the row and the M4 pitch, so the SRAM pins sit on
-# M4 tracks.
-export DIE_AREA = 0 0 83.16 123.12
-export CORE_AREA = 0 0 83.16 123.12
+# The SRAMs' rows set the width: eight destination SRAMs (8 x 8.36 um) with four pin channels of
+# 3.9 um, and above them four bin SRAMs (4 x 16.72 um) with two of 8.0 um, the pairs 0.2 um apart.
+# The height gives the specified 62% start utilization: the synthesized cells and SRAMs take 5,794
+# um2, and 112.32 um is the multiple of both the row and the M4 pitch nearest 9,345 um2 of core, so
+# the SRAM pins sit on M4 tracks. The rows leave a 34.56 um strip for the logic along the port edge.
+export DIE_AREA = 0 0 83.16 112.32
+export CORE_AREA = 0 0 83.16 112.32
 export POST_FLOORPLAN_TCL = $(LOUVER_COMMON)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LOUVER_BANK)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(LOUVER_BANK)/sram_track_snap.tcl

@@ -1,8 +1,9 @@
 # Bank SRAM placement
-# The partition is drawn for the north row, port edge south. The eight destination SRAMs stand in a
-# row along the north edge in pairs, MY then R0, so that each pair's pins face one shared channel.
-# The four bin SRAMs stand in two columns on the west and east edges below that row, from the south
-# edge up, pins facing inward. Every SRAM is flush with the core edges it stands on.
+# The partition is drawn for the north row, port edge south. The four bin SRAMs stand in a row along
+# the north edge and the eight destination SRAMs in a row below them, both as pairs whose pins face
+# one shared channel, MY then R0, the pairs abutting back to back. The logic fills the strip between
+# the destination row and the port edge, so the apply loop's SRAMs are the nearest to it, and the bin
+# SRAMs' read data, which sits at their south end, crosses the destination row on M5.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -30,47 +31,56 @@ proc master_size {master dbu} {
     list [expr {[$cell getWidth] / double($dbu)}] [expr {[$cell getHeight] / double($dbu)}]
 }
 
-# Destination row
-set dest [memories $block fakeregfile_128x64]
-if {[llength $dest] != 8} {
-    utl::error FLW 121 "macro placement: expected 8 destination SRAMs, found [llength $dest]"
+# One row of SRAM pairs from the core's west edge, the space left over shared out between the pairs'
+# channels. Pairs stand 0.2 um apart back to back, since the track snap may move each SRAM by up to
+# one M5 pitch and two SRAMs' M4 obstructions must then stay 72 nm apart or abut.
+proc place_pairs {names width bottom core_left core_right} {
+    set pairs [expr {[llength $names] / 2}]
+    set apart 0.2
+    set channel [expr {($core_right - $core_left - 2 * $pairs * $width - ($pairs - 1) * $apart) / $pairs}]
+    for {set pair 0} {$pair < $pairs} {incr pair} {
+        set left [expr {$core_left + $pair * (2 * $width + $channel + $apart)}]
+        set right [expr {$left + $width + $channel}]
+        place_macro -macro_name [lindex $names [expr {2 * $pair}]] -location [list $left $bottom] \
+            -orientation MY -exact
+        place_macro -macro_name [lindex $names [expr {2 * $pair + 1}]] -location [list $right $bottom] \
+            -orientation R0 -exact
+    }
+    return $channel
 }
-lassign [master_size fakeregfile_128x64 $dbu] dest_width dest_height
 
-# The four pairs abut back to back, and the space left over is shared out between the pairs' channels.
-set channel [expr {($core_right - $core_left - 8 * $dest_width) / 4}]
-if {$channel < 3.0} {
-    utl::error FLW 122 "macro placement: channels of $channel um between destination SRAMs are too narrow"
-}
-set dest_bottom [expr {$core_top - $dest_height}]
-for {set pair 0} {$pair < 4} {incr pair} {
-    set left [expr {$core_left + $pair * (2 * $dest_width + $channel)}]
-    set right [expr {$left + $dest_width + $channel}]
-    place_macro -macro_name [lindex $dest [expr {2 * $pair}]] -location [list $left $dest_bottom] \
-        -orientation MY -exact
-    place_macro -macro_name [lindex $dest [expr {2 * $pair + 1}]] -location [list $right $dest_bottom] \
-        -orientation R0 -exact
-}
-puts "macro placement: destination row at y $dest_bottom, channels $channel um"
-
-# Bin columns
-# The strip between the columns and the destination row carries the wires from the row's channels.
+# Bin row
 set bins [memories $block fakeram_256x64]
 if {[llength $bins] != 4} {
     utl::error FLW 123 "macro placement: expected 4 bin SRAMs, found [llength $bins]"
 }
 lassign [master_size fakeram_256x64 $dbu] bin_width bin_height
-set strip [expr {$dest_bottom - $core_bottom - 2 * $bin_height}]
-if {$strip < 4 * $row_height} {
-    utl::error FLW 124 "macro placement: [format %.2f $strip] um between the bin columns and the destination row"
+set bin_bottom [expr {$core_top - $bin_height}]
+set bin_channel [place_pairs $bins $bin_width $bin_bottom $core_left $core_right]
+if {$bin_channel < 3.0} {
+    utl::error FLW 124 "macro placement: channels of $bin_channel um between bin SRAMs are too narrow"
 }
-set east [expr {$core_right - $bin_width}]
-set upper [expr {$core_bottom + $bin_height}]
-place_macro -macro_name [lindex $bins 0] -location [list $core_left $core_bottom] -orientation MY -exact
-place_macro -macro_name [lindex $bins 1] -location [list $core_left $upper] -orientation MY -exact
-place_macro -macro_name [lindex $bins 2] -location [list $east $core_bottom] -orientation R0 -exact
-place_macro -macro_name [lindex $bins 3] -location [list $east $upper] -orientation R0 -exact
-puts "macro placement: bin columns [format %.2f $strip] um below the destination row"
+puts "macro placement: bin row at y $bin_bottom, channels [format %.2f $bin_channel] um"
+
+# Destination row
+# The strip between the rows lets the bin SRAMs' lowest pins escape on M4 and holds no cell rows.
+set dest [memories $block fakeregfile_128x64]
+if {[llength $dest] != 8} {
+    utl::error FLW 121 "macro placement: expected 8 destination SRAMs, found [llength $dest]"
+}
+lassign [master_size fakeregfile_128x64 $dbu] dest_width dest_height
+set row_gap 2.16
+set dest_bottom [expr {$bin_bottom - $row_gap - $dest_height}]
+set dest_channel [place_pairs $dest $dest_width $dest_bottom $core_left $core_right]
+if {$dest_channel < 3.0} {
+    utl::error FLW 122 "macro placement: channels of $dest_channel um between destination SRAMs are too narrow"
+}
+set logic_height [expr {$dest_bottom - $core_bottom}]
+if {$logic_height < 100 * $row_height} {
+    utl::error FLW 126 "macro placement: [format %.2f $logic_height] um of logic strip below the destination row"
+}
+puts "macro placement: destination row at y $dest_bottom, channels [format %.2f $dest_channel] um,\
+    logic strip [format %.2f $logic_height] um"
 
 # Fixed, so that the flow's macro placer leaves them
 foreach inst [$block getInsts] {
