@@ -15,6 +15,17 @@ create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 25 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
+# Clock latency budget
+# The bank's tree from the core_clk pin to the mean of its flops and SRAM clock pins, in ps at the
+# slow and fast corners. The bank's tree is built to it and the top balances its own flops to each
+# partition's clock pin plus this figure. Until the tree is built, the slow figure stands in as ideal
+# latency for early and late arrivals alike, since -min and -max would be taken as on-chip variation.
+set clock_latency_budget_slow 160
+set clock_latency_budget_fast 93
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    set_clock_latency $clock_latency_budget_slow [get_clocks core_clk]
+}
+
 # Scan enable
 if {$mode eq "shift"} {
     # Shift mode holds the scan enable high, so the chains are timed at the shift clock.

@@ -18,11 +18,6 @@ FLAT_LIBS_fast = $(STD_LIBS_FAST) $(MEMORY_LIBS)
 HOLD_AREA_LIMIT ?= 7
 SLVT_LIMIT ?= 28
 PIN_SPREAD_LIMIT ?= 20
-# The partition latency budget that the 15 ps rule is judged against, in ps at the slow and fast
-# corners: partition clock pin to the mean of its flops and SRAM clock pins, as the levels agreed
-# once the bank was routed. plan (the plan's first 250 ps) and routed (the bank's own mean, with its
-# port's driving cell) are shown beside it in the table.
-PARTITION_BUDGET ?= 140/83
 
 # Each level's netlist and SPEF, written from its final database
 # $(call flat_views,DATABASE,NAME)
@@ -71,11 +66,11 @@ FLAT_RUN_NAME = the flat run in build/flat on $(patsubst $(ROOT)/%,%,$(FLAT_TOP_
 # $(call clock_budget,TABLE,MORE SETTINGS)
 clock_budget = FLAT_CLOCKS='slow $(FLAT)/timing_func_slow.clocks fast $(FLAT)/timing_func_fast.clocks' \
 	BANK_CLOCK_REPORTS='slow $(BANK_FINAL)/clock_slow.rpt fast $(BANK_FINAL)/clock_fast.rpt' \
-	FLAT_RUN="$(FLAT_RUN_NAME)" BUDGET_TABLE=$(1) PARTITION_BUDGET=$(PARTITION_BUDGET) \
+	FLAT_RUN="$(FLAT_RUN_NAME)" BUDGET_TABLE=$(1) BANK_SDC=$(ROOT)/$(BANK_SDC) \
 	PIN_SPREAD_LIMIT=$(PIN_SPREAD_LIMIT) $(2) tclsh flow/flat/clock_budget.tcl
 
 clock-budget: $(FLAT)/timing_func_slow.rpt $(FLAT)/timing_func_fast.rpt $(BANK_FINAL)/clock_slow.rpt \
-		$(BANK_FINAL)/clock_fast.rpt
+		$(BANK_FINAL)/clock_fast.rpt $(BANK_SDC)
 	$(call clock_budget,$(FLAT)/clock_budget.rst)
 
 # Hold-buffer area and SLVT share of each level

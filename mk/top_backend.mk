@@ -35,7 +35,7 @@ endef
 
 # Clock tree and timing repair
 $(TOP)/cts.sha256: $(TOP)/place.sha256 FORCE
-	$(call digest,$(TOP)/place.sha256 $(TOP_ROUTER_SETTINGS),cts)
+	$(call digest,$(TOP)/place.sha256 $(TOP_ROUTER_SETTINGS) $(BANK_SDC),cts)
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP)/cts.sha256 $(TOP_RESULTS)/3_place.odb
 	$(TOP_BACKEND_FLOW) do-cts

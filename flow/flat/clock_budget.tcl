@@ -1,23 +1,8 @@
 # Clock budget table from the flat run's clock arrivals at the slow and fast corners
 
 set corners {slow fast}
-set budget_choice $::env(PARTITION_BUDGET)
-if {[regexp {^([\d.]+)/([\d.]+)$} $budget_choice -> agreed(slow) agreed(fast)]} {
-    set budget_choice agreed
-} elseif {$budget_choice ni {plan routed}} {
-    error "clock budget: PARTITION_BUDGET is $budget_choice, not plan, routed or SLOW/FAST in ps"
-}
 
-# Limits in ps
-set plan_inside 250.0
-set inside_tolerance 15.0
-set plan_pin 300.0
-set pin_spread_limit $::env(PIN_SPREAD_LIMIT)
-set top_offset_limit 60.0
-set latest_limit 650.0
-set partition_skew_limit 60.0
-set total_skew_limit 120.0
-
+# The partition's clock latency budget, from its constraints
 proc read_lines {file} {
     if {![file readable $file]} {
         error "clock budget: no file $file"
@@ -27,6 +12,29 @@ proc read_lines {file} {
     close $channel
     return $lines
 }
+
+foreach line [read_lines $::env(BANK_SDC)] {
+    if {[regexp {^set clock_latency_budget_(slow|fast) +([\d.]+)$} $line -> corner figure]} {
+        if {[info exists budget($corner)]} {
+            error "clock budget: two $corner budgets in $::env(BANK_SDC)"
+        }
+        set budget($corner) $figure
+    }
+}
+foreach corner $corners {
+    if {![info exists budget($corner)]} {
+        error "clock budget: no $corner clock latency budget in $::env(BANK_SDC)"
+    }
+}
+
+# Limits in ps
+set inside_tolerance 15.0
+set plan_pin 300.0
+set pin_spread_limit $::env(PIN_SPREAD_LIMIT)
+set top_offset_limit 60.0
+set latest_limit 650.0
+set partition_skew_limit 60.0
+set total_skew_limit 120.0
 
 # Arrivals from the flat run
 set sink_pattern {sinks (\d+) early (-?[\d.]+) late (-?[\d.]+) mean (-?[\d.]+) skew ([\d.]+)}
@@ -93,15 +101,10 @@ foreach corner $corners {
         set inside($corner,$name) [list [expr {$early - $pin_early}] [expr {$mean - $pin_mean}] \
             [expr {$late - $pin_late}]]
         set inside_mean [lindex $inside($corner,$name) 1]
-        set off_plan($corner,$name) [expr {$inside_mean - $plan_inside}]
         set off_routed($corner,$name) [expr {$inside_mean - $routed($corner)}]
-        switch $budget_choice {
-            plan { set budget $plan_inside }
-            routed { set budget $routed($corner) }
-            agreed { set budget $agreed($corner) }
-        }
-        judge "$name inside, mean against [format %.1f $budget] ps" "$inside_tolerance ps" $corner \
-            [format %+.1f [expr {$inside_mean - $budget}]] [expr {abs($inside_mean - $budget) <= $inside_tolerance}]
+        set off_budget($corner,$name) [expr {$inside_mean - $budget($corner)}]
+        judge "$name inside, mean against [format %.1f $budget($corner)] ps" "$inside_tolerance ps" $corner \
+            [format %+.1f $off_budget($corner,$name)] [expr {abs($off_budget($corner,$name)) <= $inside_tolerance}]
         judge "$name skew" "$partition_skew_limit ps" $corner [format %.1f $skew] \
             [expr {$skew <= $partition_skew_limit}]
     }
@@ -154,10 +157,11 @@ foreach corner $corners {
         lappend rows [list $name [format %.1f [lindex $pin($corner,$name) 2]] $count \
             [format %.1f $early] [format %.1f $mean] [format %.1f $late] \
             [format %.1f $inside_early] [format %.1f $inside_mean] [format %.1f $inside_late] \
-            [format %+.1f $off_plan($corner,$name)] [format %+.1f $off_routed($corner,$name)] [format %.1f $skew]]
+            [format %+.1f $off_budget($corner,$name)] [format %+.1f $off_routed($corner,$name)] [format %.1f $skew]]
     }
     lappend text [table [list Instance Pin Sinks "Sink min" "Sink mean" "Sink max" "Inside min" \
-        "Inside mean" "Inside max" "Off 250" [format "Off %.1f" $routed($corner)] Skew] $rows] ""
+        "Inside mean" "Inside max" [format "Off %.1f" $budget($corner)] [format "Off %.1f" $routed($corner)] Skew] \
+        $rows] ""
     lassign $sinks($corner,top) count early late mean skew
     lappend text [format "The top's own %d flops arrive from %.1f to %.1f ps (mean %.1f ps, skew %.1f ps)." \
         $count $early $late $mean $skew] ""
@@ -166,7 +170,8 @@ foreach corner $corners {
 set title "Targets"
 lappend text $title [string repeat - [string length $title]] ""
 lappend text [join [list \
-    "The partition latency budget judged here is [dict get {plan {the plan's first 250 ps} routed {the bank's own routed mean} agreed {the one agreed between the levels}} $budget_choice]," \
+    "The partition latency budget judged here is the one in the partition's constraints," \
+    [format "%.1f ps at the slow corner and %.1f ps at the fast one," $budget(slow) $budget(fast)] \
     "and each instance's mean inside latency must lie within 15 ps of it."] \n] ""
 set rows {}
 foreach result $results {

@@ -31,16 +31,18 @@ if {$spread > 20.0} {
     utl::warn FLW 166 [format "clock balance: the partition clock pins spread over %.1f ps" $spread]
 }
 
-# Partition clock pin to the middle of its sinks, from the slow view's clock tree paths at the pin's
-# slew. A view written before the bank's tree carries none, and the plan's budget stands in for it.
-set slew [get_property [sta_pin [lindex $partition_pins 0]] slew_max]
-set latency [expr {([view_latency $::env(BANK_LIB_SLOW) core_clk min_clock_tree_path $slew] \
-    + [view_latency $::env(BANK_LIB_SLOW) core_clk max_clock_tree_path $slew]) / 2.0}]
-if {$latency <= 0.0} {
-    set latency $::env(LOUVER_BANK_CLOCK_LATENCY)
+# The partition's clock latency budget, from its constraints
+set latency ""
+set channel [open $::env(LOUVER_BANK_SDC)]
+foreach line [split [read $channel] \n] {
+    regexp {^set clock_latency_budget_slow +([\d.]+)$} $line -> latency
+}
+close $channel
+if {$latency eq ""} {
+    utl::error FLW 168 "clock balance: no slow clock latency budget in $::env(LOUVER_BANK_SDC)"
 }
 set target [expr {$partitions + $latency}]
-puts [format "clock balance: partition pins %.1f ps, their sinks %.1f ps later, so the spine's flops aim at %.1f ps" \
+puts [format "clock balance: partition pins %.1f ps, the budget for their trees %.1f ps, so the spine's flops aim at %.1f ps" \
     $partitions $latency $target]
 
 # Delay ahead of each column's flop tree
