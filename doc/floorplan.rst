@@ -8,20 +8,22 @@ registers, the load and drain port and the control logic. The die itself is rect
 initializes it as a six-vertex polygon, so the notch has no rows, and a placement blockage and
 routing obstructions on M1 to M9 keep cells, wires and the power grid out of it as well.
 
-Every size below is computed from the partition abstract in the floorplan step
-(``flow/louver_src/geometry.tcl``, printed by ``outline.tcl`` in ``make top-floorplan``), so a new
-partition outline moves the top with it. The figures are those for the partition's current outline
-of 83.16 x 123.12 um.
+The outline was fixed at RTL freeze and the flow takes it as given (``LOUVER_DIE_SIZE``,
+``LOUVER_NOTCH_SIZE``, ``LOUVER_SPINE_BAND`` and ``LOUVER_EAST_SPINE_TOP`` in
+``flow/louver_src/config.mk``). The partitions take their size from the abstract, and
+``flow/louver_src/geometry.tcl`` stops the floorplan step when a partition does not fit the outline
+(``make top-floorplan`` prints the figures). The partition is now 83.16 x 112.32 um.
 
 Outline
 -------
 
-The notch sets the height. The northeast partition must sit below the notch, which takes a quarter
-of the die height H, so the east spine segment between the two east partitions is
-0.75 H - 2 x 123.12 - 2 x 4.32 um tall (4.32 um being the strip between a partition and the die
-edge). With the east segment at 40 um or more, H is at least 393.17 um, or 393.39 um on the row grid.
-The spine's own logic would need far less height: the top's cells at 50% utilization over the
-partition row's width give about 25 um of spine, so the notch decides. The width is 1.3 H.
+The outline was derived from the first partition outline of 83.16 x 123.12 um, and it stays as
+derived. The notch sets the height. The northeast partition must sit below the notch, which takes a
+quarter of the die height H, so the east spine segment between the two east partitions was
+0.75 H - 2 x 123.12 - 2 x 4.32 um tall (4.32 um being the strip between a partition and the die edge).
+With the east segment at 40 um or more, H is at least 393.17 um, or 393.39 um on the row grid. The
+spine's own logic would need far less height: the top's cells at 50% utilization over the partition
+row's width give about 25 um of spine, so the notch decides. The width is 1.3 H.
 
 .. list-table::
    :header-rows: 1
@@ -40,10 +42,10 @@ partition row's width give about 25 um of spine, so the notch decides. The width
      - a fifth of W by a quarter of H, on the site and row grids
    * - Spine
      - 138.51 um tall, y 127.44 to 265.95
-     - H - 2 x 123.12 - 2 x 4.32
+     - H - 2 x 123.12 - 2 x 4.32, frozen
    * - East segment
-     - 40.25 um tall, y 127.46 to 167.71
-     - the notch drops the northeast partition by 98.28 - 4.32 um
+     - 40.23 um tall, y 127.44 to 167.67
+     - the notch drops the northeast partition by 98.28 - 4.32 um, frozen
    * - Partition row
      - 368.64 um, column pitch 95.16 um
      - 4 x 83.16 + 3 x 12
@@ -59,6 +61,23 @@ edges. Rows exist only in the spine, including the strip east of the northeast p
 channels, the strips beside and beyond the partitions and the pocket west of the notch above the
 northeast partition carry wires only. Their rows are removed in ``rows.tcl``, because a row under
 14 um between partitions would get no tap cell and leave its cells untapped.
+
+Room freed by the partition outline
+-----------------------------------
+
+The partition shrank from 123.12 to 112.32 um in height when it was brought to the specified 62%
+start utilization. Every partition keeps its port edge on the frozen spine, so the 10.8 um that each
+gave up lies on its far side. The strips between the partitions and the north and south die edges
+grow from 4.32 to 15.12 um, and the pocket between the northeast partition and the notch from 4.28
+to 15.08 um. We leave this room to the power grid and wires, for these reasons:
+
+- The spine, the bank links, the clock trunk and the H-tree keep their lengths, so the spine's timing
+  and the balance of the partition clock pins carry over.
+- The spine is not short of room. Its cells fill about half of it, and the two rows of partitions
+  already bound the channels at 12 um.
+- Moving the northeast partition up under the notch would lengthen the east segment by 10.8 um, but
+  it would also shorten that partition's clock drop to 18 um, which its H-tree branch would have to
+  make up in extra wire.
 
 Partitions
 ----------
@@ -82,19 +101,19 @@ clock pin on the spine side.
    * - 0
      - ``u_bank0``
      - ``u_bank1``
-     - (71.424, 265.968) and (71.424, 4.344)
+     - (71.424, 265.968) and (71.424, 15.120)
    * - 1
      - ``u_bank2``
      - ``u_bank3``
-     - (166.560, 265.968) and (166.560, 4.344)
+     - (166.560, 265.968) and (166.560, 15.120)
    * - 2
      - ``u_bank4``
      - ``u_bank5``
-     - (261.744, 265.968) and (261.744, 4.344)
+     - (261.744, 265.968) and (261.744, 15.120)
    * - 3
      - ``u_bank6``
      - ``u_bank7``
-     - (356.880, 167.712) and (356.880, 4.344)
+     - (356.880, 167.712) and (356.880, 15.120)
 
 Mirroring constrains the partition's pins. Under MX the y coordinate of a pin on the port edge
 becomes the partition's height less it, while x is kept. M4 tracks lie at 0.012 um plus multiples

@@ -18,11 +18,14 @@ export SLOW_LIB_FILES += $(BANK_LIB_SLOW)
 export FAST_LIB_FILES += $(BANK_LIB_FAST)
 
 # Floorplan
+# The outline and the spine were fixed at RTL freeze (Top-level floorplan): the die, its northeast
+# notch, the spine's band and the east segment's top edge, in um. The partitions hang off the spine.
+export LOUVER_DIE_SIZE = 511.434 393.390
+export LOUVER_NOTCH_SIZE = 102.276 98.280
+export LOUVER_SPINE_BAND = 127.44 265.95
+export LOUVER_EAST_SPINE_TOP = 167.67
 export LOUVER_CHANNEL = 12.0
 export LOUVER_EDGE = 4.32
-export LOUVER_ASPECT = 1.3
-export LOUVER_EAST_SPINE_MIN = 40.0
-export LOUVER_SPINE_UTILIZATION = 0.5
 export LOUVER_CORE_SPACE = 1.08
 export PRE_FLOORPLAN_TCL = $(LOUVER_FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL = $(LOUVER_COMMON)/scan_swap.tcl
@@ -57,12 +60,12 @@ export POST_GLOBAL_PLACE_TCL = $(LOUVER_FLOW_DIR)/scan_stitch.tcl
 # Clock tree
 # The trunk, H-tree and partition taps are placed by hand, and the tree builder fans out only the
 # spine's flops below each column's root and the fabric clock. The spine's flops are then delayed
-# to the partitions' sinks, as far behind each partition clock pin as the bank's slow view gives,
-# or by the plan's 250 ps where the view has no clock tree path.
+# to the partitions' sinks, as far behind each partition clock pin as the clock latency budget in the
+# partition's constraints.
 export LOUVER_SDC = $(LOUVER_ROOT)/constraints/louver_src.sdc
 export LOUVER_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export LOUVER_COLUMN_BUFFER = BUFx12_ASAP7_75t_L
-export LOUVER_BANK_CLOCK_LATENCY = 250
+export LOUVER_BANK_SDC = $(LOUVER_ROOT)/constraints/louver_bank.sdc
 export LOUVER_CLOCK_DELAY_MAX = 16
 export LOUVER_PORT_BUFFER = BUFx4_ASAP7_75t_R
 export PRE_CTS_TCL = $(LOUVER_FLOW_DIR)/clock_trunk.tcl

@@ -14,8 +14,8 @@ dict with geometry {
   puts [format "Outline: partition %.3f x %.3f, die %.3f x %.3f (%.0f um2 less the notch), notch %.3f x %.3f" \
     $bank_w $bank_h $die_w $die_h [expr { $die_w * $die_h - ($die_w - $notch_x) * ($die_h - $notch_y) }] \
     [expr { $die_w - $notch_x }] [expr { $die_h - $notch_y }]]
-  puts [format "Outline: die height for the east segment %.3f, for the spine logic (%.0f um2) %.3f" \
-    $height_notch $cell_area $height_logic]
+  puts [format "Outline: spine cells %.0f um2 over %.0f um2 of spine" $cell_area \
+    [expr { $row_w * ($spine_y1 - $spine_y0) }]]
   puts [format "Outline: spine %.3f tall from %.3f to %.3f, east segment %.3f tall" \
     [expr { $spine_y1 - $spine_y0 }] $spine_y0 $spine_y1 [expr { $east_y1 - $spine_y0 }]]
 }
