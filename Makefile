@@ -44,10 +44,14 @@ SRC_SDC := constraints/louver_src.sdc
 
 # Stage inputs by content
 # A stage's digest file is rewritten only when the digest changes, and the stage depends on that
-# file's date, so a checkout or a new session that leaves the contents alone reruns nothing.
+# file's date, so a checkout or a new session that leaves the contents alone reruns nothing. Files
+# are named relative to the build folder or the checkout, so a build that is moved, or read from
+# another checkout with BUILD=, keeps its digests.
 define digest
 	@mkdir -p $(@D)
-	@{ cd $(ROOT) && sha256sum $(1) && printf '%s\n' '$(2)'; } > $@.new
+	@{ cd $(ROOT) && sha256sum $(1) > $@.files && sed 's|  $(BUILD)/|  BUILD/|; s|  $(ROOT)/|  |' $@.files \
+		&& printf '%s\n' '$(2)'; } > $@.new
+	@rm -f $@.files
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
