@@ -1,6 +1,6 @@
-# Hand-off views for chip integration and their manifest
+# Hand-off views for chip integration, their manifest and its check
 
-.PHONY: handoff handoff-views handoff-update
+.PHONY: handoff handoff-views handoff-update handoff-check handoff-selftest
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
@@ -117,3 +117,61 @@ handoff-update: handoff
 		mkdir -p $$(dirname $(HANDOFF_COMMITTED)/$$name); cp $(HANDOFF)/$$name $(HANDOFF_COMMITTED)/$$name; \
 	done
 	@git -C $(ROOT) status --short -- handoff
+
+# Check
+# The views are rebuilt where their inputs changed, and each must equal the committed manifest and
+# its committed text view. A GDS is compared without its dates, and the clock budget table without
+# the line that names its run.
+# $(call handoff_check,MANIFEST,BUILT FOLDER,COMMITTED FOLDER)
+handoff_check = $(HANDOFF_TOOL) check --manifest $(1) --folder $(2) --committed $(3) --text $(HANDOFF_TEXT) \
+	--also README.rst
+
+handoff-check: handoff
+	$(call handoff_check,$(HANDOFF_COMMITTED)/manifest.txt,$(HANDOFF),$(HANDOFF_COMMITTED))
+
+# Bad inputs
+# Each case works on a copy of the built folder, hard-linked but for the one file that it changes,
+# against that folder's own manifest and text views, so the cases hold whether or not handoff/ is
+# up to date. Each must fail on what it changes, and a GDS whose dates alone differ must pass.
+HANDOFF_SELFTEST := $(HANDOFF_WORK)/selftest
+HANDOFF_BANK_GDS := louver_bank/louver_bank.gds
+
+# $(call handoff_case,CASE,pass or a pattern of the failure,COMMANDS THAT SPOIL $$built OR $$committed)
+define handoff_case
+	@case=$(HANDOFF_SELFTEST)/$(1); built=$$case/built; committed=$$case/committed; log=$$case.log; \
+	rm -rf $$case; mkdir -p $$case; cp -al $(HANDOFF) $$built; \
+	for name in $(HANDOFF_TEXT) manifest.txt; do \
+		mkdir -p $$(dirname $$committed/$$name); cp $(HANDOFF)/$$name $$committed/$$name; \
+	done; \
+	( $(3) ) || { echo "FAIL  $(1): the bad input could not be made"; exit 1; }; \
+	if $(call handoff_check,$$committed/manifest.txt,$$built,$$committed) > $$log 2>&1; then \
+		if [ '$(2)' = pass ]; then echo "pass  $(1): the check passed"; \
+		else echo "FAIL  $(1): the check passed on a bad input"; exit 1; fi; \
+	elif [ '$(2)' != pass ] && grep -qE '$(2)' $$log; then \
+		echo "pass  $(1): $$(grep -m1 -E '$(2)' $$log | cut -c1-150)"; \
+	else \
+		tail -n 3 $$log; echo "FAIL  $(1): the check did not end as expected ($(2))"; exit 1; \
+	fi
+endef
+
+# $(call handoff_poke,FILE,BYTE OFFSET,CHARACTER): one byte of a file changed, on a copy of its own
+handoff_poke = cp $(1) $(1).before && rm $(1) && cp $(1).before $(1) && \
+	printf '$(3)' | dd of=$(1) bs=1 seek=$(2) conv=notrunc status=none && ! cmp -s $(1).before $(1) && rm $(1).before
+
+handoff-selftest: handoff
+	$(call handoff_case,unchanged,pass,true)
+	$(call handoff_case,lef_byte,^FAIL  louver_bank/louver_bank.lef: differs, \
+		at=$$(grep -b -o -m1 'SIZE [0-8]' $$built/louver_bank/louver_bank.lef | cut -d: -f1) && \
+		$(call handoff_poke,$$built/louver_bank/louver_bank.lef,$$((at + 5)),9))
+	$(call handoff_case,committed_lib_byte,^FAIL  committed louver_bank/louver_bank_fast.lib differs, \
+		$(call handoff_poke,$$committed/louver_bank/louver_bank_fast.lib,200,x))
+	$(call handoff_case,gds_name_byte,^FAIL  $(HANDOFF_BANK_GDS): differs, \
+		[ "$$(od -A n -t x1 -j 36 -N 2 $$built/$(HANDOFF_BANK_GDS))" = " 02 06" ] && \
+		$(call handoff_poke,$$built/$(HANDOFF_BANK_GDS),40,Z))
+	$(call handoff_case,gds_date,pass, \
+		[ "$$(od -A n -t x1 -j 8 -N 2 $$built/$(HANDOFF_BANK_GDS))" = " 01 02" ] && \
+		$(call handoff_poke,$$built/$(HANDOFF_BANK_GDS),10,\007\317))
+	$(call handoff_case,missing_view,^FAIL  missing louver_src/louver_src.spef,rm $$built/louver_src/louver_src.spef)
+	$(call handoff_case,unparsed_line,^FAIL  unparsed manifest line, \
+		sed -i 's/ bytes$$/ byte/' $$committed/manifest.txt)
+	@rm -rf $(HANDOFF_SELFTEST)
