@@ -78,8 +78,11 @@ each step are listed in [tools/README.rst](tools/README.rst).
 | `make scan-check` | a shift through every scan chain of both levels |
 | `make -C tests all` | the own tests (latency, apply rate, destination reads, four banks, four-state reset, self-checks) |
 | `make model` | the Murphi protocol models (outside CI; needs Debian's rumur) |
+| `make handoff` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, DEF, SDC by mode, flat timing reports, clock budget table) and their manifest in `build/handoff/` |
+| `make handoff-check` | the hand-off views against the manifest and text views committed in `handoff/` (`make handoff-update` refreshes them) |
 | `make ci` | everything CI runs, ending with `N passed, N failed` |
-| `signoff run signoff/louver_bank.toml` | the partition's sign-off; then the same for `louver_src` |
+| `make signoff` | both levels rebuilt to GDS, the partition's and then the top's whole sign-off run, and the own checks (outside CI) |
+| `signoff run signoff/louver_bank.toml` | the partition's sign-off alone; then the same for `louver_src` |
 
 `build/` holds every result and is rebuilt from the committed files. Stages rerun when the content of
 their inputs changes.
@@ -91,5 +94,6 @@ their inputs changes.
 - [doc/floorplan.rst](doc/floorplan.rst): the top's outline, partitions, pins and power grid.
 - [doc/design_review.rst](doc/design_review.rst): review findings with their fixes and tests.
 - [doc/models.rst](doc/models.rst): the Murphi models and what they found.
+- [doc/handoff.rst](doc/handoff.rst): integration notes for the hand-off, with [handoff/](handoff/) holding its text views.
 - [tb/README.rst](tb/README.rst): the testbench's test plan.
 - [runs/](runs/): the run table and a record of each run that decided something.
