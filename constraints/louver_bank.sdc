@@ -20,8 +20,8 @@ set_clock_uncertainty -hold 10 [get_clocks core_clk]
 # slow and fast corners. The bank's tree is built to it and the top balances its own flops to each
 # partition's clock pin plus this figure. Until the tree is built, the slow figure stands in as ideal
 # latency for early and late arrivals alike, since -min and -max would be taken as on-chip variation.
-set clock_latency_budget_slow 160
-set clock_latency_budget_fast 93
+set clock_latency_budget_slow 140
+set clock_latency_budget_fast 83
 if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
     set_clock_latency $clock_latency_budget_slow [get_clocks core_clk]
 }

@@ -173,15 +173,24 @@ shift mode both run at 10 ns with ``scan_en`` high.
      - 14.3 ps, 35.8 ps
 
 The plan first gave the partition 250 ps and its pin 300 ps, which add up to 550 ps and leave 100 ps
-of the 650 ps limit for the spread between instances and corners. The routed partition tree is an
-LVT tree of BUFx12 on M5 and needs far less, so the partition latency budget was set from it once the
-bank was routed, and the top balances its own flops to the partitions' real sinks. Inside a partition
+of the 650 ps limit for the spread between instances and corners. The partition's tree is an LVT tree
+of BUFx12 on M5 and needs far less. Its budget now stands in the partition's constraints
+(``clock_latency_budget_slow`` and ``clock_latency_budget_fast`` in ``constraints/louver_bank.sdc``):
+140 ps at the slow corner and 83 ps at the fast one. The levels agreed on these figures from the first
+routed bank, whose instances came out at 135.9 to 143.6 ps in the flat run, and we kept them for the
+present outline before its tree was built, since its tree has the same buffers, layer and depth and a
+clock pin in the same place. Until the tree is built,
+synthesis and placement time the bank with the slow figure as ideal latency. The tree step compares
+the tree with the budget and adds buffers at its root while they bring it nearer. It can judge only
+by placement parasitics, which put this tree at 152 ps against 128 ps once routed, so it lengthens
+only a tree that is short even by that estimate. The top balances its own flops to each partition
+pin plus the budget. Inside a partition
 every SRAM clock pin (25 fF, two of them on a destination register file) stays a sink of the tree
 behind its own clock buffer at the pin, balanced with the flops (R5). At the top a trunk runs from the
 north clock pin down the middle channel, and an H-tree along the spine taps a quarter and an eighth of
-the row's width from the trunk's foot, so the four columns see equal wire (R10). The table's
-figures come from ``make clock-budget``, whose generated table is kept with the run records as
-*Clock budget*.
+the row's width from the trunk's foot, so the four columns see equal wire (R10). ``make clock-budget``
+reads the budget from the partition's constraints and judges each instance against it. Its generated
+table is kept with the run records as *Clock budget*.
 
 Partition ports are registered on both sides of the boundary. The partition constraints give every
 port 400 ps of outside delay against the mean clock arrival, which leaves the top 400 ps less

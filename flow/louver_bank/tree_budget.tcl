@@ -2,7 +2,9 @@
 # The tree builder takes no latency target, so a tree that comes out short of the budget in the
 # partition's constraints gets buffers at its root, one at a time, while each brings the mean arrival
 # of its flops and SRAM clock pins nearer the budget. The figure is taken from the first
-# buffer's input, as the top sees it, and without the 5% late derate.
+# buffer's input, as the top sees it, and without the 5% late derate. Placement parasitics put it
+# above the routed tree (152 against 128 ps in the first bank of this outline), so the step only
+# lengthens a tree that is short even by this estimate, and never shortens one.
 
 set budget ""
 set channel [open $::env(LOUVER_SDC)]
