@@ -68,13 +68,13 @@ Room freed by the partition outline
 The partition shrank from 123.12 to 112.32 um in height when it was brought to the specified 62%
 start utilization. Every partition keeps its port edge on the frozen spine, so the 10.8 um that each
 gave up lies on its far side. The strips between the partitions and the north and south die edges
-grow from 4.32 to 15.12 um, and the pocket between the northeast partition and the notch from 4.28
-to 15.08 um. We leave this room to the power grid and wires, for these reasons:
+grow from 4.32 to 15.12 um, and the pocket between the northeast partition and the notch from 4.32
+to 15.12 um. We leave this room to the power grid and wires, for these reasons:
 
 - The spine, the bank links, the clock trunk and the H-tree keep their lengths, so the spine's timing
   and the balance of the partition clock pins carry over.
-- The spine is not short of room. Its cells fill about half of it, and the two rows of partitions
-  already bound the channels at 12 um.
+- The spine is not short of room. Its cells take 7,089 um2 of its 51,060 um2 at the floorplan, and
+  its rows carry the taps, the clock tree and the repair's buffers with room to spare.
 - Moving the northeast partition up under the notch would lengthen the east segment by 10.8 um, but
   it would also shorten that partition's clock drop to 18 um, which its H-tree branch would have to
   make up in extra wire.
@@ -101,19 +101,19 @@ clock pin on the spine side.
    * - 0
      - ``u_bank0``
      - ``u_bank1``
-     - (71.424, 265.968) and (71.424, 15.120)
+     - (71.424, 265.950) and (71.424, 15.120)
    * - 1
      - ``u_bank2``
      - ``u_bank3``
-     - (166.560, 265.968) and (166.560, 15.120)
+     - (166.560, 265.950) and (166.560, 15.120)
    * - 2
      - ``u_bank4``
      - ``u_bank5``
-     - (261.744, 265.968) and (261.744, 15.120)
+     - (261.744, 265.950) and (261.744, 15.120)
    * - 3
      - ``u_bank6``
      - ``u_bank7``
-     - (356.880, 167.712) and (356.880, 15.120)
+     - (356.880, 167.670) and (356.880, 15.120)
 
 Mirroring constrains the partition's pins. Under MX the y coordinate of a pin on the port edge
 becomes the partition's height less it, while x is kept. M4 tracks lie at 0.012 um plus multiples

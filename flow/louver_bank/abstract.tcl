@@ -247,6 +247,11 @@ proc microns {rect} {
     return [join [lmap value $rect {format %.3f [expr {double($value) / $dbu}]}]]
 }
 foreach line $lines {
+    # The south row is placed mirrored about the x axis, which the macro must allow.
+    if {[regexp {^(\s*)SIZE\s} $line -> indent] && ![regexp {\sSYMMETRY\s} [join $lines "\n"]]} {
+        lappend output $line "${indent}SYMMETRY X ;"
+        continue
+    }
     if {[regexp {^\s*OBS\s*$} $line]} {
         set in_obstruction 1
     } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
