@@ -109,6 +109,7 @@ module louver_tb;
   } flit_t;
 
   flit_t tile_queue[PORTS][$];
+  bit open_updates;
   int tile_credits[PORTS];
   int tile_sent[PORTS];
   int tile_returned[PORTS];
@@ -670,6 +671,7 @@ module louver_tb;
     flit.row = row;
     flit.value = value;
     tile_queue[port].push_back(flit);
+    open_updates = 1'b1;
     if (commit)
       model.update(row, value);
   endtask
@@ -686,6 +688,7 @@ module louver_tb;
     for (int p = 0; p < PORTS; p++)
       send_marker(p);
     exp_supersteps++;
+    open_updates = 1'b0;
   endtask
 
   // Every flit sent and its credit back
@@ -714,9 +717,27 @@ module louver_tb;
     wait_state(MODE_IDLE);
   endtask
 
+  // Once every update sent belongs to a superstep that has ended, the bins swap by themselves
+  // (the plan's bank partition rule), so EMPTY must rise without leaving APPLY.
+  task automatic wait_empty_in_apply();
+    bit [31:0] status;
+    for (int poll = 0; poll < 300; poll++) begin
+      reg_read(REG_STATUS, status);
+      if (status[1:0] != MODE_APPLY || status[2]) begin
+        fail($sformatf("STATUS %08h while waiting for EMPTY in APPLY", status));
+        return;
+      end
+      if (status[3])
+        return;
+    end
+    fail("EMPTY never set in APPLY after the last superstep ended");
+  endtask
+
   task automatic apply_and_exit();
     wait_tiles_idle();
     wait_supersteps(exp_supersteps);
+    if (!open_updates)
+      wait_empty_in_apply();
     exit_apply();
   endtask
 
@@ -982,6 +1003,16 @@ module louver_tb;
         update_values.push_back(variant[1] ? left : right);
       end
 
+    // Zeros and subnormals against normals whose exponent field is 1 to 26
+    // Up to 26 places apart, a zero taken as a nonzero operand would still reach the rounding bits.
+    for (int e = 1; e <= 26; e++)
+      for (int variant = 0; variant < 4; variant++) begin
+        left = {1'($urandom_range(1)), 8'(e), 23'($urandom)};
+        right = {1'($urandom_range(1)), 8'd0, variant[0] ? 23'($urandom_range(23'h7F_FFFF, 1)) : 23'd0};
+        dest_values.push_back(variant[1] ? right : left);
+        update_values.push_back(variant[1] ? left : right);
+      end
+
     // NaN operands and opposite infinities
     dest_values = {dest_values, 32'h7FC0_0000, 32'h3F80_0000, 32'h7F80_0001, 32'hFFC0_0000, 32'hFF80_0001,
                    32'hFF80_0000, 32'h7F80_0000, 32'hFF80_0000, 32'h7FC0_0000, 32'h7F80_0001, 32'h8000_0000,
@@ -1029,6 +1060,12 @@ module louver_tb;
       // A superstep larger than a set in bank 1
       for (int i = 0; i < 600; i++)
         send_update($urandom_range(PORTS - 1), 32'(row_of(1, $urandom_range(ROWS_PER_BANK - 1))), $urandom);
+      send_markers();
+
+      // One bin of every bank filled past two sets, so each bank sees the superstep end while it
+      // still drains, and its last partial set waits for the swap at the end of the superstep
+      for (int i = 0; i < 150 * num_banks; i++)
+        send_update(i % PORTS, 32'(row_of(i % num_banks, $urandom_range(255))), $urandom);
       send_markers();
       apply_and_exit();
       check_registers("after thresholds");
@@ -1186,6 +1223,7 @@ module louver_tb;
       for (int b = 0; b < num_banks; b++)
         beats[k][32*b +: 32] = fp(real'(b + 1));
     sequence_index = 0;
+    load_random(128, ROWS_PER_BANK - 128);
     for (int pass = 0; pass < 6; pass++) begin
       bit [2:0] op;
       int threshold;
@@ -1218,9 +1256,27 @@ module louver_tb;
         sequence_index++;
       end
       send_markers();
+
+      // A read held behind the wait, in every destination SRAM of every bank
+      // Two adds to row r make the second wait, the add to row p behind it is held with its row
+      // already read, and the add to row q, in the next word, waits behind that. Each group has
+      // bin and destination SRAM s to itself in its superstep, so the four drain back to back.
+      for (int bank = 0; bank < num_banks; bank++)
+        for (int s = 0; s < 8; s++) begin
+          int port;
+          int base;
+          port = (bank + s) % PORTS;
+          base = 256 * s + 128;
+          send_update(port, row_of(bank, base), (op == OP_FP_ADD) ? fp(2.0) : 32'd2);
+          send_update(port, row_of(bank, base), (op == OP_FP_ADD) ? fp(8.0) : 32'd8);
+          send_update(port, row_of(bank, base + 2), (op == OP_FP_ADD) ? fp(32.0) : 32'd32);
+          send_update(port, row_of(bank, base + 5), (op == OP_FP_ADD) ? fp(128.0) : 32'd128);
+        end
+      send_markers();
       apply_and_exit();
       drain_check(0, 128);
     end
+    drain_check(128, ROWS_PER_BANK - 128);
   endtask
 
   task automatic core_reset_pulse(input int cycles);
@@ -1857,6 +1913,7 @@ module louver_tb;
       tile_returned[p] = 0;
     end
     tile_stall_pct = 0;
+    open_updates = 1'b0;
     measure_on = 1'b0;
     measure_updates = 0;
     measure_cycles = 0;

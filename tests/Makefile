@@ -29,9 +29,13 @@ define expect_fail
 	  echo "FAIL  $(3) passed on a bad input"; exit 1; else echo "pass  $(3) fails on a bad input"; fi
 endef
 
-.PHONY: all bench bench_random latency apply_rate dest_reads nb4 xprop reset_release rearm rearm_core rearm_fabric settle_core selfcheck clean
+FAULTS := zero_operand held_read step_swap
+PROBE_FAULTS := read_pin bank_empty
 
-all: bench latency apply_rate dest_reads nb4 xprop reset_release selfcheck rearm_fabric
+.PHONY: all bench bench_random latency apply_rate dest_reads bank_empty nb4 xprop reset_release rearm rearm_core rearm_fabric \
+	settle_core selfcheck clean $(addprefix fault_,$(FAULTS)) $(addprefix probe_fault_,$(PROBE_FAULTS))
+
+all: bench latency apply_rate dest_reads bank_empty nb4 xprop reset_release selfcheck rearm_fabric
 
 # Sign-off testbench, every run, with its time
 $(BUILD)/bench/sim: $(RTL) $(BENCH)
@@ -70,10 +74,16 @@ apply_rate: $(BUILD)/probe/sim
 	$(call expect_pass,$< +test=single_bank,$(BUILD)/probe/apply_rate.log,apply_rate)
 	@grep -h '^FIGURE' $(BUILD)/probe/apply_rate.log
 
-# One destination SRAM read a bank and cycle, over the workload on all eight banks
+# One destination SRAM read a bank and cycle, and one read for each update and lane read,
+# counted at the macro pins over the workload on all eight banks
 dest_reads: $(BUILD)/probe/sim
 	$(call expect_pass,$< +test=workload,$(BUILD)/probe/dest_reads.log,dest_reads)
 	@grep -h '^FIGURE destination' $(BUILD)/probe/dest_reads.log
+
+# No partition reports empty just after it has taken an update, with single updates on an idle block
+bank_empty: $(BUILD)/probe/sim
+	$(call expect_pass,$< +test=latency,$(BUILD)/probe/bank_empty.log,bank_empty)
+	@grep -h '^FIGURE bank_empty' $(BUILD)/probe/bank_empty.log
 
 # The probe on a copy in which destination SRAM 5 of every bank reads with every apply read
 DEST_READ_EDIT := s/(apply_read \&\& (a2_row\[10:8\] == 3'(s)))/(apply_read \&\& (a2_row[10:8] == 3'(s) || s == 5))/
@@ -86,6 +96,61 @@ $(BUILD)/dest_reads_bad/sim: $(RTL) $(BENCH) louver_probe_tb.sv
 	  || { echo "FAIL  dest_reads: the read enable was not found in the apply pipeline"; exit 1; }
 	$(VERILATE) $(VFLAGS) --top-module louver_probe_tb $(subst $(ROOT)/rtl/,$(BUILD)/dest_reads_bad/rtl/,$(RTL)) $(BENCH) \
 	  $(CURDIR)/louver_probe_tb.sv --Mdir $(BUILD)/dest_reads_bad -o sim > $(BUILD)/dest_reads_bad/build.log 2>&1
+
+# The probe on copies with one fault each: destination SRAMs whose read enable is tied high at
+# the macro pin, and a partition whose empty flag ignores an update in its pin register
+PROBE_FAULT_FILE_read_pin := dest_sram.sv
+PROBE_FAULT_EDIT_read_pin := s/\.ren_in(read_enable)/.ren_in(1'b1)/
+PROBE_FAULT_RUN_read_pin := workload
+PROBE_FAULT_ERROR_read_pin := destination reads for
+PROBE_FAULT_FILE_bank_empty := louver_bank.sv
+PROBE_FAULT_EDIT_bank_empty := s/!(link_valid \&\& !link_eos)/!(link_valid \&\& link_eos)/
+PROBE_FAULT_RUN_bank_empty := latency
+PROBE_FAULT_ERROR_bank_empty := reports empty
+
+$(BUILD)/probe_fault_%/sim: $(RTL) $(BENCH) louver_probe_tb.sv
+	@rm -rf $(BUILD)/probe_fault_$* && mkdir -p $(BUILD)/probe_fault_$*/rtl
+	@cp $(ROOT)/rtl/*.sv $(BUILD)/probe_fault_$*/rtl/
+	@sed -i "$(PROBE_FAULT_EDIT_$*)" $(BUILD)/probe_fault_$*/rtl/$(PROBE_FAULT_FILE_$*)
+	@! cmp -s $(ROOT)/rtl/$(PROBE_FAULT_FILE_$*) $(BUILD)/probe_fault_$*/rtl/$(PROBE_FAULT_FILE_$*) \
+	  || { echo "FAIL  probe_fault_$*: the edit was not found in $(PROBE_FAULT_FILE_$*)"; exit 1; }
+	$(VERILATE) $(VFLAGS) --top-module louver_probe_tb $(subst $(ROOT)/rtl/,$(BUILD)/probe_fault_$*/rtl/,$(RTL)) $(BENCH) \
+	  $(CURDIR)/louver_probe_tb.sv --Mdir $(BUILD)/probe_fault_$* -o sim > $(BUILD)/probe_fault_$*/build.log 2>&1
+
+$(addprefix probe_fault_,$(PROBE_FAULTS)): probe_fault_%: $(BUILD)/probe_fault_%/sim
+	$(call expect_fail,$< +test=$(PROBE_FAULT_RUN_$*),$(BUILD)/probe_fault_$*/run.log,probe_fault_$*,BENCH PASS)
+	@grep -q '^ERROR: .*$(PROBE_FAULT_ERROR_$*)' $(BUILD)/probe_fault_$*/run.log \
+	  || { echo "FAIL  probe_fault_$* failed, but not with '$(PROBE_FAULT_ERROR_$*)'"; exit 1; }
+
+# The sign-off testbench on copies with one fault each; the named run must fail with its error.
+# A zero or subnormal update taken as nonzero in FP32 add, a destination SRAM (6) that also reads
+# during the FP32 add wait, and a bank that forgets the end of a superstep while it still drains.
+FAULT_FILE_zero_operand := fp32_add.sv
+FAULT_EDIT_zero_operand := s/assign mant_b = zero_b ? 24'd0 : {1'b1, b\[22:0\]};/assign mant_b = {1'b1, b[22:0]};/
+FAULT_RUN_zero_operand := fp_ops
+FAULT_ERROR_zero_operand := drain local row
+FAULT_FILE_held_read := apply_pipeline.sv
+FAULT_EDIT_held_read := s/\.read_enable(read_here),/.read_enable(read_here || s == 6),/
+FAULT_RUN_held_read := r14
+FAULT_ERROR_held_read := drain local row
+FAULT_FILE_step_swap := bin_manager.sv
+FAULT_EDIT_step_swap := s/(step_pending \&\& !take_step)/(step_pending \&\& take_step)/
+FAULT_RUN_step_swap := thresholds
+FAULT_ERROR_step_swap := EMPTY never set in APPLY
+
+$(BUILD)/fault_%/sim: $(RTL) $(BENCH)
+	@rm -rf $(BUILD)/fault_$* && mkdir -p $(BUILD)/fault_$*/rtl
+	@cp $(ROOT)/rtl/*.sv $(BUILD)/fault_$*/rtl/
+	@sed -i "$(FAULT_EDIT_$*)" $(BUILD)/fault_$*/rtl/$(FAULT_FILE_$*)
+	@! cmp -s $(ROOT)/rtl/$(FAULT_FILE_$*) $(BUILD)/fault_$*/rtl/$(FAULT_FILE_$*) \
+	  || { echo "FAIL  fault_$*: the edit was not found in $(FAULT_FILE_$*)"; exit 1; }
+	$(VERILATE) $(VFLAGS) --top-module louver_tb $(subst $(ROOT)/rtl/,$(BUILD)/fault_$*/rtl/,$(RTL)) $(BENCH) \
+	  --Mdir $(BUILD)/fault_$* -o sim > $(BUILD)/fault_$*/build.log 2>&1
+
+$(addprefix fault_,$(FAULTS)): fault_%: $(BUILD)/fault_%/sim
+	$(call expect_fail,$< +test=$(FAULT_RUN_$*) +period_ns=0.8333,$(BUILD)/fault_$*/run.log,fault_$*,BENCH PASS)
+	@grep -q '^ERROR: .*$(FAULT_ERROR_$*)' $(BUILD)/fault_$*/run.log \
+	  || { echo "FAIL  fault_$* failed, but not with '$(FAULT_ERROR_$*)'"; exit 1; }
 
 # The testbench on a four-bank block
 $(BUILD)/nb4/sim: $(RTL) $(BENCH) louver_src_nb4.sv
@@ -175,7 +240,7 @@ settle_core: $(BUILD)/settle_core/sim
 
 # Each check above fails once on a bad input
 selfcheck: $(BUILD)/probe/sim $(BUILD)/nb4/sim $(BUILD)/xprop/files.f $(BUILD)/dest_reads_bad/sim $(BUILD)/reset_release_bad/files.f \
-	  rearm_core settle_core
+	  rearm_core settle_core $(addprefix fault_,$(FAULTS)) $(addprefix probe_fault_,$(PROBE_FAULTS))
 	$(call expect_fail,$(BUILD)/probe/sim +test=latency +latency_bound=3,$(BUILD)/probe/latency_bad.log,latency,BENCH PASS)
 	$(call expect_fail,$(BUILD)/probe/sim +test=single_bank +rate_bound=1.01,$(BUILD)/probe/apply_rate_bad.log,apply_rate,BENCH PASS)
 	$(call expect_fail,$(BUILD)/nb4/sim +banks=8 +test=load_drain,$(BUILD)/nb4/load_drain_bad.log,nb4,BENCH PASS)

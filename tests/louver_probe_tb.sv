@@ -1,4 +1,4 @@
-// Latency, single-bank rate and destination read probes around the top-level testbench
+// Latency, single-bank rate, destination read and bank empty probes around the top-level testbench
 `timescale 1ns/1ps
 
 module louver_probe_tb;
@@ -15,6 +15,12 @@ module louver_probe_tb;
   bit [7:0] dest_read [8];
   longint dest_reads;
   longint double_reads;
+  longint bank_reads [8];
+  longint bank_requests [8];
+  int core_releases;
+  bit [4:0] entered [8];
+  longint empty_checks;
+  longint empty_errors;
   longint window_cycles;
   longint link_updates;
   longint applied_updates;
@@ -38,47 +44,55 @@ module louver_probe_tb;
   assign bin_write[7] = |{tb.dut.g_bank7.u_bank7.u_bins.g_sram[0].u_sram.write_enable, tb.dut.g_bank7.u_bank7.u_bins.g_sram[1].u_sram.write_enable,
                           tb.dut.g_bank7.u_bank7.u_bins.g_sram[2].u_sram.write_enable, tb.dut.g_bank7.u_bank7.u_bins.g_sram[3].u_sram.write_enable};
 
-  // Destination SRAM read enables of each bank
+  // Destination SRAM read enables of each bank, at the macro pins
   // The apply pipeline and the load and drain lane read one destination SRAM of a bank at a time,
-  // since they share its read address. A second read in the same cycle wastes power and no port
-  // shows it, so it is counted here.
-  assign dest_read[0] = {tb.dut.u_bank0.u_apply.g_dest[7].u_sram.read_enable, tb.dut.u_bank0.u_apply.g_dest[6].u_sram.read_enable,
-                         tb.dut.u_bank0.u_apply.g_dest[5].u_sram.read_enable, tb.dut.u_bank0.u_apply.g_dest[4].u_sram.read_enable,
-                         tb.dut.u_bank0.u_apply.g_dest[3].u_sram.read_enable, tb.dut.u_bank0.u_apply.g_dest[2].u_sram.read_enable,
-                         tb.dut.u_bank0.u_apply.g_dest[1].u_sram.read_enable, tb.dut.u_bank0.u_apply.g_dest[0].u_sram.read_enable};
-  assign dest_read[1] = {tb.dut.u_bank1.u_apply.g_dest[7].u_sram.read_enable, tb.dut.u_bank1.u_apply.g_dest[6].u_sram.read_enable,
-                         tb.dut.u_bank1.u_apply.g_dest[5].u_sram.read_enable, tb.dut.u_bank1.u_apply.g_dest[4].u_sram.read_enable,
-                         tb.dut.u_bank1.u_apply.g_dest[3].u_sram.read_enable, tb.dut.u_bank1.u_apply.g_dest[2].u_sram.read_enable,
-                         tb.dut.u_bank1.u_apply.g_dest[1].u_sram.read_enable, tb.dut.u_bank1.u_apply.g_dest[0].u_sram.read_enable};
-  assign dest_read[2] = {tb.dut.u_bank2.u_apply.g_dest[7].u_sram.read_enable, tb.dut.u_bank2.u_apply.g_dest[6].u_sram.read_enable,
-                         tb.dut.u_bank2.u_apply.g_dest[5].u_sram.read_enable, tb.dut.u_bank2.u_apply.g_dest[4].u_sram.read_enable,
-                         tb.dut.u_bank2.u_apply.g_dest[3].u_sram.read_enable, tb.dut.u_bank2.u_apply.g_dest[2].u_sram.read_enable,
-                         tb.dut.u_bank2.u_apply.g_dest[1].u_sram.read_enable, tb.dut.u_bank2.u_apply.g_dest[0].u_sram.read_enable};
-  assign dest_read[3] = {tb.dut.u_bank3.u_apply.g_dest[7].u_sram.read_enable, tb.dut.u_bank3.u_apply.g_dest[6].u_sram.read_enable,
-                         tb.dut.u_bank3.u_apply.g_dest[5].u_sram.read_enable, tb.dut.u_bank3.u_apply.g_dest[4].u_sram.read_enable,
-                         tb.dut.u_bank3.u_apply.g_dest[3].u_sram.read_enable, tb.dut.u_bank3.u_apply.g_dest[2].u_sram.read_enable,
-                         tb.dut.u_bank3.u_apply.g_dest[1].u_sram.read_enable, tb.dut.u_bank3.u_apply.g_dest[0].u_sram.read_enable};
-  assign dest_read[4] = {tb.dut.g_bank4.u_bank4.u_apply.g_dest[7].u_sram.read_enable, tb.dut.g_bank4.u_bank4.u_apply.g_dest[6].u_sram.read_enable,
-                         tb.dut.g_bank4.u_bank4.u_apply.g_dest[5].u_sram.read_enable, tb.dut.g_bank4.u_bank4.u_apply.g_dest[4].u_sram.read_enable,
-                         tb.dut.g_bank4.u_bank4.u_apply.g_dest[3].u_sram.read_enable, tb.dut.g_bank4.u_bank4.u_apply.g_dest[2].u_sram.read_enable,
-                         tb.dut.g_bank4.u_bank4.u_apply.g_dest[1].u_sram.read_enable, tb.dut.g_bank4.u_bank4.u_apply.g_dest[0].u_sram.read_enable};
-  assign dest_read[5] = {tb.dut.g_bank5.u_bank5.u_apply.g_dest[7].u_sram.read_enable, tb.dut.g_bank5.u_bank5.u_apply.g_dest[6].u_sram.read_enable,
-                         tb.dut.g_bank5.u_bank5.u_apply.g_dest[5].u_sram.read_enable, tb.dut.g_bank5.u_bank5.u_apply.g_dest[4].u_sram.read_enable,
-                         tb.dut.g_bank5.u_bank5.u_apply.g_dest[3].u_sram.read_enable, tb.dut.g_bank5.u_bank5.u_apply.g_dest[2].u_sram.read_enable,
-                         tb.dut.g_bank5.u_bank5.u_apply.g_dest[1].u_sram.read_enable, tb.dut.g_bank5.u_bank5.u_apply.g_dest[0].u_sram.read_enable};
-  assign dest_read[6] = {tb.dut.g_bank6.u_bank6.u_apply.g_dest[7].u_sram.read_enable, tb.dut.g_bank6.u_bank6.u_apply.g_dest[6].u_sram.read_enable,
-                         tb.dut.g_bank6.u_bank6.u_apply.g_dest[5].u_sram.read_enable, tb.dut.g_bank6.u_bank6.u_apply.g_dest[4].u_sram.read_enable,
-                         tb.dut.g_bank6.u_bank6.u_apply.g_dest[3].u_sram.read_enable, tb.dut.g_bank6.u_bank6.u_apply.g_dest[2].u_sram.read_enable,
-                         tb.dut.g_bank6.u_bank6.u_apply.g_dest[1].u_sram.read_enable, tb.dut.g_bank6.u_bank6.u_apply.g_dest[0].u_sram.read_enable};
-  assign dest_read[7] = {tb.dut.g_bank7.u_bank7.u_apply.g_dest[7].u_sram.read_enable, tb.dut.g_bank7.u_bank7.u_apply.g_dest[6].u_sram.read_enable,
-                         tb.dut.g_bank7.u_bank7.u_apply.g_dest[5].u_sram.read_enable, tb.dut.g_bank7.u_bank7.u_apply.g_dest[4].u_sram.read_enable,
-                         tb.dut.g_bank7.u_bank7.u_apply.g_dest[3].u_sram.read_enable, tb.dut.g_bank7.u_bank7.u_apply.g_dest[2].u_sram.read_enable,
-                         tb.dut.g_bank7.u_bank7.u_apply.g_dest[1].u_sram.read_enable, tb.dut.g_bank7.u_bank7.u_apply.g_dest[0].u_sram.read_enable};
+  // since they share its read address, and each update or lane read request needs one read. An
+  // extra read wastes power and mostly changes nothing at the ports, so reads are counted here.
+  assign dest_read[0] = {tb.dut.u_bank0.u_apply.g_dest[7].u_sram.u_macro.ren_in, tb.dut.u_bank0.u_apply.g_dest[6].u_sram.u_macro.ren_in,
+                         tb.dut.u_bank0.u_apply.g_dest[5].u_sram.u_macro.ren_in, tb.dut.u_bank0.u_apply.g_dest[4].u_sram.u_macro.ren_in,
+                         tb.dut.u_bank0.u_apply.g_dest[3].u_sram.u_macro.ren_in, tb.dut.u_bank0.u_apply.g_dest[2].u_sram.u_macro.ren_in,
+                         tb.dut.u_bank0.u_apply.g_dest[1].u_sram.u_macro.ren_in, tb.dut.u_bank0.u_apply.g_dest[0].u_sram.u_macro.ren_in};
+  assign dest_read[1] = {tb.dut.u_bank1.u_apply.g_dest[7].u_sram.u_macro.ren_in, tb.dut.u_bank1.u_apply.g_dest[6].u_sram.u_macro.ren_in,
+                         tb.dut.u_bank1.u_apply.g_dest[5].u_sram.u_macro.ren_in, tb.dut.u_bank1.u_apply.g_dest[4].u_sram.u_macro.ren_in,
+                         tb.dut.u_bank1.u_apply.g_dest[3].u_sram.u_macro.ren_in, tb.dut.u_bank1.u_apply.g_dest[2].u_sram.u_macro.ren_in,
+                         tb.dut.u_bank1.u_apply.g_dest[1].u_sram.u_macro.ren_in, tb.dut.u_bank1.u_apply.g_dest[0].u_sram.u_macro.ren_in};
+  assign dest_read[2] = {tb.dut.u_bank2.u_apply.g_dest[7].u_sram.u_macro.ren_in, tb.dut.u_bank2.u_apply.g_dest[6].u_sram.u_macro.ren_in,
+                         tb.dut.u_bank2.u_apply.g_dest[5].u_sram.u_macro.ren_in, tb.dut.u_bank2.u_apply.g_dest[4].u_sram.u_macro.ren_in,
+                         tb.dut.u_bank2.u_apply.g_dest[3].u_sram.u_macro.ren_in, tb.dut.u_bank2.u_apply.g_dest[2].u_sram.u_macro.ren_in,
+                         tb.dut.u_bank2.u_apply.g_dest[1].u_sram.u_macro.ren_in, tb.dut.u_bank2.u_apply.g_dest[0].u_sram.u_macro.ren_in};
+  assign dest_read[3] = {tb.dut.u_bank3.u_apply.g_dest[7].u_sram.u_macro.ren_in, tb.dut.u_bank3.u_apply.g_dest[6].u_sram.u_macro.ren_in,
+                         tb.dut.u_bank3.u_apply.g_dest[5].u_sram.u_macro.ren_in, tb.dut.u_bank3.u_apply.g_dest[4].u_sram.u_macro.ren_in,
+                         tb.dut.u_bank3.u_apply.g_dest[3].u_sram.u_macro.ren_in, tb.dut.u_bank3.u_apply.g_dest[2].u_sram.u_macro.ren_in,
+                         tb.dut.u_bank3.u_apply.g_dest[1].u_sram.u_macro.ren_in, tb.dut.u_bank3.u_apply.g_dest[0].u_sram.u_macro.ren_in};
+  assign dest_read[4] = {tb.dut.g_bank4.u_bank4.u_apply.g_dest[7].u_sram.u_macro.ren_in, tb.dut.g_bank4.u_bank4.u_apply.g_dest[6].u_sram.u_macro.ren_in,
+                         tb.dut.g_bank4.u_bank4.u_apply.g_dest[5].u_sram.u_macro.ren_in, tb.dut.g_bank4.u_bank4.u_apply.g_dest[4].u_sram.u_macro.ren_in,
+                         tb.dut.g_bank4.u_bank4.u_apply.g_dest[3].u_sram.u_macro.ren_in, tb.dut.g_bank4.u_bank4.u_apply.g_dest[2].u_sram.u_macro.ren_in,
+                         tb.dut.g_bank4.u_bank4.u_apply.g_dest[1].u_sram.u_macro.ren_in, tb.dut.g_bank4.u_bank4.u_apply.g_dest[0].u_sram.u_macro.ren_in};
+  assign dest_read[5] = {tb.dut.g_bank5.u_bank5.u_apply.g_dest[7].u_sram.u_macro.ren_in, tb.dut.g_bank5.u_bank5.u_apply.g_dest[6].u_sram.u_macro.ren_in,
+                         tb.dut.g_bank5.u_bank5.u_apply.g_dest[5].u_sram.u_macro.ren_in, tb.dut.g_bank5.u_bank5.u_apply.g_dest[4].u_sram.u_macro.ren_in,
+                         tb.dut.g_bank5.u_bank5.u_apply.g_dest[3].u_sram.u_macro.ren_in, tb.dut.g_bank5.u_bank5.u_apply.g_dest[2].u_sram.u_macro.ren_in,
+                         tb.dut.g_bank5.u_bank5.u_apply.g_dest[1].u_sram.u_macro.ren_in, tb.dut.g_bank5.u_bank5.u_apply.g_dest[0].u_sram.u_macro.ren_in};
+  assign dest_read[6] = {tb.dut.g_bank6.u_bank6.u_apply.g_dest[7].u_sram.u_macro.ren_in, tb.dut.g_bank6.u_bank6.u_apply.g_dest[6].u_sram.u_macro.ren_in,
+                         tb.dut.g_bank6.u_bank6.u_apply.g_dest[5].u_sram.u_macro.ren_in, tb.dut.g_bank6.u_bank6.u_apply.g_dest[4].u_sram.u_macro.ren_in,
+                         tb.dut.g_bank6.u_bank6.u_apply.g_dest[3].u_sram.u_macro.ren_in, tb.dut.g_bank6.u_bank6.u_apply.g_dest[2].u_sram.u_macro.ren_in,
+                         tb.dut.g_bank6.u_bank6.u_apply.g_dest[1].u_sram.u_macro.ren_in, tb.dut.g_bank6.u_bank6.u_apply.g_dest[0].u_sram.u_macro.ren_in};
+  assign dest_read[7] = {tb.dut.g_bank7.u_bank7.u_apply.g_dest[7].u_sram.u_macro.ren_in, tb.dut.g_bank7.u_bank7.u_apply.g_dest[6].u_sram.u_macro.ren_in,
+                         tb.dut.g_bank7.u_bank7.u_apply.g_dest[5].u_sram.u_macro.ren_in, tb.dut.g_bank7.u_bank7.u_apply.g_dest[4].u_sram.u_macro.ren_in,
+                         tb.dut.g_bank7.u_bank7.u_apply.g_dest[3].u_sram.u_macro.ren_in, tb.dut.g_bank7.u_bank7.u_apply.g_dest[2].u_sram.u_macro.ren_in,
+                         tb.dut.g_bank7.u_bank7.u_apply.g_dest[1].u_sram.u_macro.ren_in, tb.dut.g_bank7.u_bank7.u_apply.g_dest[0].u_sram.u_macro.ren_in};
 
   initial begin
     cycle = 0;
     dest_reads = 0;
     double_reads = 0;
+    for (int b = 0; b < 8; b++) begin
+      bank_reads[b] = 0;
+      bank_requests[b] = 0;
+      entered[b] = '0;
+    end
+    core_releases = 0;
+    empty_checks = 0;
+    empty_errors = 0;
     latency_samples = 0;
     latency_worst = 0;
     window_cycles = 0;
@@ -127,10 +141,19 @@ module louver_probe_tb;
   end
 
   // Destination reads of every bank, in every run
+  // Each update entering a partition and each lane read request there needs exactly one read.
+  always @(posedge tb.core_rst_n)
+    core_releases++;
+
   always @(posedge tb.core_clk) begin
     if (tb.core_rst_n) begin
       for (int b = 0; b < 8; b++) begin
         dest_reads += $countones(dest_read[b]);
+        bank_reads[b] += $countones(dest_read[b]);
+        if (tb.dut.upd_valid[b] && !tb.dut.upd_eos[b])
+          bank_requests[b]++;
+        if (tb.dut.bank_lane_valid[b] && !tb.dut.bank_lane_write[b])
+          bank_requests[b]++;
         if ($countones(dest_read[b]) > 1) begin
           if (double_reads < 5)
             $display("ERROR: bank %0d reads destination SRAMs %b in one cycle", b, dest_read[b]);
@@ -140,9 +163,44 @@ module louver_probe_tb;
     end
   end
 
+  // Bank empty flag against the updates entering each partition
+  // The flag comes from a register behind the partition's pin register, so an update sampled at
+  // the pins on edge k must hold it low at edges k+2 to k+5, long before the update can be written.
+  always @(posedge tb.core_clk) begin
+    for (int b = 0; b < 8; b++) begin
+      if (!tb.core_rst_n)
+        entered[b] <= '0;
+      else begin
+        if (|entered[b][4:1]) begin
+          empty_checks++;
+          if (tb.dut.bank_empty[b]) begin
+            if (empty_errors < 5)
+              $display("ERROR: bank %0d reports empty %0d edges after an update entered it", b,
+                       entered[b][1] ? 2 : entered[b][2] ? 3 : entered[b][3] ? 4 : 5);
+            empty_errors++;
+          end
+        end
+        entered[b] <= {entered[b][3:0], tb.dut.upd_valid[b] && !tb.dut.upd_eos[b]};
+      end
+    end
+  end
+
   always @(tb.finishing) begin
     $display("FIGURE destination_reads %0d, %0d cycles with two or more in a bank", dest_reads, double_reads);
     if (double_reads > 0)
+      tb.errors++;
+    if (core_releases == 1) begin
+      for (int b = 0; b < 8; b++)
+        if (bank_reads[b] != bank_requests[b]) begin
+          $display("ERROR: bank %0d made %0d destination reads for %0d updates and lane reads", b,
+                   bank_reads[b], bank_requests[b]);
+          tb.errors++;
+        end
+    end
+    else
+      $display("destination reads not matched to requests: %0d core reset releases", core_releases);
+    $display("FIGURE bank_empty_checks %0d, %0d with bank_empty high", empty_checks, empty_errors);
+    if (empty_checks == 0 || empty_errors > 0)
       tb.errors++;
     if (tb.test_name == "latency") begin
       $display("FIGURE ingress_to_bin_edges %0d over %0d updates", latency_worst, latency_samples);
