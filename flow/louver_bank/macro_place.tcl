@@ -32,11 +32,9 @@ proc master_size {master dbu} {
 }
 
 # One row of SRAM pairs from the core's west edge, the space left over shared out between the pairs'
-# channels. Pairs stand 0.2 um apart back to back, since the track snap may move each SRAM by up to
-# one M5 pitch and two SRAMs' M4 obstructions must then stay 72 nm apart or abut.
-proc place_pairs {names width bottom core_left core_right} {
+# channels, with the pairs a given distance apart back to back.
+proc place_pairs {names width bottom core_left core_right apart} {
     set pairs [expr {[llength $names] / 2}]
-    set apart 0.2
     set channel [expr {($core_right - $core_left - 2 * $pairs * $width - ($pairs - 1) * $apart) / $pairs}]
     for {set pair 0} {$pair < $pairs} {incr pair} {
         set left [expr {$core_left + $pair * (2 * $width + $channel + $apart)}]
@@ -56,7 +54,10 @@ if {[llength $bins] != 4} {
 }
 lassign [master_size fakeram_256x64 $dbu] bin_width bin_height
 set bin_bottom [expr {$core_top - $bin_height}]
-set bin_channel [place_pairs $bins $bin_width $bin_bottom $core_left $core_right]
+# The bin SRAMs' M4 obstructions reach their edges, and the track snap moves each SRAM by up to one
+# M5 pitch away from its neighbour, so the pairs stand 0.2 um apart to keep the 72 nm that wide M4
+# needs. The destination SRAMs' obstructions stop short of their edges, and those pairs abut.
+set bin_channel [place_pairs $bins $bin_width $bin_bottom $core_left $core_right 0.2]
 if {$bin_channel < 3.0} {
     utl::error FLW 124 "macro placement: channels of $bin_channel um between bin SRAMs are too narrow"
 }
@@ -71,7 +72,7 @@ if {[llength $dest] != 8} {
 lassign [master_size fakeregfile_128x64 $dbu] dest_width dest_height
 set row_gap 2.16
 set dest_bottom [expr {$bin_bottom - $row_gap - $dest_height}]
-set dest_channel [place_pairs $dest $dest_width $dest_bottom $core_left $core_right]
+set dest_channel [place_pairs $dest $dest_width $dest_bottom $core_left $core_right 0.0]
 if {$dest_channel < 3.0} {
     utl::error FLW 122 "macro placement: channels of $dest_channel um between destination SRAMs are too narrow"
 }

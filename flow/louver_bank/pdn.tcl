@@ -13,7 +13,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 at 2.7 um, twice as dense as the cells alone need: each M2 rail reaches M5 through one stack of
+# single vias, and in the SRAM channels, where the SRAM clock buffers stand, one strap pair per
+# channel left 1.1% of drop at the channels' ends.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 
 # One M6 pair runs in the strip between the bin row and the destination row. The core's M5 straps
 # reach that strip from the destination row's channels below and the bin row's channels above, and
@@ -33,8 +36,7 @@ if {$dest_top eq "" || $bin_bottom eq "" || $bin_bottom - $dest_top < 0.9 * $dbu
     utl::error FLW 181 "bank grid: no strip of 0.9 um between the destination and bin rows"
 }
 set pair_start [expr {($dest_top + $bin_bottom) / 2.0 / $dbu - 0.336}]
-set m6_offset [expr {fmod($pair_start, 5.4)}]
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $m6_offset
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset [expr {fmod($pair_start, 5.4)}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -2,9 +2,9 @@
 # The tree builder takes no latency target, so a tree that comes out short of the budget in the
 # partition's constraints gets buffers at its root, one at a time, while each brings the mean arrival
 # of its flops and SRAM clock pins nearer the budget. The figure is taken from the first
-# buffer's input, as the top sees it, and without the 5% late derate. Placement parasitics put it
-# above the routed tree (152 against 128 ps in the first bank of this outline), so the step only
-# lengthens a tree that is short even by this estimate, and never shortens one.
+# buffer's input, as the top sees it, and without the 5% late derate. It can only lengthen a tree.
+# Placement parasitics overstate this tree: three routed trees of this outline measured 0.84, 0.86
+# and 0.88 of their estimates here, so the step aims its estimate at the budget over 0.86.
 
 set budget ""
 set channel [open $::env(LOUVER_SDC)]
@@ -46,9 +46,13 @@ proc tree_latency {port_net} {
     expr {([tcl::mathop::+ {*}$sinks] / [llength $sinks] - $root) / 1.05}
 }
 
+set routed_share 0.86
+set aim [expr {$budget / $routed_share}]
 estimate_parasitics -placement
 set latency [tree_latency $port_net]
-puts [format "tree budget: %.1f ps from the clock pin to the sinks, budget %.1f ps" $latency $budget]
+puts [format "tree budget: %.1f ps from the clock pin to the sinks by estimate, aiming at %.1f ps for a budget of %.1f ps" \
+    $latency $aim $budget]
+set budget $aim
 set stage 0
 while {$latency < $budget && $stage < 8} {
     set loads [root_loads $port_net]
@@ -75,5 +79,5 @@ while {$latency < $budget && $stage < 8} {
     puts [format "tree budget: root buffer %d, %.1f ps" $stage $latency]
 }
 if {abs($latency - $budget) > 15.0} {
-    utl::warn FLW 172 [format "tree budget: the tree misses its budget by %+.1f ps" [expr {$latency - $budget}]]
+    utl::warn FLW 172 [format "tree budget: the tree misses its aim by %+.1f ps" [expr {$latency - $budget}]]
 }
