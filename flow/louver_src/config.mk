@@ -76,10 +76,10 @@ export CTS_ARGS = -clk_nets {core_clk_column0 core_clk_column1 core_clk_column2 
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Timing repair
-# Hold is repaired on the tree's estimated arrivals, which moved one port path by 16 ps once routed
-# (scan_in[31] into the first flop of its chain, -1.8 ps at sign-off), so the margin covers that.
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 25
+export HOLD_SLACK_MARGIN = 15
+# Delay ahead of the first flop of each scan chain, in addition to the repair (post_cts.tcl)
+export LOUVER_SCAN_IN_DELAY = BUFx2_ASAP7_75t_R
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(LOUVER_FLOW_DIR)/global_route.tcl

@@ -116,3 +116,44 @@ foreach bterm [$block getBTerms] {
 }
 
 source $::env(LOUVER_COMMON)/cts_repair.tcl
+
+# Scan inputs
+# Hold is repaired on the tree's estimated arrivals. Once routed, the path from scan_in[31] to the
+# first flop of its chain had lost 16 ps to them and missed hold by 1.8 ps at sign-off, and a 25 ps
+# repair margin for the whole top took 10,807 hold buffers, 8.9% of its cell area. Each scan input
+# instead gets one delay cell ahead of its first flop. Its path from the port has a whole shift cycle,
+# and 40% of the core period in functional mode.
+set delay_master $::env(LOUVER_SCAN_IN_DELAY)
+set scan_delays {}
+foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} {
+        continue
+    }
+    set flops {}
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            foreach load [[[$inst findITerm Y] getNet] getITerms] {
+                if {[$load isInputSignal]} {
+                    lappend flops $load
+                }
+            }
+        } else {
+            lappend flops $iterm
+        }
+    }
+    if {[llength $flops] != 1} {
+        utl::error FLW 169 "scan inputs: [$bterm getName] reaches [llength $flops] pins, not one first flop"
+    }
+    set load [lindex $flops 0]
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    set location [lmap value [[$load getInst] getLocation] {expr {double($value) / $dbu}}]
+    lappend scan_delays [insert_buffer -buffer_cell $delay_master -location $location \
+        -load_pins [list [sta_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]] \
+        -buffer_name ${name}_hold_delay -net_name ${name}_hold]
+}
+set_dont_touch $scan_delays
+detailed_placement
+check_placement -verbose
+puts "scan inputs: [llength $scan_delays] delay cells ahead of the chains' first flops"
+
