@@ -1,0 +1,52 @@
+# Reports across both levels for the hand-off: worst flat paths by class
+
+.PHONY: flat-paths
+
+# One session at a time, since each takes all the threads
+.NOTPARALLEL: flat-paths
+
+# This file is read before the other includes, so targets and prerequisites use its own names. The
+# flat views are made by their own rules, from each level's final database.
+ANALYSIS := $(BUILD)/flat
+ANALYSIS_BANK_DB ?= $(BANK_RESULTS)/6_final.odb
+ANALYSIS_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
+ANALYSIS_VIEWS := $(foreach level,louver_bank louver_src,$(ANALYSIS)/$(level).v $(ANALYSIS)/$(level).spef)
+ANALYSIS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(MEMORIES:%=$(PLATFORM_DIR)/lef/%.lef)
+ANALYSIS_LIBS_slow = $(STD_LIBS_SLOW) $(MEMORY_LIBS)
+ANALYSIS_LIBS_fast = $(STD_LIBS_FAST) $(MEMORY_LIBS)
+
+# The plan's eight bank instances
+EXPECTED_PARTITIONS ?= 8
+
+ANALYSIS_RUN_NAME = the final databases $(patsubst $(BUILD)/%,%,$(ANALYSIS_TOP_DB)) and \
+	$(patsubst $(BUILD)/%,%,$(ANALYSIS_BANK_DB)) in the build folder $(BUILD), at commit \
+	$$(git -C $(ROOT) rev-parse --short HEAD 2>/dev/null || echo none), $$(date -u +%Y-%m-%d)
+
+# Both levels linked flat at one mode and corner
+# $(call flat_analysis,MODE,CORNER,SCRIPT,MORE SETTINGS,LOG STEM)
+flat_analysis = FLAT_LEFS='$(ANALYSIS_LEFS)' CORNER_LIBS='$(ANALYSIS_LIBS_$(2))' \
+	BANK_NETLIST=$(ANALYSIS)/louver_bank.v TOP_NETLIST=$(ANALYSIS)/louver_src.v \
+	TOP_SPEF=$(ANALYSIS)/louver_src.spef BANK_SPEF=$(ANALYSIS)/louver_bank.spef \
+	DESIGN_SDC=$(ROOT)/$(SRC_SDC) SIGNOFF_MODE=$(1) FLAT_CORNER=$(2) $(4) \
+	$(PNR_RUN) $(3) > $(5).log 2>&1 || { tail -20 $(5).log; false; }
+
+# Worst path of each class, setup at the slow corner and hold at the fast one
+# A session's report stays a log until it ends cleanly, and its summary is written last.
+FLAT_PATH_RUNS := func_slow func_fast shift_slow shift_fast
+FLAT_PATH_SCRIPTS := flow/flat/flat_paths.tcl flow/flat/flat_load.tcl flow/flat/path_clocks.tcl
+
+$(ANALYSIS)/paths_%.rpt: $(ANALYSIS_VIEWS) $(SRC_SDC) $(FLAT_PATH_SCRIPTS)
+	rm -f $(ANALYSIS)/paths_$*.sum
+	$(call flat_analysis,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),flow/flat/flat_paths.tcl, \
+		FLAT_PATHS_SUMMARY=$(ANALYSIS)/paths_$*.sum,$(ANALYSIS)/paths_$*)
+	mv $(ANALYSIS)/paths_$*.log $@
+
+# $(call flat_paths_table,SUMMARY FILES,TABLE)
+flat_paths_table = FLAT_PATH_SUMMARIES='$(1)' FLAT_PATHS_TABLE=$(2) FLAT_RUN="$(ANALYSIS_RUN_NAME)" \
+	EXPECTED_PARTITIONS=$(EXPECTED_PARTITIONS) tclsh flow/flat/flat_paths_table.tcl
+
+# The table is remade on every call, so a miss keeps failing.
+flat-paths: $(FLAT_PATH_RUNS:%=$(ANALYSIS)/paths_%.rpt)
+	$(call flat_paths_table,$(FLAT_PATH_RUNS:%=$(ANALYSIS)/paths_%.sum),$(ANALYSIS)/flat_paths.rst)
