@@ -1,9 +1,9 @@
-# Reports across both levels for the hand-off: worst flat paths by class
+# Reports across both levels for the hand-off: worst flat paths by class, and the apply loop's clocks
 
-.PHONY: flat-paths
+.PHONY: flat-paths clock-analysis
 
 # One session at a time, since each takes all the threads
-.NOTPARALLEL: flat-paths
+.NOTPARALLEL: flat-paths clock-analysis
 
 # This file is read before the other includes, so targets and prerequisites use its own names. The
 # flat views are made by their own rules, from each level's final database.
@@ -50,3 +50,42 @@ flat_paths_table = FLAT_PATH_SUMMARIES='$(1)' FLAT_PATHS_TABLE=$(2) FLAT_RUN="$(
 # The table is remade on every call, so a miss keeps failing.
 flat-paths: $(FLAT_PATH_RUNS:%=$(ANALYSIS)/paths_%.rpt)
 	$(call flat_paths_table,$(FLAT_PATH_RUNS:%=$(ANALYSIS)/paths_%.sum),$(ANALYSIS)/flat_paths.rst)
+
+# Apply loop clocks, in the routed partition alone and in the flat run
+# The SRAM masters are the macros that the RTL's wrappers hold.
+BIN_SRAM := $(shell awk '$$2 == "u_macro" { print $$1 }' $(ROOT)/rtl/bin_sram.sv)
+DEST_SRAM := $(shell awk '$$2 == "u_macro" { print $$1 }' $(ROOT)/rtl/dest_sram.sv)
+CLOCK_ANALYSIS_SCRIPTS := flow/flat/clock_analysis.tcl flow/flat/flat_load.tcl flow/flat/path_clocks.tcl
+CLOCK_ANALYSIS_RUNS := partition_slow partition_fast flat_slow flat_fast
+
+# $(call clock_settings,SCOPE,CORNER)
+clock_settings = ANALYSIS_SCOPE=$(1) BIN_SRAM=$(BIN_SRAM) DEST_SRAM=$(DEST_SRAM) \
+	CLOCK_SUMMARY=$(ANALYSIS)/clocks_$(1)_$(2).sum CLOCK_SINKS=$(ANALYSIS)/clocks_$(1)_$(2).sinks
+
+# The partition alone, extracted in its session as its own clock report does
+$(ANALYSIS)/clocks_partition_%.rpt: $(ANALYSIS_BANK_DB) $(BANK_SDC) $(CLOCK_ANALYSIS_SCRIPTS)
+	@mkdir -p $(ANALYSIS)
+	rm -f $(ANALYSIS)/clocks_partition_$*.sum
+	FLOW_HOME=$(FLOW_HOME) STAGE_DB=$(ANALYSIS_BANK_DB) CORNER_LIBS='$(ANALYSIS_LIBS_$*)' \
+		DESIGN_SDC=$(ROOT)/$(BANK_SDC) SIGNOFF_MODE=func FLAT_CORNER=$* \
+		ANALYSIS_SPEF=$(ANALYSIS)/clocks_partition_$*.spef $(call clock_settings,partition,$*) \
+		$(PNR_RUN) flow/flat/clock_analysis.tcl > $(ANALYSIS)/clocks_partition_$*.log 2>&1 \
+		|| { tail -20 $(ANALYSIS)/clocks_partition_$*.log; false; }
+	mv $(ANALYSIS)/clocks_partition_$*.log $@
+
+$(ANALYSIS)/clocks_flat_%.rpt: $(ANALYSIS_VIEWS) $(SRC_SDC) $(CLOCK_ANALYSIS_SCRIPTS)
+	rm -f $(ANALYSIS)/clocks_flat_$*.sum
+	$(call flat_analysis,func,$*,flow/flat/clock_analysis.tcl,$(call clock_settings,flat,$*),$(ANALYSIS)/clocks_flat_$*)
+	mv $(ANALYSIS)/clocks_flat_$*.log $@
+
+$(ANALYSIS)/partition_places.txt: $(ANALYSIS_TOP_DB) flow/flat/partition_places.tcl
+	@mkdir -p $(ANALYSIS)
+	STAGE_DB=$< PARTITION_PLACES=$@ $(PNR_RUN) flow/flat/partition_places.tcl > $(ANALYSIS)/partition_places.log 2>&1 \
+		|| { tail -20 $(ANALYSIS)/partition_places.log; rm -f $@; false; }
+
+# $(call clock_analysis_table,SUMMARY FILES,PLACES,TABLE)
+clock_analysis_table = CLOCK_SUMMARIES='$(1)' PARTITION_PLACES=$(2) CLOCK_TABLE=$(3) \
+	FLAT_RUN="$(ANALYSIS_RUN_NAME)" EXPECTED_PARTITIONS=$(EXPECTED_PARTITIONS) tclsh flow/flat/clock_analysis_table.tcl
+
+clock-analysis: $(CLOCK_ANALYSIS_RUNS:%=$(ANALYSIS)/clocks_%.rpt) $(ANALYSIS)/partition_places.txt
+	$(call clock_analysis_table,$(CLOCK_ANALYSIS_RUNS:%=$(ANALYSIS)/clocks_%.sum),$(ANALYSIS)/partition_places.txt,$(ANALYSIS)/clock_analysis.rst)
