@@ -1,9 +1,9 @@
 # Reports across both levels for the hand-off: worst flat paths by class, and the apply loop's clocks
 
-.PHONY: flat-paths clock-analysis
+.PHONY: flat-paths clock-analysis analysis-selftest
 
 # One session at a time, since each takes all the threads
-.NOTPARALLEL: flat-paths clock-analysis
+.NOTPARALLEL: flat-paths clock-analysis analysis-selftest
 
 # This file is read before the other includes, so targets and prerequisites use its own names. The
 # flat views are made by their own rules, from each level's final database.
@@ -89,3 +89,50 @@ clock_analysis_table = CLOCK_SUMMARIES='$(1)' PARTITION_PLACES=$(2) CLOCK_TABLE=
 
 clock-analysis: $(CLOCK_ANALYSIS_RUNS:%=$(ANALYSIS)/clocks_%.rpt) $(ANALYSIS)/partition_places.txt
 	$(call clock_analysis_table,$(CLOCK_ANALYSIS_RUNS:%=$(ANALYSIS)/clocks_%.sum),$(ANALYSIS)/partition_places.txt,$(ANALYSIS)/clock_analysis.rst)
+
+# Bad inputs
+# Each case must fail, and on the item that it breaks.
+ANALYSIS_SELFTEST := $(ANALYSIS)/analysis_selftest
+ANALYSIS_COMMA := ,
+
+# $(call analysis_expect_failure,CASE,PATTERN IN THE LOG,COMMAND)
+define analysis_expect_failure
+	@mkdir -p $(ANALYSIS_SELFTEST); log=$(ANALYSIS_SELFTEST)/$(1).log; \
+	if ( $(3) ) > $$log 2>&1; then \
+		echo "FAIL  $(1): the check passed on a bad input"; exit 1; \
+	elif grep -qE '$(2)' $$log; then \
+		echo "pass  $(1): $$(grep -m1 -E '$(2)' $$log | cut -c1-150)"; \
+	else \
+		tail -n 3 $$log; echo "FAIL  $(1): the check failed, but not on '$(2)'"; exit 1; \
+	fi
+endef
+
+PATH_SUMMARIES := $(FLAT_PATH_RUNS:%=$(ANALYSIS)/paths_%.sum)
+CLOCK_SUMMARIES := $(CLOCK_ANALYSIS_RUNS:%=$(ANALYSIS)/clocks_%.sum)
+SELFTEST_PATHS = $(filter-out %/paths_func_slow.sum,$(PATH_SUMMARIES)) $(ANALYSIS_SELFTEST)/paths_func_slow.sum
+SELFTEST_CLOCKS = $(filter-out %/clocks_partition_fast.sum,$(CLOCK_SUMMARIES)) $(ANALYSIS_SELFTEST)/clocks_partition_fast.sum
+
+# $(call selftest_paths,EDIT): the func slow summary, edited
+selftest_paths = $(1) $(ANALYSIS)/paths_func_slow.sum > $(ANALYSIS_SELFTEST)/paths_func_slow.sum && \
+	$(call flat_paths_table,$(SELFTEST_PATHS),$(ANALYSIS_SELFTEST)/flat_paths.rst)
+# $(call selftest_clocks,EDIT): the partition fast summary, edited
+selftest_clocks = $(1) $(ANALYSIS)/clocks_partition_fast.sum > $(ANALYSIS_SELFTEST)/clocks_partition_fast.sum && \
+	$(call clock_analysis_table,$(SELFTEST_CLOCKS),$(ANALYSIS)/partition_places.txt,$(ANALYSIS_SELFTEST)/clock_analysis.rst)
+
+analysis-selftest: $(FLAT_PATH_RUNS:%=$(ANALYSIS)/paths_%.rpt) $(CLOCK_ANALYSIS_RUNS:%=$(ANALYSIS)/clocks_%.rpt) \
+		$(ANALYSIS)/partition_places.txt
+	@mkdir -p $(ANALYSIS_SELFTEST)
+	awk '/^\*D_NET/ { nets++; drop = (nets <= 50) } !drop { print } /^\*END/ { drop = 0 }' $(ANALYSIS)/louver_bank.spef \
+		> $(ANALYSIS_SELFTEST)/thin.spef
+	$(call analysis_expect_failure,paths_summary_missing,^FAIL +no summary,$(call flat_paths_table,$(filter-out %/paths_shift_fast.sum,$(PATH_SUMMARIES)) $(ANALYSIS_SELFTEST)/none.sum,$(ANALYSIS_SELFTEST)/flat_paths.rst))
+	$(call analysis_expect_failure,paths_unparsed,^FAIL +unparsed line,$(call selftest_paths,sed '$$a class top mode func corner slow check setup path' ))
+	$(call analysis_expect_failure,paths_class_missing,^FAIL +class u_bank0 missing,$(call selftest_paths,grep -v '^class u_bank0 '))
+	$(call analysis_expect_failure,paths_negative,^FAIL +negative slack,$(call selftest_paths,sed '2s/ slack \([0-9]\)/ slack -\1/'))
+	$(call analysis_expect_failure,paths_partition_count,^FAIL .*partitions. not 7,$(subst EXPECTED_PARTITIONS=$(EXPECTED_PARTITIONS),EXPECTED_PARTITIONS=7,$(call flat_paths_table,$(PATH_SUMMARIES),$(ANALYSIS_SELFTEST)/flat_paths.rst)))
+	$(call analysis_expect_failure,clocks_session_missing,^FAIL +no flat fast session,$(call clock_analysis_table,$(filter-out %/clocks_flat_fast.sum,$(CLOCK_SUMMARIES)),$(ANALYSIS)/partition_places.txt,$(ANALYSIS_SELFTEST)/clock_analysis.rst))
+	$(call analysis_expect_failure,clocks_unparsed,^FAIL +unparsed line,$(call selftest_clocks,sed '$$a kind segment context alone'))
+	$(call analysis_expect_failure,clocks_segment_missing,^FAIL .*0 segment lines,$(call selftest_clocks,grep -v 'segment {A4 word select} check hold'))
+	$(call analysis_expect_failure,clocks_negative,^FAIL +negative hold slack,$(call selftest_clocks,sed '0$(ANALYSIS_COMMA)/check hold .* slack [0-9]/s/\(check hold .* slack \)\([0-9]\)/\1-\2/'))
+	$(call analysis_expect_failure,clocks_places_missing,^FAIL +no partition places,$(call clock_analysis_table,$(CLOCK_SUMMARIES),$(ANALYSIS_SELFTEST)/none.txt,$(ANALYSIS_SELFTEST)/clock_analysis.rst))
+	$(call analysis_expect_failure,clocks_master_missing,FLW-0262,rm -f $(ANALYSIS_SELFTEST)/master.sum && FLOW_HOME=$(FLOW_HOME) STAGE_DB=$(ANALYSIS_BANK_DB) CORNER_LIBS='$(ANALYSIS_LIBS_slow)' DESIGN_SDC=$(ROOT)/$(BANK_SDC) SIGNOFF_MODE=func FLAT_CORNER=slow ANALYSIS_SPEF=$(ANALYSIS_SELFTEST)/master.spef ANALYSIS_SCOPE=partition BIN_SRAM=$(BIN_SRAM) DEST_SRAM=no_such_macro CLOCK_SUMMARY=$(ANALYSIS_SELFTEST)/master.sum CLOCK_SINKS=$(ANALYSIS_SELFTEST)/master.sinks $(PNR_RUN) flow/flat/clock_analysis.tcl)
+	$(call analysis_expect_failure,paths_parasitics_missing,FLW-0234,rm -f $(ANALYSIS_SELFTEST)/thin.sum && $(subst BANK_SPEF=$(ANALYSIS)/louver_bank.spef,BANK_SPEF=$(ANALYSIS_SELFTEST)/thin.spef,$(call flat_analysis,func,slow,flow/flat/flat_paths.tcl,FLAT_PATHS_SUMMARY=$(ANALYSIS_SELFTEST)/thin.sum,$(ANALYSIS_SELFTEST)/paths_parasitics_missing_run)))
