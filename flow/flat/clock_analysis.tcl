@@ -193,7 +193,7 @@ if {$scope eq "flat"} {
     foreach partition $::partitions {
         set cells [dict get $scopes $partition]
 
-        # Partition clock pin, timed at the inputs just inside it, and the sinks behind it
+        # Partition clock pin, timed and its slew taken at the inputs just inside it, and the sinks behind it
         set inside [get_pins -of_objects [get_nets $partition/core_clk] -filter "direction == input && is_hierarchical == 0"]
         if {![llength $inside]} {
             utl::error FLW 263 "clock analysis: nothing behind the clock pin of $partition"
@@ -206,7 +206,8 @@ if {$scope eq "flat"} {
             }
         }
         lappend summary [list kind partition_clock context $partition \
-            pin [expr {[tcl::mathop::+ {*}$pin_middles] / [llength $pin_middles]}] sinks [llength $sink_middles] \
+            pin [expr {[tcl::mathop::+ {*}$pin_middles] / [llength $pin_middles]}] \
+            slew [tcl::mathfunc::max {*}[lmap pin $inside {get_property $pin slew_max}]] sinks [llength $sink_middles] \
             mean [expr {[tcl::mathop::+ {*}$sink_middles] / [llength $sink_middles]}]]
 
         # Paths into, out of and between partitions, with the arrivals at their registers

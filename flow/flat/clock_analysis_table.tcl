@@ -21,7 +21,7 @@ set required {
     sram {context group pin early late}
     segment {context segment check scan_endpoints paths}
     top_sinks {pins min mean max}
-    partition_clock {context pin sinks mean}
+    partition_clock {context pin slew sinks mean}
     boundary {context direction check paths_of paths launch_mean capture_mean}
 }
 set found_keys {endpoints slack start end launch capture crpr skew nominal skew_min skew_max nominal_min nominal_max
@@ -358,8 +358,9 @@ set crossings [lmap line [concat [lines_of {flat slow} boundary direction across
     expr {[dict get $line paths] eq "found" ? $line : [continue]}
 }]
 lappend text [paragraph "Partitions are listed by column, west to east, with the y of each lower edge in um, since the\
-    notch moves one partition of the east column off its row. Pin is the arrival at the partition's clock pin,\
-    taken at the inputs just inside it, and Sinks the mean over its registers and SRAM clock pins. Into\
+    notch moves one partition of the east column off its row. Pin is the arrival at the partition's clock pin\
+    and Pin slew its slew, both taken at the inputs just inside it, and Sinks the mean arrival over its\
+    registers and SRAM clock pins. Into\
     covers the paths from the top's registers and ports to the partition, and Out those from the partition\
     back, each by its worst slack and the range of nominal skew over its endpoints. Only functional paths\
     are counted, and the worst scan path across each boundary is given below the tables."] ""
@@ -379,7 +380,8 @@ foreach corner {slow fast} {
     foreach entry $order {
         lassign $entry partition column row y
         set clock [one $session partition_clock context $partition]
-        set row [list $partition $column $row [number $y %.2f] [number [dict get $clock pin]] [number [dict get $clock mean]]]
+        set row [list $partition $column $row [number $y %.2f] [number [dict get $clock pin]] [number [dict get $clock slew]] \
+            [number [dict get $clock mean]]]
         foreach direction {into out} {
             set lines [lmap check {setup hold} {
                 one $session boundary context $partition direction $direction check $check paths_of functional
@@ -394,7 +396,7 @@ foreach corner {slow fast} {
     }
     lappend text [format "At the %s corner, with the top's %d core_clk registers at %.1f mean (%.1f to %.1f):" \
         $corner [dict get $top pins] [dict get $top mean] [dict get $top min] [dict get $top max]] ""
-    lappend text [rst_table {Partition Column Row y Pin Sinks {Into setup} {Into hold} {Into skew} {Into hold buffers}
+    lappend text [rst_table {Partition Column Row y Pin {Pin slew} Sinks {Into setup} {Into hold} {Into skew} {Into hold buffers}
         {Out setup} {Out hold} {Out skew} {Out hold buffers}} $rows] ""
 }
 set rows {}
