@@ -230,6 +230,8 @@ if {$scope eq "flat"} {
                     foreach {key values} [list launch_mean $launches capture_mean $captures] {
                         dict set line $key [expr {[llength $values] ? [tcl::mathop::+ {*}$values] / [llength $values] : "-"}]
                     }
+                    set hold_cells [lsort -unique [concat {*}[lmap record $records {dict get $record hold_cells}]]]
+                    dict set line hold_buffers_inside [llength [lsearch -all -inline -glob $hold_cells $partition/*]]
                     lappend summary $line
                 }
             }

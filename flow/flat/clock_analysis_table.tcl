@@ -22,7 +22,7 @@ set required {
     segment {context segment check scan_endpoints paths}
     top_sinks {pins min mean max}
     partition_clock {context pin slew sinks mean}
-    boundary {context direction check paths_of paths launch_mean capture_mean}
+    boundary {context direction check paths_of paths launch_mean capture_mean hold_buffers_inside}
 }
 set found_keys {endpoints slack start end launch capture crpr skew nominal skew_min skew_max nominal_min nominal_max
     hold_buffers hold_buffers_all}
@@ -362,8 +362,9 @@ lappend text [paragraph "Partitions are listed by column, west to east, with the
     and Pin slew its slew, both taken at the inputs just inside it, and Sinks the mean arrival over its\
     registers and SRAM clock pins. Into\
     covers the paths from the top's registers and ports to the partition, and Out those from the partition\
-    back, each by its worst slack and the range of nominal skew over its endpoints. Only functional paths\
-    are counted, and the worst scan path across each boundary is given below the tables."] ""
+    back, each by its worst slack and the range of nominal skew over its endpoints. Hold buffers counts the\
+    repair's hold buffers on the worst hold paths, and how many of them lie inside the partition. Only\
+    functional paths are counted, and the worst scan path across each boundary is given below the tables."] ""
 if {![llength $crossings]} {
     lappend text [paragraph "No path runs from one partition to another, in either check at either corner."] ""
 } else {
@@ -390,7 +391,7 @@ foreach corner {slow fast} {
             lappend row [number [dict get $setup slack]] [number [dict get $hold slack]]
             lappend row "[number [tcl::mathfunc::min {*}[lmap line $lines {dict get $line nominal_min}]] %+.1f] to\
                 [number [tcl::mathfunc::max {*}[lmap line $lines {dict get $line nominal_max}]] %+.1f]"
-            lappend row [dict get $hold hold_buffers_all]
+            lappend row "[dict get $hold hold_buffers_all] ([dict get $hold hold_buffers_inside] inside)"
         }
         lappend rows $row
     }
