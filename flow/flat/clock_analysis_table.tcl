@@ -266,7 +266,9 @@ lappend text [paragraph "A sink's arrival is the midpoint of its early and late 
     the derates on the clock paths that the two registers don't share. Nominal skew is the difference of the two\
     midpoints and leaves the derates out. Paths into a scan input are left out of the loop, since they belong to\
     the chains. The arrival at every clock pin of the loop, flops included, is listed in the session files\
-    clocks_SCOPE_CORNER.sinks beside the flat run."] ""
+    clocks_SCOPE_CORNER.sinks beside the flat run. The SRAMs have typical timing views only, which the\
+    constraints derate by 10% at every corner, so the slack of a path into or out of an SRAM is an\
+    estimate."] ""
 
 # Clock arrivals
 set title "SRAM clock pins"

@@ -122,7 +122,8 @@ lappend text [paragraph "Each row is the worst path of one class, timed flat acr
     capture are the clock arrivals in ps at the launching and capturing clock pins (for a port, at the reference\
     register of its budget), late and early for setup, early and late for hold. CRPR is the common clock path\
     pessimism that the timer gives back. Skew is capture less launch with that credit, so a positive skew helps\
-    setup and costs hold. A dash marks a max delay bound, which ignores clock latency."] ""
+    setup and costs hold. A dash marks a max delay bound, which ignores clock latency. The SRAMs have typical\
+    timing views only, so the slack of a path into or out of an SRAM is an estimate."] ""
 lappend text [paragraph "Each path is printed in full, with both clock paths expanded, in the session\
     reports paths_MODE_CORNER.rpt beside the flat run."] ""
 lappend text [rst_table {Class Mode Corner Check Slack Startpoint Endpoint Launch Capture CRPR Skew} $rows]
