@@ -70,7 +70,8 @@ The figures below come from three generated reports, each kept with the run reco
 All three rest on the same routed layouts, those of commit 097c28e, whose flow inputs have not
 changed since commit 4f29999 that *Clock budget* names. Each report's first line names its build and
 the commit at which it was made. The figures will change once the final layouts are built, so the
-reports, not this page, hold the current ones.
+reports, not this page, hold the current ones. The SRAMs have typical timing views only, derated by
+10% at every corner, so the slack of any path into or out of an SRAM is an estimate.
 
 .. list-table::
    :header-rows: 1
