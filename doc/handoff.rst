@@ -67,8 +67,8 @@ mesh.
 The specified SRAM power counts 2.0 mW for each 256x64 bin SRAM and 2.5 mW for each 128x64
 destination SRAM, 28 mW for a partition's four and eight. These are estimates, because the SRAM
 models have a typical view only. Sign-off adds them to the power that the SRAMs' Liberty views give
-for their clock pins, so a partition counts 97.9 mW in its own sign-off run, 94.1 mW of it in the
-SRAMs (*Bank: clock tree, routing and sign-off*). The top counts each partition at that figure and
+for their clock pins, so a partition counts 97.8 mW in its own sign-off run (*Bank: the outline at the
+specified 62% and the partition's clock latency budget*). The top counts each partition at that figure and
 822 mW in all, 783 mW of it in the partitions (*Top: power grid for the partitions' current, and the
 whole sign-off run*). Static IR drop is shared between the levels, 1% inside a partition and 2% at
 the top. The runs gave 0.98% in the partition and 1.81% (VDD) and 1.78% (VSS) at the top, so the
@@ -81,14 +81,16 @@ Clock
 ``core_clk`` enters on the north edge, runs down the middle channel to the spine and reaches the
 eight partition clock pins through an H-tree along the spine (*Louver-SRC implementation plan*,
 section Clocks). The arrival at each partition's clock pin and at its flops and SRAM clock pins is in
-*Clock budget*. In the flat run behind this hand-off the eight pins see 215.5 to 219.2 ps at the slow
-corner and 134.8 to 137.6 ps at the fast one, and the latest sink of both levels 408.4 ps at the slow
+*Clock budget*. In the flat run behind this hand-off the eight pins see 210.6 to 215.5 ps at the slow
+corner and 128.4 to 131.5 ps at the fast one, and the latest sink of both levels 397.7 ps at the slow
 corner, against the specified 650 ps. ``fabric_clk`` reaches only the AHB-Lite slave and its side of
 the handshake.
 
 The partition latency budget, from the clock pin to the mean of the partition's flops and SRAM clock
 pins, is 140 ps at the slow corner and 83 ps at the fast one, and each instance must lie within 15 ps
-of it. ``make clock-budget`` judges it (the budget is the setting ``PARTITION_BUDGET``), and every
+of it. The figures stand in the partition's constraints (``clock_latency_budget_slow`` and
+``clock_latency_budget_fast``), which the hand-off ships, and ``make clock-budget`` reads them from
+there and judges each instance against them. Every
 instance met it in the flat run behind this hand-off.
 
 Timing constraints
@@ -115,7 +117,11 @@ Flat timing
 level's extracted parasitics and the 5% derates of the constraints. Setup is judged at the slow
 corner and hold at the fast one. The verdict table and the four reports are in the hand-off, with the
 worst paths across each partition boundary in both directions. In the flat run behind this hand-off
-the worst setup slack was +38.5 ps and the worst hold slack +5.4 ps, both in functional mode.
+the worst setup slack was +29.7 ps and the worst hold slack +10.6 ps, both in functional mode and
+inside the partitions. *Flat paths* gives the worst path of each class (inside the top, top to
+partition, partition to top, inside each instance) with its clock arrivals, and *Apply loop clocks*
+the clock arrivals on the apply loop and at the partition boundary (``make flat-paths``, ``make
+clock-analysis``, both kept with the run records).
 
 Limitations and open items
 --------------------------
@@ -134,14 +140,10 @@ it judges. What remains is listed here.
   two M4 edges one track over capacity, which detailed routing resolved.
 - Every timing and power figure that involves an SRAM rests on the SRAMs' typical-only abstract
   views and is an estimate.
-- The partition's LEF has no SYMMETRY statement, although the top places the south row MX. A tool
-  that honours the statement will refuse those copies until the abstract says SYMMETRY X.
 - The partition's Liberty views leave out the constraints' exceptions that name an end point: the
   bound on the feed-through from ``core_rst_n`` to ``upd_credit`` (100 ps inside the partition on top
   of the two port budgets) and the hold exception on that path. The top times that path by its own
   constraints alone, and the view writer warns that the model may be too tight there.
-- At this commit the partition's constraints carry the port budgets but not yet the clock latency
-  budget, which only ``make clock-budget`` judges.
 - The partition's SDC needs the sign-off command's SDC helper, which the resolved SDCs of the top
   don't.
 - The hand-off has no abstract or timing view of ``louver_src`` itself. The chip reads the top's DEF

@@ -158,19 +158,19 @@ shift mode both run at 10 ns with ``scan_en`` high.
      - Routed
    * - ``core_clk`` pin to each partition clock pin
      - 300 ps, the eight within 20 ps of each other
-     - 215.5 to 219.2 ps, 3.7 ps apart
+     - 210.6 to 215.5 ps, 4.9 ps apart
    * - Partition clock pin to the mean of its flops and SRAM clock pins
      - 140 ps at the slow corner and 83 ps at the fast one, each instance within 15 ps
-     - 135.9 to 143.6 ps (fast 81.0 to 85.6 ps)
+     - 142.2 to 148.3 ps (fast 84.2 to 88.3 ps)
    * - ``core_clk`` pin to the top's flops
      - mean within 60 ps of the partitions' sinks
-     - 370.4 ps, 12.2 ps after them
+     - 5.2 ps after them
    * - Any sink
      - at most 650 ps
-     - 408.4 ps
+     - 397.7 ps
    * - Skew
      - 60 ps in a partition, 120 ps across both levels
-     - 14.3 ps, 35.8 ps
+     - 15.9 ps, 26.1 ps
 
 The plan first gave the partition 250 ps and its pin 300 ps, which add up to 550 ps and leave 100 ps
 of the 650 ps limit for the spread between instances and corners. The partition's tree is an LVT tree
