@@ -26,14 +26,22 @@ which gives that drop the same wire as the others without a delay cell.
 
 Beside each tap a second buffer roots the spine's flops of that column, which the tree builder fans
 out. After the tree is built, buffers go in ahead of each column's flop tree until its mean arrival
-meets the partitions' sinks, as far behind the partition clock pins as the bank's slow timing view
-gives. ``fabric_clk`` gets a small tree of its own from its pin.
+meets the partitions' sinks, as far behind the partition clock pins as the slow clock latency budget
+in the partition's constraints (140 ps). ``fabric_clk`` gets a small tree of its own from its pin.
 
 Inside a partition the tree starts at the clock pin on the port edge. Every SRAM clock pin stays a
 sink of that tree behind a clock buffer of its own at the macro edge, so an SRAM is balanced with
 the flops instead of loading a register leaf (design-review case R5). Clock gates sit inside the
 tree ahead of the registers that they gate: one for the FP32 adder's stage register and one for each
 of the eight entries of the partition's input buffer.
+
+The tree step reads the partition's clock latency budget from its constraints, 140 ps at the slow
+corner and 83 ps at the fast one, and puts buffers at the tree's root while each brings the tree
+nearer to it. The routed bank has one such root buffer (*Bank: the outline at the specified 62% and
+the partition's clock latency budget*, section The clock latency budget). In the flat run the mean
+inside latency of every instance lies 2.2 to 8.3 ps above the budget at the slow corner and 1.2 to
+5.3 ps above it at the fast one, and the skew inside an instance is 15.9 ps and 11.6 ps (*Clock
+budget*).
 
 .. list-table::
    :header-rows: 1
@@ -53,8 +61,9 @@ of the eight entries of the partition's input buffer.
      - tree at 30 ps skew and 60 ps slew without timing-driven skew, then delayed to the
        partitions' sinks
    * - Partition tree
-     - BUFx12 (LVT) on M5
-     - tree at 30 ps skew and 60 ps slew without timing-driven skew
+     - BUFx12 (LVT) on M5, with one BUFx12 root buffer ahead of it
+     - tree at 30 ps skew and 60 ps slew without timing-driven skew, root buffers added while they
+       bring its latency nearer the budget
    * - SRAM clock pins
      - one BUFx12 for each of the 20 pins (four bin SRAMs, two pins on each of eight destination
        SRAMs)
@@ -67,11 +76,12 @@ Runs
 ----
 
 The figures below come from three generated reports, each kept with the run records under its title.
-All three rest on the same routed layouts, those of commit 097c28e, whose flow inputs have not
-changed since commit 4f29999 that *Clock budget* names. Each report's first line names its build and
-the commit at which it was made. The figures will change once the final layouts are built, so the
-reports, not this page, hold the current ones. The SRAMs have typical timing views only, derated by
-10% at every corner, so the slack of any path into or out of an SRAM is an estimate.
+All three rest on the same routed layouts, those of commit 26c8719, at which *Clock budget* was
+made. *Flat paths* and *Apply loop clocks* were made at commit e4a570a, which adds only the analysis
+scripts and changes no flow input. Each report's first line names its build and the commit at which
+it was made. Whenever the layouts are rebuilt, the reports, not this page, hold the current figures.
+The SRAMs have typical timing views only, derated by 10% at every corner, so the slack of any path
+into or out of an SRAM is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +91,8 @@ reports, not this page, hold the current ones. The SRAMs have typical timing vie
      - What it times
    * - *Clock budget*
      - ``make clock-budget``
-     - arrival at every partition clock pin and sink, against the plan's latency budget
+     - arrival at every partition clock pin and sink, against the latency budget in the
+       partition's constraints
    * - *Flat paths*
      - ``make flat-paths``
      - worst path of each class across both levels, in both modes, setup slow and hold fast
@@ -99,40 +110,62 @@ Skew in the apply loop
 
 The apply loop (destination read, operation unit, forwarding mux and masked write) and the bin read
 that feeds it hang on one balanced tree with their SRAMs. In the partition alone at the slow corner
-the destination SRAM clock pins arrive between 160.8 and 171.7 ps and the loop's registers between
-162.3 and 172.4 ps, and the nominal skew between the two ends of any loop path stays within 12 ps,
-except at the FP32 adder's clock gate (*Apply loop clocks*, partition alone). The loop therefore
-gets no help from skew. Its worst setup path is the one-cycle forwarding loop from the write
-register through the forwarding mux and the operation unit back to A5, which keeps +38.5 ps in every
-flat instance at a skew of +0.3 ps (*Flat paths*, ``func``, slow).
+the loop's registers arrive between 153.2 and 163.4 ps, and the SRAM clock pins, each behind its own
+buffer, somewhat later, the destination SRAMs between 160.5 and 168.7 ps and the bin SRAMs between
+163.3 and 169.1 ps (*Apply loop clocks*, register groups, partition alone). The nominal skew between
+the two ends of any loop path stays within 14.5 ps, except at the FP32 adder's clock gate, and the
+largest is on the paths from the bin read control into the bin SRAMs (*Apply loop clocks*, loop
+paths). The loop therefore gets no help from skew.
 
-Hold is where the loop pays, and it pays the derates rather than the tree. At the fast corner the
-worst hold path of each loop segment sees 8 to 13 ps of skew as timed but at most 3.1 ps of nominal
-skew, because the 5% early and late derates act on the part of the clock path that launch and
-capture don't share. The least hold margin of the loop is 20.5 ps, from the write register into the
-first history register, and only one hold buffer lies on the worst hold paths of all its endpoints
-(*Apply loop clocks*, partition alone, fast). The worst flat instance is within 1.5 ps of the
+Its worst setup path is in the second half of the FP32 adder, from ``u_fp_add.s_near_diff[4]`` into
+``a5b_result[12]``, which keeps +29.7 ps in every flat instance at a skew of -18.0 ps (*Flat paths*,
+``func``, slow). In the partition alone the same path keeps +28.4 ps at a skew of -17.8 ps as timed
+but only -2.1 ps nominal, so the derates, not the tree, take 15.7 ps of it (*Apply loop clocks*,
+worst loop paths of the partition alone). The forwarding loop from the write register through the
+forwarding mux and the operation unit back to A5 and the first half of the adder follow within
+1.2 ps there, with +28.8 and +29.6 ps.
+
+Hold is where the loop pays, and it pays mostly the derates. At the fast corner the worst hold path
+of each loop segment sees 1.3 to 17.3 ps of skew as timed but only -3.2 to +8.6 ps of nominal skew,
+because the 5% early and late derates act on the part of the clock path that launch and capture
+don't share. The larger nominal figures are on paths into an SRAM, whose clock pin arrives after the
+registers that feed it. The least hold margin of the loop is 26.1 ps, on the read issue into a
+destination SRAM (an estimate), and 27.0 ps between registers, from one write history register into
+the next (*Apply loop clocks*, partition alone, fast). Hold buffers lie only on paths into the
+destination SRAMs, 25 on the worst hold paths of all the loop's endpoints, of which 24 are on the
+masked write and one on the read issue (*Apply loop clocks*, loop paths). They rest on the SRAMs'
+typical views, so that count is an estimate too. The worst flat instance is within 1.8 ps of the
 partition alone in each segment's hold.
 
 The FP32 adder's clock gate is clocked about 49 ps ahead of the registers it gates (*Apply loop
-clocks*, register groups, slow). That offset costs its enable path setup, which the first half of
-the adder, enable included, still meets with +51.7 ps in the partition alone.
+clocks*, register groups, slow). That offset costs its enable path setup, but the first half of the
+adder, enable included, still keeps +29.6 ps in the partition alone, and its worst path there is a
+data path at +1.2 ps of nominal skew, not the enable (*Apply loop clocks*, worst loop paths of the
+partition alone).
 
 Skew across the partition boundary
 ----------------------------------
 
-The top's flops are delayed to meet the partitions' sinks and land 12.2 ps after their mean at the
-slow corner (*Clock budget*). A path from a partition to the spine therefore sees its capture later
-than its launch, which helps its setup and costs its hold, and a path from the spine into a
-partition sees the reverse. Every partition port is registered on both sides, and no path runs from
-one partition to another (*Flat paths*).
+The top's flops are delayed to meet the partitions' sinks and land 5.2 ps after their mean at the
+slow corner and 1.6 ps before it at the fast one (*Clock budget*, Targets). That offset is small
+against the spread within either level, so the skew of a boundary path depends mostly on which two
+registers it joins. At the slow corner the nominal skew runs from -14.7 to +14.7 ps into the
+partitions and from -12.9 to +14.3 ps out of them (*Apply loop clocks*, partition boundaries). In
+either direction a positive skew helps setup and costs hold. Every partition port is registered on
+both sides, and no path runs from one partition to another (*Flat paths*).
 
-The east column is where this matters. The eight partition clock pins arrive between 215.5 and 219.2
-ps, but the east column's short drops reach its two partitions (``u_bank6`` and ``u_bank7``) with a
-slew of 32 ps against 54 to 64 ps elsewhere, so their root buffers switch sooner and their sinks
-land about 6 ps earlier behind the same pin arrival (*Apply loop clocks*, partition boundaries,
-slow). Their outbound paths then see up to 32 ps of nominal skew towards the spine, against at most
-17 ps for the other partitions.
+The east column is where this matters. The eight partition clock pins arrive between 210.6 and
+215.5 ps, the east pair's last (*Clock budget*), and the east column's short drops reach its two
+partitions (``u_bank6`` and ``u_bank7``) with a slew of 16.6 and 16.4 ps against 31.2 to 36.3 ps
+elsewhere (*Apply loop clocks*, partition boundaries, slow). Their first buffers switch sooner, and
+their trees are about 5 ps shorter (inside latency 142.3 and 142.2 ps against 146.8 to 148.3 ps),
+so their sinks land among the others' at 357.7 and 357.8 ps against 357.3 to 361.0 ps (*Clock
+budget*). What sets the pair apart is the spine registers at the far end of their outbound paths.
+At the fast corner these arrive on average 2.8 and 3.8 ps after the partition registers that launch
+the paths, while those of the other six partitions arrive 6.5 to 9.4 ps before theirs (session file
+clocks_flat_fast.sum beside the flat run). The east pair's outbound paths therefore reach +5.9 ps of
+nominal skew at the fast corner against at most +2.7 ps for the others, and keep the least
+functional hold margin of any boundary.
 
 .. list-table:: Boundary paths of the east pair against the others (*Apply loop clocks*, flat run)
    :header-rows: 1
@@ -140,34 +173,48 @@ slow). Their outbound paths then see up to 32 ps of nominal skew towards the spi
    * - Figure
      - ``u_bank6``, ``u_bank7``
      - Other six partitions
+   * - Clock pin slew, slow
+     - 16.6, 16.4 ps
+     - 31.2 to 36.3 ps
    * - Nominal skew out of the partition, slow
-     - +4.6 to +32.3 ps
-     - -5.5 to +17.0 ps
+     - -4.7 to +11.1 ps
+     - -12.9 to +14.3 ps
+   * - Nominal skew out of the partition, fast
+     - -7.5 to +5.9 ps
+     - -12.7 to +2.7 ps
    * - Hold out of the partition, fast
-     - +34.0, +32.7 ps
-     - +50.4 to +69.6 ps
+     - +37.5, +42.1 ps
+     - +49.0 to +61.8 ps
    * - Setup into the partition, slow
-     - +141.9, +230.3 ps
-     - +144.4 to +295.0 ps
+     - +169.6, +238.3 ps
+     - +161.2 to +354.9 ps
 
-Nothing on the outbound paths needed a hold buffer, and the worst of them (``u_bank7``'s drain lane
-register into the spine register that carries the drain lanes west) is also the worst
-partition-to-top hold path of the flat run (*Flat paths*, ``func``, fast). The inbound paths pass
-139 hold buffers in each instance, all of them inside the partition, which its own repair put in.
-Setup into the partitions is not set by the east pair alone, since ``u_bank5`` keeps almost as
-little as ``u_bank6``.
+Nothing on the outbound paths needed a hold buffer. The worst of them runs from ``u_bank6``'s drain
+lane register ``u_lane.lane_rdata[7]`` into the spine register ``u_spine_pipe.back_rdata[0][199]``
+and keeps +37.5 ps (session file clocks_flat_fast.sum). The worst partition-to-top hold path of the
+flat run is a scan path, from the FP32 adder of ``u_bank2`` into the scan input of the configuration
+register ``u_cfg_regs.threshold[0]``, with +34.2 ps (*Flat paths*, ``func``, fast). The inbound
+paths pass 118 hold buffers in each instance, all of them inside the partition, which its own repair
+put in. Setup into the partitions is not set by the east pair, since ``u_bank5`` keeps the least
+(+161.2 ps, the worst top-to-partition path of *Flat paths*) and ``u_bank6`` +169.6 ps.
 
 Where skew meets setup and hold
 -------------------------------
 
-No path borrows skew for setup by design. The setup that skew gives is on the partition-to-spine
-paths, which have over 275 ps of setup slack and don't need it, and it costs them hold, most of all
-at the east pair. Inside the partition the only large skew is the FP32 clock gate's, which its
-enable path can afford. Everywhere else the hold margin goes to the derates on the unshared clock
-paths, 5 to 11 ps on the worst hold path of each loop segment at the fast corner.
+No path borrows skew for setup by design, and none of the worst setup paths gets any. On the worst
+setup path of every class the skew as timed is negative, from -18.0 ps in the partitions to -44.5 ps
+at the top's ingress ports (*Flat paths*, ``func``, slow). The outbound paths that see a positive
+nominal skew, up to 14.3 ps at the slow corner, keep at least 274.4 ps of setup slack and don't need
+it, and at the fast corner that skew costs them hold, most of all at the east pair. Inside the
+partition the only large skew is the FP32 clock gate's, which its enable path can afford. Everywhere
+else the hold margin goes mainly to the derates on the unshared clock paths, 0.6 to 9.4 ps on the
+worst hold path of each loop segment at the fast corner, and on the paths into an SRAM also to its
+later clock, up to 8.6 ps nominal (*Apply loop clocks*, worst loop paths of the partition alone).
 
-The smallest hold margins of the flat run are on scan paths, not on the loop or the boundary: a top
-scan input into the configuration handshake (+5.4 ps) and a scan path between two entries of the
-partition's input buffer (+9.5 ps, the same in all eight instances) (*Flat paths*, fast). The
-*Flat paths* report prints every one of these paths in full with both clock paths, and
-``make analysis-selftest`` shows each of the two report checks failing on a bad input.
+The smallest hold margins of the flat run are on scan paths, not on the loop or the boundary: a scan
+path in the apply pipeline from ``a4_select[0]`` into the scan input of ``a5_result[4]`` (+10.6 ps,
+the same in all eight instances) and one between two registers of a third-stage butterfly switch at
+the top (+13.4 ps) (*Flat paths*, fast). The top's worst hold path does not start at a scan input,
+since each scan input has a delay cell ahead of its chain's first flop. The session reports
+paths_MODE_CORNER.rpt beside the flat run print every path of *Flat paths* in full with both clock
+paths, and ``make analysis-selftest`` shows each of the two report checks failing on a bad input.
