@@ -24,15 +24,15 @@ fewer banks only shrink the spine, so 8 stays.
 
    * - Level
      - Planned cells
-     - First synthesis
+     - Synthesis of the frozen RTL
      - Ceiling in the limits
    * - ``louver_bank``
      - 6,000 (corrected from 28,000)
-     - 5,771 (1,214 registers, 9 clock gates, 12 SRAMs)
+     - 5,659 (1,214 registers, 9 clock gates, 12 SRAMs)
      - 12,000
    * - ``louver_src``
      - 35,000
-     - 41,791 (14,304 registers, with the partitions as black boxes)
+     - 41,216 (14,305 registers, with the partitions as black boxes)
      - 70,000
 
 The planned sizes came from an estimate of 0.13 um2 a cell before any RTL existed. The first
@@ -48,7 +48,7 @@ Outlines
 --------
 
 The bank is 83.16 x 112.32 um and starts at the specified 62% utilization: the first synthesis of the
-frozen RTL gives 5,794 um2 of cells and SRAMs (Liberty areas), 62.0% of the 9,341 um2 core. The SRAMs
+frozen RTL gives 5,780 um2 of cells and SRAMs (Liberty areas), 61.9% of the 9,341 um2 core. The SRAMs
 take 5,056 um2 of it and stand in two rows along the north edge, the far side from the spine. The four
 bin SRAMs (4 x 16.72 um) line the edge and the eight destination register files (8 x 8.36 um) stand
 below them, both rows as pairs whose pins face one channel, so that the same 66.88 um of SRAM and the

@@ -14,8 +14,8 @@ destination row along the north edge. The columns fixed the height, so the bank 
 against the specified 62%. The new arrangement keeps the width, which the SRAM rows fill: the four bin
 SRAMs stand in a row along the north edge and the eight destination SRAMs in a row below them, each
 row as MY/R0 pairs facing one pin channel, and the logic takes the 34.56 um strip along the port edge.
-The height of 112.32 um gives 62.0% at start (5,794 um2 of synthesized cells and SRAMs over a
-9,341 um2 core) and 65.4% placed.
+The height of 112.32 um gives 61.9% at start (5,780 um2 of synthesized cells and SRAMs over a
+9,341 um2 core) and 65.2% placed.
 
 Global routing of the first try ended without overflow (18.7% of the routing resources, the tightest
 spot 93% full at the mouth of a destination channel). Detailed routing left four markers, and the

@@ -11,8 +11,8 @@ export LOUVER_BANK = $(LOUVER_ROOT)/flow/louver_bank
 # Floorplan
 # The SRAMs' rows set the width: eight destination SRAMs (8 x 8.36 um) with four pin channels of
 # 4.07 um, and above them four bin SRAMs (4 x 16.72 um) with two of 8.04 um, their pairs 0.2 um apart.
-# The height gives the specified 62% start utilization: the synthesized cells and SRAMs take 5,794
-# um2, and 112.32 um is the multiple of both the row and the M4 pitch nearest 9,345 um2 of core, so
+# The height gives the specified 62% start utilization: the synthesized cells and SRAMs take 5,780
+# um2, and 112.32 um is the multiple of both the row and the M4 pitch nearest 9,323 um2 of core, so
 # the SRAM pins sit on M4 tracks. The rows leave a 34.56 um strip for the logic along the port edge.
 export DIE_AREA = 0 0 83.16 112.32
 export CORE_AREA = 0 0 83.16 112.32

@@ -12,54 +12,63 @@ placed eight times around the top level `louver_src`, 96 SRAMs in all.
 
 ## Targets and results
 
-Figures come from the layouts built at commit 4f29999 (the bank's flow inputs are unchanged since
-commit c7390d0) and from the runs named in the last column, which `runs/` records. Setup is at the slow corner (SS,
-0.63 V, 100 C) and hold at the fast one, with extracted parasitics and 5% derates. SRAM timing and
-power rest on the macros' typical-only abstract views, so every figure that involves them is an
-estimate.
+Figures come from the layouts built at commit 26c8719 (later commits change the flow only in a
+comment) and from the runs named in the last column, which `runs/` records. Setup is at the
+slow corner (SS, 0.63 V, 100 C) and hold at the fast one, with extracted parasitics and 5% derates.
+SRAM timing and power rest on the macros' typical-only abstract views, so every figure that involves
+them is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.2 GHz, setup and hold met | bank +36.7 ps / +9.0 ps, top +51.0 ps / +11.8 ps, flat across both levels +38.5 ps / +5.4 ps | bank and top sign-off, `make flat-timing` |
-| Fabric clock | 600 MHz | met in the top's sign-off slack check | top sign-off |
-| Modes | functional and scan shift at 100 MHz | both timed at every corner, shift setup +6.5 ns | top sign-off, flat run |
-| Port budgets | ingress 460/420, load and drain 330/330, AHB 750/750 ps | in the constraints against the mean clock arrival, checked by sign-off's sdc check at both levels | bank sign-off, CI early runs |
-| Insertion delay | at most 650 ps | 408.4 ps latest sink | `make clock-budget` |
-| Skew | 60 ps in a partition, 120 ps across | 14.3 ps, 35.8 ps | `make clock-budget` |
-| Partition clock pins | within 20 ps of each other | 215.5 to 219.2 ps, 3.7 ps apart | `make clock-budget` |
-| Partition latency budget | 140 ps (slow), each instance within 15 ps | 135.9 to 143.6 ps | `make clock-budget` |
-| Hold buffers | under 7% of cell area per level | bank 3.1%, top 3.5% | `make level-shares` |
-| SLVT | at most 28% of cells per level | bank 6.4%, top 3.0% | `make level-shares` |
-| Static IR drop | 3% per rail, 1% in a partition and 2% at the top | bank 0.98%; top VDD 1.81%, VSS 1.78%, with each partition's 97.9 mW | bank and top sign-off |
-| Throughput | at least 0.6 updates per bank per cycle | 0.741 | testbench `workload` run |
+| Core clock | 1.2 GHz, setup and hold met | bank +34.7 ps / +8.2 ps, top +68.0 ps / +12.8 ps, flat across both levels +29.7 ps / +10.6 ps | runs 008 and 009, `make flat-timing` |
+| Fabric clock | 600 MHz | met in the top's sign-off slack check | run 009 |
+| Modes | functional and scan shift at 100 MHz | both timed at every corner, shift setup +6.5 ns | run 009, `make flat-timing` |
+| Port budgets | ingress 460/420, load and drain 330/330, AHB 750/750 ps | in the constraints against the mean clock arrival, checked by sign-off's sdc check at both levels | runs 008 and 009 |
+| Partition latency budget | in the partition's constraints, each instance within 15 ps | 140 ps slow and 83 ps fast; instances +2.2 to +8.3 ps and +1.2 to +5.3 ps off it | `make clock-budget` |
+| Insertion delay | at most 650 ps | 397.7 ps latest sink | `make clock-budget` |
+| Skew | 60 ps in a partition, 120 ps across | 15.9 ps, 26.1 ps | `make clock-budget` |
+| Partition clock pins | within 20 ps of each other | 210.6 to 215.5 ps, 4.9 ps apart | `make clock-budget` |
+| Hold buffers | under 7% of cell area per level | bank 2.2%, top 3.7% | `make level-shares` |
+| SLVT | at most 28% of cells per level | bank 10.0%, top 2.3% | `make level-shares` |
+| Static IR drop | 3% per rail, 1% in a partition and 2% at the top | bank 0.95% (VDD), 0.64% (VSS); top VDD 1.96%, VSS 1.85%, with each partition at the 97.8 mW of its own run | runs 008 and 009 |
+| Throughput | at least 0.6 updates per bank per cycle | 0.736 | testbench `workload` run |
 | Ingress to bin write | at most 8 edges | 7 edges | own test `latency` |
-| Utilization | partitions start at 62% | bank 59.4% placed, 60.2% routed | floorplan check, bank sign-off |
+| Utilization | partitions start at 62% | bank 61.9% at start (5,780 um2 over 9,341 um2), 65.2% placed | floorplan check, run 008 |
+| Outline | frozen at RTL freeze: bank at most 9,400 um2, top 201,200 um2 | bank 9,340.5 um2, top 511.434 x 393.390 um (201,193 um2 bounding box) | sign-off goals, runs 008 and 009 |
 | Channels | at most 12 um | 12 um | floorplan check |
-| Cells | 28,000 a partition, 35,000 at the top (plan) | 5,744 and 41,791 at synthesis | `make bank-synth top-synth` |
-| Sign-off | SIGNOFF PASS at both levels | bank **SIGNOFF PASS**, top **SIGNOFF PASS** | runs 005 and 007 |
+| Cells | about 6,000 a partition (corrected), 35,000 at the top (plan) | 5,659 and 41,216 at synthesis | `make bank-synth top-synth` |
+| Sign-off | SIGNOFF PASS at both levels | bank **SIGNOFF PASS**, top **SIGNOFF PASS** | runs 008 and 009 |
 
 ## Status
 
-Both levels give **SIGNOFF PASS**: the bank partition (run 005) and the top (run 007), each in a
-whole run of the sign-off command on its routed GDS.
+Both levels give **SIGNOFF PASS** in whole runs of the sign-off command on their routed GDS, with the
+goals fixed at RTL freeze: the bank partition at the specified 62% in its new outline (run 008) and
+the top in its frozen outline (run 009).
 
 Closed: the specification, protocol models, RTL and testbench; both levels synthesized, placed,
-clocked, routed and merged to GDS at full size; both levels' whole sign-off runs; flat timing across
-both levels in every mode, the clock budget table for all eight instances, the hold-buffer and SLVT
-shares, the scan shift check of all 37 chains, the four-state reset check and the equivalence of each
-level's final netlist with the RTL. Coverage is 99.4% of lines and 99.3% of branches. The RTL is
-frozen (see the plan's section "RTL freeze").
+clocked, routed and merged to GDS at full size; both levels' whole sign-off runs; the partition at the
+specified 62% inside the frozen outline; the partition's clock latency budget in its constraints;
+flat timing across both levels in every mode, with the worst path of each class (*Flat paths*), the
+clock analysis of the apply loop and the partition boundary (*Apply loop clocks*, and
+[doc/clocking.rst](doc/clocking.rst)), the clock budget table for all eight instances, the
+hold-buffer and SLVT shares, the scan shift check of all 37 chains, the four-state reset check and
+the equivalence of each level's final netlist with the RTL. Coverage is 99.4% of lines and 99.3% of
+branches. The hand-off views stand in `handoff/` with their manifest. The RTL is frozen (see the
+plan's section "RTL freeze"), with one change after the freeze for review case S5.
 
 Open, listed in `signoff/pending`: one own test stays in as a listed miss, since no legal reset shows
 the fabric side's re-arm at the ports.
 
-Known weaknesses: one mutant survives the sign-off testbench (extra reads of one destination SRAM,
-which no port can see), and the own test `dest_reads` catches that fault from inside the block. Hold
-margins are thin (bank +9.0 ps, top +11.8 ps, flat +5.4 ps). The IR drop leaves little margin at both
-levels (bank 0.98% of its 1%, top 1.81% of its 2%), on SRAM power that adds the specified estimates
-to the macros' own Liberty power. The top's DRC ran on a fifth of its windows, as sign-off draws
-them. Global routing of the top leaves two M4 edges one track over capacity, which detailed routing
-resolves.
+Known weaknesses: two mutants survive the sign-off testbench, and neither can be shown at the ports
+with a legal input (an operation code that the register never accepts, and a swap of the bin sets
+that needs a threshold of 0); a third (the partition's `bank_empty`) is hidden at the ports by the
+link credits and is caught by the own test `bank_empty`. Hold margins are thin (bank +8.2 ps, top
++12.8 ps, flat +10.6 ps). The IR drop leaves little margin at both levels (bank 0.95% of its 1%, top 1.96% of its 2%),
+on SRAM power
+that adds the specified estimates to the macros' own Liberty power. The top's DRC ran on a fifth of
+its windows, as sign-off draws them. Metastability of the reset synchronizers is not simulated, and
+the two response flops of the AHB-Lite slave have no reset, so `ahb_hresp` is unknown until the
+second fabric clock edge after power-up.
 
 ## Building and testing
 
@@ -76,12 +85,14 @@ each step are listed in [tools/README.rst](tools/README.rst).
 | `make bank-abstract` | the partition's LEF and a Liberty view per corner, for the top |
 | `make bump-sources` | the top's IR-drop feed points under each bump pad, from the routed grid, into `signoff/louver_src.bumps.toml` |
 | `make scan-check` | a shift through every scan chain of both levels |
-| `make -C tests all` | the own tests (latency, apply rate, destination reads, four banks, four-state reset, self-checks) |
+| `make flat-timing`, `make clock-budget`, `make level-shares` | flat timing of both levels in both modes at the slow and fast corners, the clock budget table against the partition's constraints, and each level's hold-buffer and SLVT shares |
+| `make flat-paths`, `make clock-analysis` | the worst flat path of each class with its clock arrivals, and the clocks of the apply loop and the partition boundary, kept in `runs/` as *Flat paths* and *Apply loop clocks* |
+| `make -C tests all` | the own tests (latency, apply rate, destination reads, bank empty, four banks, four-state reset, fabric reset release, self-checks) |
 | `make model` | the Murphi protocol models (outside CI; needs Debian's rumur) |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, DEF, SDC by mode, flat timing reports, clock budget table) and their manifest in `build/handoff/` |
 | `make handoff-check` | the hand-off views against the manifest and text views committed in `handoff/` (`make handoff-update` refreshes them) |
 | `make ci` | everything CI runs, ending with `N passed, N failed` |
-| `make signoff` | both levels rebuilt to GDS, the partition's and then the top's whole sign-off run, and the own checks (outside CI) |
+| `make signoff` | both levels rebuilt to GDS, the partition's and then the top's whole sign-off run, and the own checks (outside CI; about 100 minutes on this machine's 15 cores, with the layout steps at 4 threads: 10 for the layouts, 7 for the bank's run, 73 for the top's and 10 for the own checks) |
 | `signoff run signoff/louver_bank.toml` | the partition's sign-off alone; then the same for `louver_src` |
 
 `build/` holds every result and is rebuilt from the committed files. Stages rerun when the content of
@@ -94,6 +105,7 @@ their inputs changes.
 - [doc/floorplan.rst](doc/floorplan.rst): the top's outline, partitions, pins and power grid.
 - [doc/design_review.rst](doc/design_review.rst): review findings with their fixes and tests.
 - [doc/models.rst](doc/models.rst): the Murphi models and what they found.
+- [doc/clocking.rst](doc/clocking.rst): the clock structure of both levels, the skew that paths see and what hold it costs.
 - [doc/handoff.rst](doc/handoff.rst): integration notes for the hand-off, with [handoff/](handoff/) holding its text views.
 - [tb/README.rst](tb/README.rst): the testbench's test plan.
 - [runs/](runs/): the run table and a record of each run that decided something.
