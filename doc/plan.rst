@@ -222,7 +222,9 @@ global placement.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 769dc96, its last change, with these outlines:
+The RTL was frozen at commit 769dc96 with the top's outline below, which the locked limits hold as
+a goal (at most 201,200 um2 of bounding box). The bank's outline was then brought to the specified 62%
+start utilization, and the limits hold it to at most 9,400 um2.
 
 .. list-table::
    :header-rows: 1
@@ -232,8 +234,8 @@ The RTL is frozen at commit 769dc96, its last change, with these outlines:
      - Area (um2)
      - Notch
    * - ``louver_bank``
-     - 83.16 x 123.12, die equal to core
-     - 10,238.66
+     - 83.16 x 112.32, die equal to core (83.16 x 123.12 at the freeze)
+     - 9,340.53
      - none
    * - ``louver_src``
      - 511.434 x 393.390
@@ -241,4 +243,6 @@ The RTL is frozen at commit 769dc96, its last change, with these outlines:
      - 102.276 x 98.280 at the northeast corner, from (409.158, 295.110)
 
 After the freeze an RTL change needs a reason from a report, a review or a failing test, written in
-its commit message, and coverage runs in CI.
+its commit message, and coverage runs in CI. One change has been made since: commit b506678 answers
+address phases taken while the AHB-Lite slave is held in reset from the synchronized reset alone
+(review case S5).

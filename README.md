@@ -63,10 +63,9 @@ Known weaknesses: two mutants survive the sign-off testbench, and neither can be
 with a legal input (an operation code that the register never accepts, and a swap of the bin sets
 that needs a threshold of 0); a third (the partition's `bank_empty`) is hidden at the ports by the
 link credits and is caught by the own test `bank_empty`. Hold margins are thin (bank +8.2 ps, top
-+12.8 ps, flat +10.6 ps). The IR drop leaves little margin at both levels (bank 0.95% of its 1%, top 1.96% of its 2%),
-on SRAM power
-that adds the specified estimates to the macros' own Liberty power. The top's DRC ran on a fifth of
-its windows, as sign-off draws them. Metastability of the reset synchronizers is not simulated, and
++12.8 ps, flat +10.6 ps). The IR drop leaves little margin at both levels (bank 0.95% of its 1%, top
+1.96% of its 2%), on SRAM power that adds the specified estimates to the macros' own Liberty power.
+The top's DRC ran on a fifth of its windows, as sign-off draws them. Metastability of the reset synchronizers is not simulated, and
 the two response flops of the AHB-Lite slave have no reset, so `ahb_hresp` is unknown until the
 second fabric clock edge after power-up.
 
