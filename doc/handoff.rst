@@ -69,10 +69,10 @@ destination SRAM, 28 mW for a partition's four and eight. These are estimates, b
 models have a typical view only. Sign-off adds them to the power that the SRAMs' Liberty views give
 for their clock pins, so a partition counts 97.8 mW in its own sign-off run (*Bank: the outline at the
 specified 62% and the partition's clock latency budget*). The top counts each partition at that figure and
-822 mW in all, 783 mW of it in the partitions (*Top: power grid for the partitions' current, and the
-whole sign-off run*). Static IR drop is shared between the levels, 1% inside a partition and 2% at
-the top. The runs gave 0.98% in the partition and 1.81% (VDD) and 1.78% (VSS) at the top, so the
-chip's grid must keep its own drop to the bumps small. The SRAM power behind all of these figures is
+821.3 mW in all, 782.7 mW of it in the partitions (*Top: the frozen outline with the shorter
+partitions, and the scan inputs' hold*). Static IR drop is shared between the levels, 1% inside a
+partition and 2% at the top. The runs gave 0.95% (VDD) and 0.64% (VSS) in the partition and 1.96%
+(VDD) and 1.85% (VSS) at the top, so the chip's grid must keep its own drop to the bumps small. The SRAM power behind all of these figures is
 on the high side of the specified estimate.
 
 Clock
@@ -131,13 +131,14 @@ it judges. What remains is listed here.
 
 - The fabric side's re-arm after its own reset can't be shown at the ports, so one own test stays in
   as a listed miss in the sign-off's pending list.
-- One mutant survives the sign-off testbench: extra reads of one destination SRAM, which no port can
-  see. The own test ``dest_reads`` catches that fault from inside the block.
-- Hold margins are thin: +9.0 ps in the partition's and +11.8 ps in the top's sign-off run, and
-  +5.4 ps in the flat run.
+- Two mutants of the partition survive the sign-off testbench, and neither can be shown with a legal
+  input: an operation code that the register never accepts, and a swap of the bin sets that needs a
+  threshold of 0. A third, in ``bank_empty``, is hidden at the block's ports by the link credits and
+  is caught by the own test ``bank_empty`` at the partition's pins.
+- Hold margins are thin: +8.2 ps in the partition's and +12.8 ps in the top's sign-off run, and
+  +10.6 ps in the flat run.
 - The IR drop leaves little margin at both levels, on SRAM power that is an estimate.
-- The top's DRC ran on a fifth of its windows, as sign-off draws them, and its global routing left
-  two M4 edges one track over capacity, which detailed routing resolved.
+- The top's DRC ran on a fifth of its windows, as sign-off draws them.
 - Every timing and power figure that involves an SRAM rests on the SRAMs' typical-only abstract
   views and is an estimate.
 - The partition's Liberty views leave out the constraints' exceptions that name an end point: the
