@@ -69,6 +69,20 @@ The top's DRC ran on a fifth of its windows, as sign-off draws them. Metastabili
 the two response flops of the AHB-Lite slave have no reset, so `ahb_hresp` is unknown until the
 second fabric clock edge after power-up.
 
+## Release 1.0
+
+Release 1.0 is the commit that adds this section. Its layouts were built at commit 26c8719 and are
+rebuilt from the committed files by `make`. Both levels gave **SIGNOFF PASS** in whole sign-off runs
+on them (runs 008 and 009, recorded in `runs/signoff.csv`), and `signoff run --release` gave
+**SIGNOFF PASS** at both levels (the bank with 29 checks passed, the top with 30, each record check
+within 2% of the recorded figures). The hand-off views stand in `handoff/` with their manifest, and
+[doc/handoff.rst](doc/handoff.rst) holds the integration notes.
+
+Closed: every target in the table above, both levels' sign-off and release runs, the flat timing,
+clock budget, hold-buffer, SLVT, scan, four-state and equivalence checks, and the hand-off views.
+Open: the listed miss `tests-rearm_fabric` in `signoff/pending`, an own test and no sign-off check,
+so no release bar rests on it. The known weaknesses above stand as they are written.
+
 ## Building and testing
 
 The test command is `bash .ci/run`, which runs `make ci`. It needs the installed sign-off command
