@@ -94,7 +94,7 @@ project's own tests in ``tests/``.
      - The top's IR drop would leave out the partitions' 224 mW of SRAM power.
      - rejected
      - No change, because sign-off adds each hardened block's power from its own run.
-     - Top IR drop run, which counts each partition with the 97.9 mW of its own run.
+     - Top IR drop run, which counts each partition with the power of its own run (97.8 mW in run 008).
    * - R14
      - Five FP32 adds V (row s), W, X (row r), Y (row r), Z (row s): Y waits for X's sum while V
        moves on, so Z reads the old word after V has left the forward history, and Z's write wipes

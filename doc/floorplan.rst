@@ -198,11 +198,13 @@ single point on a strap of the thin M9 puts the whole bump current through one s
 pad does not have. ``bump_sources.py`` writes the points from the routed DEF (``make
 bump-sources``), and CI fails when the committed list no longer matches the grid.
 
-The partitions draw most of the top's current: each counts with the 97.9 mW of its own sign-off run,
+The partitions draw most of the top's current: each counts with the 97.8 mW of its own sign-off run (run 008),
 0.78 W for the eight against 39 mW for the spine. That current enters the partitions' M6 pins from
 M7, so M7 runs at a 5 um pitch and M8 and M9 are as wide as their width rule allows. With the first
 grid (M7 at 10 um, M8 and M9 1.6 um wide at 10 um) the drop was 6.2% on VDD, at the centre of the
-south partitions.
+south partitions. With the present grid and the 62% partitions it is 1.96% on VDD and 1.85% on VSS
+(run 009), against 1.81% with the first partition outline, whose taller M6 pin set gave the top's M7
+23 supply pairs to land on rather than 21.
 The platform gives M8 and M9 no resistance, so the final report sets
 them to the extraction rules' 8.4e-3 and 8.9e-3 ohm a square (``final_report.tcl``).
 

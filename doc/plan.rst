@@ -207,7 +207,7 @@ we count 2.0 mW for each 256x64 bin SRAM and 2.5 mW for each 128x64 register fil
 224 mW for the eight. Those SRAM figures are estimates, since the SRAM models are abstracts with a
 typical view only. Sign-off adds them to the power that the SRAMs' Liberty views give for their clock
 pins (about 6.5 mW for a register file and 3.4 mW for a bin SRAM at 1.2 GHz), so a bank's SRAMs count
-94 mW and the whole bank 97.9 mW in its own run, and the top carries 0.78 W for the eight. The drop
+94 mW and the whole bank 97.8 mW in its own run (run 008), and the top carries 0.78 W for the eight. The drop
 figures are therefore on the high side of the specified estimate.
 
 Scan
