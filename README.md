@@ -71,7 +71,7 @@ second fabric clock edge after power-up.
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds this section. Its layouts were built at commit 26c8719 and are
+Release 1.0 is the commit tagged v1.0. Its layouts were built at commit 26c8719 and are
 rebuilt from the committed files by `make`. Both levels gave **SIGNOFF PASS** in whole sign-off runs
 on them (runs 008 and 009, recorded in `runs/signoff.csv`), and `signoff run --release` gave
 **SIGNOFF PASS** at both levels (the bank with 29 checks passed, the top with 30, each record check
