@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in it and who were given
 only the requirements and the plan. They worked concrete cases through it and reported the faults
 they could show. A second reading of the plan and the requirements added the cases S1 to S4, and a
-reading of the landed design added S5. The table keeps each finding, its fix and the test or run
+reading of the landed design added S5, and functional ECO 1 added E1. The table keeps each finding, its fix and the test or run
 that covers it. Test names refer to the runs of the top-level testbench (``+test=NAME``) and to the
 project's own tests in ``tests/``.
 
@@ -144,3 +144,13 @@ project's own tests in ``tests/``.
        at once, and the raw reset reaches only the reset synchronizer, which the crossing check
        confirms.
      - Own test ``reset_release``, ``fabric_reset`` run, sign-off's crossing check.
+   * - E1
+     - ECO 1 lets a write clear ``SUPERSTEPS``. The core domain can take that write in the very cycle
+       in which a superstep is released. If the clear wins, the superstep that ended with the write is
+       lost from both the old count and the new one.
+     - moderate
+     - The clear keeps the release of its own cycle, so ``SUPERSTEPS`` reads 1 afterwards, the rule
+       that ``DROPPED`` follows for its drops.
+     - ECO 1 testbench run ``supersteps_clear_release``, which sweeps the write across the release and
+       checks the reading in each case, and own test ``supersteps_clear_release`` on the patched copy,
+       which confirms at the register that the sweep meets the release in the same cycle.

@@ -263,16 +263,48 @@ Addresses are byte offsets. Reserved bits read as zero and are ignored on write.
        clears it.
    * - 0x1C
      - ``SUPERSTEPS``
-     - RO
+     - RW (changed in ECO 1)
      - 0
-     - ``[31:0]``: supersteps completed since the core reset. Wraps.
+     - ``[31:0]``: supersteps completed since the core reset or the last write. Wraps. A write of any
+       value clears it (see Clearing SUPERSTEPS).
    * - 0x20
      - ``ID``
      - RO
      - see fields
      - ``[31:16]`` 0x4C53, ``[3:0] NUM_BANKS``.
 
-Writes to ``STATUS``, ``SUPERSTEPS`` and ``ID`` are ignored with OKAY.
+Writes to ``STATUS`` and ``ID`` are ignored with OKAY.
+
+Clearing SUPERSTEPS (changed in ECO 1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 1 (release 1.2) makes ``SUPERSTEPS`` writable. In releases 1.0 and 1.1 it is read-only and a write
+to it is ignored with OKAY. Software counts the supersteps of a job by clearing the register at the
+start of the job and reading it at the end.
+
+A write of any value to ``SUPERSTEPS`` ends with OKAY and clears the register in the core cycle in
+which the core domain takes the transfer. Supersteps released in later core cycles count up from 0,
+so a read after the write returns the number of supersteps released since the write. The rules for
+a clearing write that meets another event are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event in the same core cycle as the clearing write
+     - ``SUPERSTEPS`` afterwards
+   * - A superstep's release
+     - 1. The release is kept, as ``DROPPED`` keeps the drops of the cycle in which it is cleared.
+   * - Core reset asserted
+     - 0. The core reset clears the register anyway, and the transfer ends with ERROR unless the core
+       had already answered (see AHB-Lite slave).
+   * - Fabric reset asserted
+     - The write is applied whole or not at all (see AHB-Lite slave). The register is then either
+       cleared in that cycle or keeps counting, and the supersteps released after the write are
+       counted in both cases, since a fabric reset does not touch the core domain.
+
+The first write that the block accepts after either reset ends clears the register like any other.
+After a core reset it reads 0 in any case, and after a fabric reset it holds the count of the
+supersteps released so far.
 
 Operating states
 ----------------
