@@ -38,6 +38,12 @@ released asynchronously: the release may fall anywhere relative to the clock edg
 needs a source that is synchronous to ``core_clk`` or ``fabric_clk``. Inside the block each raw reset
 reaches only the two flops of its reset synchronizer, and all other logic sees the synchronized reset.
 
+At power-up ``fabric_rst_n`` must be held low over at least two rising edges of ``fabric_clk``, with
+the clock running. ``ahb_hreadyout`` and ``ahb_hresp`` are unknown until the second of those edges,
+because the two flops of the slave's reset-time ERROR response have no reset (see AHB-Lite slave),
+and both are defined from then on. A later fabric reset needs only the one cycle above, since those
+flops already hold known values.
+
 Ingress ports
 -------------
 
@@ -92,6 +98,11 @@ every one of the eight ports and has filed every update that arrived before thos
 then releases all ports at once and increments ``SUPERSTEPS``. A superstep with no updates (each port
 sends only its marker) is legal. Every port must send a marker for a superstep to end, including a
 port that sent no updates.
+
+Each bank applies the updates of a superstep that has ended by itself, while the block stays in
+APPLY. Once its drain pair is empty, the bank swaps its bin sets and applies the updates of that
+superstep, so software does not need to leave APPLY to see them in the destination rows. When no
+update of a later superstep has arrived, ``STATUS.EMPTY`` is then set in APPLY.
 
 Updates of one superstep are applied in any order. An update of a later superstep may be applied
 before all updates of an earlier superstep have been applied, because the superstep orders only the
@@ -481,7 +492,9 @@ registered on both sides of the boundary. The spine drives and receives them.
      - One-cycle pulse that clears the collected markers, so ``step_ended`` falls after it.
    * - ``bank_empty``
      - out
-     - No update in the input buffer, the bins or the apply pipeline.
+     - No update in the pin register, the input buffer, the bins or the apply pipeline. A register:
+       an update sampled at ``upd_valid`` on edge 0 holds it low from edge 1 until the update has been
+       applied. A marker in the pin register does not clear it.
    * - ``lane_valid``, ``lane_write``, ``lane_row[10:0]``, ``lane_wdata[31:0]``
      - in
      - Load (``lane_write`` high) or drain read of one local row.

@@ -249,6 +249,10 @@ selfcheck: $(BUILD)/probe/sim $(BUILD)/nb4/sim $(BUILD)/xprop/files.f $(BUILD)/d
 	@cd $(BUILD)/xprop && $(call four_state_sim,$(BUILD)/xprop/files.f,louver_xprop_tb,+skip_reset) > xprop_bad.log 2>&1; \
 	  if grep -q '^XPROP PASS' xprop_bad.log; then echo "FAIL  xprop passed on a bad input"; exit 1; \
 	  else echo "pass  xprop fails on a bad input"; fi
+	@cd $(BUILD)/xprop && $(call four_state_sim,$(BUILD)/xprop/files.f,louver_xprop_tb,+fabric_reset_edges=1) > xprop_short.log 2>&1; \
+	  if grep -q '^XPROP PASS' xprop_short.log; then echo "FAIL  xprop passed with the fabric reset held one edge short"; exit 1; \
+	  elif grep -q 'after 1 fabric edges in reset' xprop_short.log; then echo "pass  xprop fails with the fabric reset held one edge short"; \
+	  else tail -n 5 xprop_short.log; echo "FAIL  xprop failed, but not on the response after the short reset"; exit 1; fi
 	$(call expect_fail,cd $(BUILD)/reset_release_bad && $(call four_state_sim,$(BUILD)/reset_release_bad/files.f,louver_reset_tb,),$(BUILD)/reset_release_bad/run.log,reset_release,BENCH PASS)
 	@grep -q 'taken in reset: OKAY' $(BUILD)/reset_release_bad/run.log && grep -q 'answered OKAY at edge .* was lost' $(BUILD)/reset_release_bad/run.log \
 	  || { echo "FAIL  reset_release failed, but not on a write taken in reset, answered OKAY and lost"; exit 1; }

@@ -27,6 +27,7 @@ module louver_xprop_tb;
   wire ahb_hresp;
   wire [32:0] scan_out;
   bit skip_reset;
+  int fabric_reset_edges;
   int errors;
   int checked;
 
@@ -81,6 +82,21 @@ module louver_xprop_tb;
     end
   end
 
+  // Slave outputs on every fabric edge once the fabric reset has been held for its minimum
+  bit fabric_checking;
+
+  always @(posedge fabric_clk) begin
+    #0.1;
+    if (fabric_checking) begin
+      checked++;
+      if ($isunknown({ahb_hreadyout, ahb_hresp})) begin
+        errors++;
+        if (errors < 10)
+          $display("ERROR: %0.3f ns: unknown slave output: hreadyout %b hresp %b", $realtime, ahb_hreadyout, ahb_hresp);
+      end
+    end
+  end
+
   // One register access, held until the slave answers
   task automatic access(input bit write, input bit [7:0] address, input bit [31:0] data);
     @(posedge fabric_clk);
@@ -104,6 +120,9 @@ module louver_xprop_tb;
     checked = 0;
     checking = 1'b0;
     skip_reset = $test$plusargs("skip_reset");
+    if (!$value$plusargs("fabric_reset_edges=%d", fabric_reset_edges))
+      fabric_reset_edges = 2;
+    fabric_checking = 1'b0;
     ig_valid = 8'd0;
     ig_eos = 8'd0;
     ig_data = '0;
@@ -117,10 +136,25 @@ module louver_xprop_tb;
     ahb_hwdata = 32'd0;
     core_rst_n = skip_reset;
     fabric_rst_n = skip_reset;
+
+    // The fabric reset is held for the specified minimum, after which the slave's response outputs
+    // must be known, and stays released from then on.
+    fork
+      begin
+        repeat (fabric_reset_edges) @(posedge fabric_clk);
+        #0.1;
+        if ($isunknown({ahb_hreadyout, ahb_hresp})) begin
+          errors++;
+          $display("ERROR: %0.3f ns: hreadyout %b hresp %b after %0d fabric edges in reset",
+                   $realtime, ahb_hreadyout, ahb_hresp, fabric_reset_edges);
+        end
+        fabric_checking = 1'b1;
+        fabric_rst_n = 1'b1;
+      end
+    join_none
     repeat (12) @(posedge core_clk);
     #0.1;
     core_rst_n = 1'b1;
-    fabric_rst_n = 1'b1;
     repeat (2) @(posedge core_clk);
     checking = 1'b1;
 
