@@ -25,3 +25,109 @@ $(ECO1_SRC)/applied: $(ECO1)/sources.sha256
 	mv $(ECO1_SRC).new $(ECO1_SRC)
 
 eco1-sources: $(ECO1_SRC)/applied
+
+# Patched RTL, synthesized by the released script and settings
+# The ECO's cells are derived from this netlist, and sign-off's equivalence check compares the
+# ECO's layout with it.
+.PHONY: eco1-synth
+ECO1_RTL := $(SRC_RTL:%=$(ECO1_SRC)/%)
+ECO1_NETLIST := $(ECO1)/synth/louver_src.v
+
+$(ECO1)/synth/inputs.sha256: $(ECO1_SRC)/applied $(BANK_LIB_SLOW) FORCE
+	$(call digest,$(ECO1_RTL) $(SRC_SDC) $(SYNTH_INPUTS) $(BANK_LIB_SLOW),$(SYNTH_SETTINGS) $(MEMORY_LIBS))
+
+$(ECO1_NETLIST): $(ECO1)/synth/inputs.sha256
+	rm -rf $(ECO1)/synth/stages
+	$(call synthesize,louver_src,$(ECO1_RTL),$(SRC_SDC),$(ECO1)/synth,louver_bank,$(MEMORY_LIBS) $(BANK_LIB_SLOW))
+
+eco1-synth: $(ECO1_NETLIST)
+
+# ECO on the released top's routed database
+# The released top is rebuilt by its own rules, and the ECO script changes a copy of its final
+# database. The flow's final report and GDS merge then run on the result as on the released top.
+.PHONY: eco1-layout
+ECO1_WORK := $(ECO1)/orfs
+ECO1_RESULTS := $(ECO1_WORK)/results/asap7/louver_src/base
+ECO1_REPORTS := $(ECO1_WORK)/reports/asap7/louver_src/base
+ECO1_FINAL := $(ECO1)/final
+ECO1_FLOW = $(TOP_BACKEND_FLOW) WORK_HOME=$(ECO1_WORK)
+
+$(ECO1)/layout.sha256: $(TOP)/final.sha256 FORCE
+	$(call digest,$(TOP)/final.sha256 flow/eco/eco1.tcl flow/louver_src/global_route.tcl,eco1 layout)
+
+$(ECO1_RESULTS)/6_1_fill.odb: $(ECO1)/layout.sha256 $(TOP_RESULTS)/6_final.odb
+	mkdir -p $(@D) $(ECO1_REPORTS)
+	FLOW_HOME=$(FLOW_HOME) LOUVER_FLOW_DIR=$(ROOT)/flow/louver_src ECO_START_DB=$(TOP_RESULTS)/6_final.odb \
+		ECO_RESULT_DB=$@.new ECO_REPORTS=$(ECO1_REPORTS) \
+		$(PNR_RUN) flow/eco/eco1.tcl > $(ECO1)/eco1.log 2>&1 || (tail -30 $(ECO1)/eco1.log; false)
+	grep -E '^ECO:' $(ECO1)/eco1.log
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc
+	mv $@.new $@
+
+$(ECO1_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_final.def $(ECO1_RESULTS)/6_final.gds &: $(ECO1_RESULTS)/6_1_fill.odb
+	$(ECO1_FLOW) do-6_report do-gds
+
+$(ECO1_FINAL)/louver_src.def: $(ECO1_RESULTS)/6_final.def
+	mkdir -p $(@D)
+	cp $< $@
+
+$(ECO1_FINAL)/louver_src.gds: $(ECO1_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(ECO1_FINAL)/setup.rpt: $(ECO1_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	STAGE_TREE=1 STAGE_EXTRACT=1 $(call stage_report,$<,$(SRC_SDC),$(TOP_LIBS_slow))
+
+$(ECO1_FINAL)/hold.rpt: $(ECO1_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	STAGE_TREE=1 STAGE_EXTRACT=1 $(call stage_report,$<,$(SRC_SDC),$(TOP_LIBS_fast))
+
+eco1-layout: $(ECO1_FINAL)/louver_src.def $(ECO1_FINAL)/louver_src.gds $(ECO1_FINAL)/setup.rpt $(ECO1_FINAL)/hold.rpt
+
+# Equivalence with the patched RTL
+# The released netlist against the patched RTL must differ, and its differences name the registers
+# whose next state the ECO changes, from which the ECO's cells were derived. The ECO's netlist
+# against the same reference must be equivalent.
+.PHONY: eco1-equiv eco1-derive
+ECO1_EQUIV := $(shell readlink -f $(BUILD))/equiv/eco1
+ECO1_EQUIV_LIBS = $(STD_LIBS_SLOW) $(MEMORY_LIBS)
+
+$(ECO1_EQUIV)/reference/ref.v: $(ECO1_SRC)/applied $(wildcard $(TOOLS_DIR)/equiv*)
+	$(call equiv_reference,louver_src,$(ECO1_RTL),louver_bank,$(ECO1_EQUIV_LIBS),$(@D))
+
+# $(call eco1_equiv,DATABASE,WORK FOLDER,EXPECTED)
+define eco1_equiv
+	$(call equiv_inputs,$(1) $(ECO1)/synth/stages)
+	rm -rf $(2) && mkdir -p $(2)/in
+	cp $(ECO1_EQUIV)/reference/ref.v $(ECO1_EQUIV)/reference/ref.v.boxes $(2)/in/
+	$(call equiv_netlist,$(1),louver_bank,$(2)/in/net.v)
+	$(call equiv_hints,$(ECO1)/synth/stages,louver_bank,$(2)/in)
+	$(call equiv_check,$(2),louver_src,$(ECO1_EQUIV_LIBS),core_clk fabric_clk,core_rst_n=0 fabric_rst_n=0,$(3))
+endef
+
+eco1-derive: $(ECO1_EQUIV)/reference/ref.v $(ECO1_NETLIST)
+	$(call eco1_equiv,$(TOP_RESULTS)/6_final.odb,$(ECO1_EQUIV)/released,difference)
+	tclsh $(TOOLS_DIR)/equiv_differences.tcl $(ECO1_EQUIV)/released > $(ECO1)/changed_registers.txt
+	cat $(ECO1)/changed_registers.txt
+
+eco1-equiv: $(ECO1_EQUIV)/reference/ref.v $(ECO1_NETLIST) $(ECO1_RESULTS)/6_final.odb
+	$(call eco1_equiv,$(ECO1_RESULTS)/6_final.odb,$(ECO1_EQUIV)/layout,)
+
+# Own checks on the ECO's layout
+# Flat timing, the clock budget table and the cell shares run as on the released top, on the ECO's
+# database and in a folder of their own. The scan shift runs on the ECO's final netlist, since its
+# chains are the released ones.
+.PHONY: eco1-checks eco1-scan
+ECO1_CHECKS := FLAT=$(ECO1)/flat FLAT_TOP_DB=$(ECO1_RESULTS)/6_final.odb
+
+$(ECO1)/scan/louver_src.v: $(ECO1_RESULTS)/6_final.odb
+	$(call scan_netlist,$<)
+
+eco1-scan: $(ECO1)/scan/louver_src.v $(SCAN)/louver_bank.v
+	$(SCAN_CHECK) --top louver_src --netlist $< --partition $(SCAN)/louver_bank.v --chains 33 \
+		--clocks core_clk fabric_clk --work $(ECO1)/scan/top
+
+eco1-checks: $(ECO1_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory $(ECO1_CHECKS) flat-timing clock-budget level-shares
+	$(MAKE) --no-print-directory eco1-scan eco1-equiv

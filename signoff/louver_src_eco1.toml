@@ -15,10 +15,13 @@ start = "build/louver_src/final/louver_src.def"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "a functional ECO on the released top: pins, outline, clock tree and every placed cell stay"
 
-# Targets of the ECO, bounded from the plan of 38 logic cells and up to 6 buffers
+# Targets of the ECO, bounded from its plan: 38 cells (a clear decode of six cells and one cell at
+# each of the 32 D pins), with room for six buffers, no cell moved, and 84 nets (the 32 D nets on
+# each side of the new cells, the decode's 6 and the 14 register outputs that it reads), with room
+# for the buffers' nets
 [[goal]]
 figure = "cells_added"
-max = 60
+max = 44
 
 [[goal]]
 figure = "cells_moved"
@@ -26,7 +29,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 120
+max = 96
 
 [[mode]]
 name = "func"
