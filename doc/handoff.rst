@@ -3,8 +3,9 @@ Integration notes
 
 Louver-SRC goes to chip integration as one hard block, ``louver_src``, which holds eight placed
 copies of the hard partition ``louver_bank``. The chip carries 16 copies of ``louver_src``, one per
-HBM channel pair, and reads the top's layout, netlist, parasitics and constraints. The partition's own views come
-along so that the top can be timed flat, checked against its partitions, or rebuilt. ``make handoff``
+HBM channel pair, and reads the top's abstract and timing views, or its layout, netlist, parasitics and
+constraints. The partition's own views come along so that the top can be timed flat, checked against
+its partitions, or rebuilt. ``make handoff``
 writes every view into ``build/handoff/``, and the text views and the manifest are committed beside a
 README in the repository's ``handoff`` folder. That README lists each view, the command that writes it
 and how the manifest compares it.
@@ -31,6 +32,37 @@ section Pins, gives each group's stretch, layers and pitch, and the top's DEF gi
 
 Signals route on M2 to M7. M8 and M9 carry only the power mesh, and the partitions use M1 to M6 and
 keep their supply pins on M6, as the routing tables of the sign-off configurations state.
+
+Abstract of the top
+-------------------
+
+``louver_src.lef`` describes the block as one macro of class BLOCK, written from the routed
+database by ``make handoff``. Its 1,237 signal pins have exactly the layer and shape that they have
+in the top's DEF (526 on M4, 92 on M5, 526 on M6 and 93 on M7), and ``core_clk`` and ``fabric_clk``
+are marked as clock pins. Each of them is reached on its own layer from outside the block.
+
+VDD and VSS are one pin each, made of the 81 M9 straps of that net, 2.0 um wide and running north to
+south over the block. The chip's bumps land on pads above M9 that join the straps of their own net
+beneath them (see *Power* below), so the chip connects to the block there and nowhere else.
+
+The obstructions cover M1 to M9 over the whole outline but the notch. On each layer they keep one
+minimum spacing clear round every signal pin of that layer, and on M9 they leave out the supply
+straps, which are pins. Nothing else of the block is open to the chip's router.
+
+The technology LEF of the kit has no layer of type OVERLAP (its entry is commented out), so the
+abstract can't give the outline as a polygon. We convey the notch as follows:
+
+- ``SIZE`` is the bounding box, 511.434 by 393.390 um, with the origin at the block's southwest
+  corner.
+- The notch is the rectangle from (409.158, 295.110) to (511.434, 393.390) um. No obstruction
+  covers it on any layer, so the chip's router may use every layer there, as the NoC router that is
+  placed in it will.
+- A placer reads the bounding box as the block, so the NoC router in the notch overlaps it. The
+  integrator places both as fixed and allows that overlap for this block. The exact outline is the
+  six-vertex die area of the top's DEF.
+
+The abstract has no antenna figures on its pins, no symmetry (the block was built and checked in R0
+only) and no shapes on the pad layer.
 
 Partition
 ---------
@@ -110,6 +142,95 @@ lies nearest the mean at the slow corner, so a tool without the sign-off command
 the same budgets. The Liberty views of the partition come from the same constraints without the
 driving cell, because the top's own drivers count it already.
 
+Timing views of the top
+-----------------------
+
+``louver_src_slow.lib``, ``louver_src_typical.lib`` and ``louver_src_fast.lib`` are timing views of
+the block in functional mode at SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C. Each is written
+by the router's model writer in a session of its own, with both levels linked flat from their
+netlists and extracted parasitics, on the resolved functional constraints without their driving
+cells. Such a view holds:
+
+- setup and hold of every input against the clock that its budget names,
+- early and late clock to output of every output,
+- recovery of ``core_rst_n`` and ``fabric_rst_n`` against their own clocks,
+- the minimum period, minimum pulse width and insertion delay of both clocks,
+- the capacitance of every pin, with its port wire, and the drive limits of the outputs.
+
+The writer keeps the constraints' 5% derates in its checks, but divides them out of its clock to
+output arcs, so a view must be read with the same derates (``set_timing_derate -early 0.95`` and
+``-late 1.05``) on the block. The SRAMs' wider derate is already in every arc.
+
+There is no combinational path from an input to an output of the top, so the views have no
+feed-through arc. Of the 1,235 ports other than the clocks, 54 inputs reach no register in
+functional mode and have a capacitance and no arc: 53 AHB-Lite address, burst, protection, lock,
+transfer and write-data bits that the slave doesn't use, and ``scan_en``, which the constraints hold
+at 0.
+
+A view leaves out the following, and the chip must cover each item by its own constraints where it
+matters:
+
+- Scan shift mode. The views are of functional mode only.
+- The bound of one period on each reset, which ignores clock latency. A check in a view always
+  counts the block's clock latency, so a view gives the release of each reset as a recovery check
+  against its clock at the block's pin instead. There is no removal check, since the constraints
+  time no hold from either reset.
+- The asynchronous assertion of ``core_rst_n`` through the synchronizer's clear to ``ig_credit``,
+  ``ld_in_ready`` and ``ld_out_valid``. The timer doesn't propagate a clear to an output, in the flat
+  run either.
+- Every path from the release of the core reset synchronizer to those three outputs. The
+  constraints take its setup out, and the writer can't follow such an exception, so that register's
+  arcs to its outputs are cut before the views are written. Its hold there goes with them.
+- The reconvergence credit at the outputs. Each output budget counts from a register of the top, and
+  the flat run credits the clock path that the launching register shares with it, up to 44 ps at
+  ``ld_out_data`` at the slow corner and 27 ps at the fast one. Through a view, an output's slack is
+  that much lower than in the flat run.
+- The port wire behind each pin, which a view gives as part of the pin's capacitance. A driver on
+  the chip therefore sees a lumped load. In a trial run of the check below with the constraints'
+  BUFx4 drivers on both sides, input slacks through the views differed from the flat run's by up
+  to 17 ps (``scan_in``), against under 1 ps without them.
+- Power, noise and crosstalk.
+
+The views rest on the SRAMs' typical-only models, so every figure in them is an estimate, as all
+SRAM timing in this hand-off is.
+
+Check of the views
+------------------
+
+``make handoff-model-check`` times every port flat and through each view, at each corner, and
+compares the two. The flat side links both levels as ``make flat-timing`` does, at the slow, typical
+and fast corners. The view side is a harness netlist that holds the view alone, read with the
+abstract, and the same constraints. Where a budget counts from a register of the top, the harness
+takes that register's clock arrival from the flat session at the same corner as a number. Both
+sides are timed without the driving cells, without the reset bounds and without reconvergence
+credit, for the reasons given above, and every port's worst setup and hold slack must agree within
+5 ps.
+
+.. list-table:: ``make handoff-model-check`` on the layouts of release 1.0, built at commit 26c8719
+   :header-rows: 1
+
+   * - Corner
+     - Ports
+     - Slacks compared
+     - Worst difference
+   * - slow
+     - 1,235
+     - 2,360
+     - 0.78 ps
+   * - typical
+     - 1,235
+     - 2,360
+     - 0.63 ps
+   * - fast
+     - 1,235
+     - 2,360
+     - 0.44 ps
+
+The remaining 110 slacks per corner are those of the 54 inputs without a path, and the hold of both
+resets, on both sides. ``make handoff-model-selftest`` shows that the check fails on the slow view
+with 20 ps added to the setup check of ``ig_data[0]``, and on a missing port, a missing file and an
+unreadable line.
+
 Flat timing
 -----------
 
@@ -147,8 +268,10 @@ it judges. What remains is listed here.
   constraints alone, and the view writer warns that the model may be too tight there.
 - The partition's SDC needs the sign-off command's SDC helper, which the resolved SDCs of the top
   don't.
-- The hand-off has no abstract or timing view of ``louver_src`` itself. The chip reads the top's DEF
-  or GDS for its outline and pins, and its netlist, parasitics and resolved SDCs for timing.
+- The abstract of ``louver_src`` gives the notch only by leaving it free of obstructions, since the
+  kit's technology LEF has no OVERLAP layer, and its timing views leave out what *Timing views of the
+  top* lists. The top's DEF, netlist, parasitics and resolved SDCs stay in the hand-off for flat
+  timing.
 - Flat timing, the clock budget and the split of the budgets between the levels are the project's own
   checks. The sign-off command times the top with the partition's Liberty views and judges none of
   them.

@@ -102,7 +102,8 @@ each step are listed in [tools/README.rst](tools/README.rst).
 | `make flat-paths`, `make clock-analysis` | the worst flat path of each class with its clock arrivals, and the clocks of the apply loop and the partition boundary, kept in `runs/` as *Flat paths* and *Apply loop clocks* |
 | `make -C tests all` | the own tests (latency, apply rate, destination reads, bank empty, four banks, four-state reset, fabric reset release, self-checks) |
 | `make model` | the Murphi protocol models (outside CI; needs Debian's rumur) |
-| `make handoff` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, DEF, SDC by mode, flat timing reports, clock budget table) and their manifest in `build/handoff/` |
+| `make handoff` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, DEF, SDC by mode, flat timing reports, clock budget table, and the top's own abstract and timing views) and their manifest in `build/handoff/` |
+| `make handoff-model-check`, `make handoff-model-selftest` | each port's setup and hold slack through the top's timing views against flat timing at the slow, typical and fast corners, and the check failing on a changed arc and on bad files |
 | `make handoff-check` | the hand-off views against the manifest and text views committed in `handoff/` (`make handoff-update` refreshes them) |
 | `make ci` | everything CI runs, ending with `N passed, N failed` |
 | `make signoff` | both levels rebuilt to GDS, the partition's and then the top's whole sign-off run, and the own checks (outside CI; about 100 minutes on this machine's 15 cores, with the layout steps at 4 threads: 10 for the layouts, 7 for the bank's run, 73 for the top's and 10 for the own checks) |
