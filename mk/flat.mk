@@ -5,7 +5,6 @@
 FLAT := $(BUILD)/flat
 FLAT_BANK_DB ?= $(BANK_RESULTS)/6_final.odb
 FLAT_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
-FLAT_PARTITIONS := u_bank0 u_bank1 u_bank2 u_bank3 g_bank4.u_bank4 g_bank5.u_bank5 g_bank6.u_bank6 g_bank7.u_bank7
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 FLAT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -36,18 +35,20 @@ $(FLAT)/louver_src.v $(FLAT)/louver_src.spef &: $(FLAT_TOP_DB) flow/flat/level_v
 FLAT_VIEWS := $(foreach level,louver_bank louver_src,$(FLAT)/$(level).v $(FLAT)/$(level).spef)
 
 # One flat session at one mode and corner
-# $(call flat_session,MODE,CORNER,PARTITION PATHS,BANK SPEF,TOP NETLIST,SDC,OUTPUT STEM)
+# The session finds the partition instances in the top's netlist by their module and reads the
+# bank's parasitics onto each of them.
+# $(call flat_session,MODE,CORNER,BANK SPEF,TOP NETLIST,SDC,OUTPUT STEM)
 # The report stays as a log until the session ends cleanly, and the summary is written last.
-flat_session = mkdir -p $(dir $(7)) && rm -f $(7).sum $(7).clocks && \
+flat_session = mkdir -p $(dir $(6)) && rm -f $(6).sum $(6).clocks && \
 	{ FLAT_LEFS='$(FLAT_LEFS)' CORNER_LIBS='$(FLAT_LIBS_$(2))' BANK_NETLIST=$(FLAT)/louver_bank.v \
-	TOP_NETLIST=$(5) TOP_SPEF=$(FLAT)/louver_src.spef BANK_SPEF=$(4) BANK_PATHS='$(3)' \
-	DESIGN_SDC=$(6) SIGNOFF_MODE=$(1) FLAT_CORNER=$(2) FLAT_SUMMARY=$(7).sum \
-	FLAT_CLOCKS=$(if $(filter func,$(1)),$(7).clocks) \
-	$(PNR_RUN) flow/flat/flat_timing.tcl > $(7).log 2>&1 || { tail -20 $(7).log; false; }; } && \
-	mv $(7).log $(7).rpt
+	TOP_NETLIST=$(4) TOP_SPEF=$(FLAT)/louver_src.spef BANK_SPEF=$(3) \
+	DESIGN_SDC=$(5) SIGNOFF_MODE=$(1) FLAT_CORNER=$(2) FLAT_SUMMARY=$(6).sum \
+	FLAT_CLOCKS=$(if $(filter func,$(1)),$(6).clocks) \
+	$(PNR_RUN) flow/flat/flat_timing.tcl > $(6).log 2>&1 || { tail -20 $(6).log; false; }; } && \
+	mv $(6).log $(6).rpt
 
-$(FLAT)/timing_%.rpt: $(FLAT_VIEWS) $(SRC_SDC) flow/flat/flat_timing.tcl
-	$(call flat_session,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(FLAT_PARTITIONS),$(FLAT)/louver_bank.spef,$(FLAT)/louver_src.v,$(ROOT)/$(SRC_SDC),$(FLAT)/timing_$*)
+$(FLAT)/timing_%.rpt: $(FLAT_VIEWS) $(SRC_SDC) flow/flat/flat_timing.tcl flow/flat/path_clocks.tcl
+	$(call flat_session,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(FLAT)/louver_bank.spef,$(FLAT)/louver_src.v,$(ROOT)/$(SRC_SDC),$(FLAT)/timing_$*)
 
 FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
 
@@ -101,22 +102,34 @@ define expect_failure
 	fi
 endef
 
-SELFTEST_PARTITIONS := $(filter-out g_bank7.u_bank7,$(FLAT_PARTITIONS))
+# A copy of the top's netlist without its last partition instance, and the bank's parasitics without
+# their first 50 nets
+SELFTEST_NETLIST := $(SELFTEST)/seven_partitions.v
+SELFTEST_THIN_SPEF := $(SELFTEST)/thin.spef
 
 flat-selftest: $(FLAT_VIEWS) $(FLAT)/timing_func_slow.rpt $(FLAT)/timing_func_fast.rpt
 	@mkdir -p $(SELFTEST)
 	head -n $$(( $$(wc -l < $(FLAT)/louver_bank.spef) / 2 )) $(FLAT)/louver_bank.spef > $(SELFTEST)/cut.spef
+	awk '/^\*D_NET/ { nets++; drop = (nets <= 50) } !drop { print } /^\*END/ { drop = 0 }' $(FLAT)/louver_bank.spef \
+		> $(SELFTEST_THIN_SPEF)
+	awk '$$1 == "louver_bank" { last = NR } { line[NR] = $$0 } END { for (n = 1; n <= NR; n++) { \
+		if (n == last) { dropping = 1 } if (!dropping) { print line[n] } if (dropping && line[n] ~ /\);/) { dropping = 0 } } }' \
+		$(FLAT)/louver_src.v > $(SELFTEST_NETLIST)
+	test $$(grep -c '^ *louver_bank ' $(SELFTEST_NETLIST)) -eq $$(( $$(grep -c '^ *louver_bank ' $(FLAT)/louver_src.v) - 1 ))
 	sed 's/set core_period 833.3$$/set core_period 780.0/' $(SRC_SDC) > $(SELFTEST)/fast_clock.sdc
 	grep -q 'core_period 780.0' $(SELFTEST)/fast_clock.sdc
 	sed 's/ slow setup wns \([0-9.]*\) / slow setup wns -\1 /' $(FLAT)/timing_func_slow.sum > $(SELFTEST)/negative.sum
 	{ cat $(FLAT)/timing_func_slow.sum; echo 'func slow setup slack unknown'; } > $(SELFTEST)/unparsed.sum
+	grep -v ' boundary top through ' $(FLAT)/timing_func_slow.sum > $(SELFTEST)/boundary_missing.sum
 	head -n 5 $(FLAT)/timing_func_slow.clocks > $(SELFTEST)/cut.clocks
-	$(call expect_failure,spef_path_missing,FLW-0204,$(call flat_session,func,slow,$(SELFTEST_PARTITIONS),$(FLAT)/louver_bank.spef,$(FLAT)/louver_src.v,$(ROOT)/$(SRC_SDC),$(SELFTEST)/spef_path_missing_run))
-	$(call expect_failure,spef_cut,ERROR|FLW-0204,$(call flat_session,func,slow,$(FLAT_PARTITIONS),$(SELFTEST)/cut.spef,$(FLAT)/louver_src.v,$(ROOT)/$(SRC_SDC),$(SELFTEST)/spef_cut_run))
-	$(call expect_failure,netlist_missing,ERROR,$(call flat_session,func,slow,$(FLAT_PARTITIONS),$(FLAT)/louver_bank.spef,$(SELFTEST)/none.v,$(ROOT)/$(SRC_SDC),$(SELFTEST)/netlist_missing_run))
-	$(call expect_failure,setup_negative,^FAIL +func +slow +setup +-,$(call flat_session,func,slow,$(FLAT_PARTITIONS),$(FLAT)/louver_bank.spef,$(FLAT)/louver_src.v,$(SELFTEST)/fast_clock.sdc,$(SELFTEST)/setup_negative_run) && $(call flat_verdict,$(SELFTEST)/setup_negative_run.sum,$(SELFTEST)/setup_negative.rpt))
+	$(call expect_failure,partition_missing,FLW-0201,$(call flat_session,func,slow,$(FLAT)/louver_bank.spef,$(SELFTEST_NETLIST),$(ROOT)/$(SRC_SDC),$(SELFTEST)/partition_missing_run))
+	$(call expect_failure,spef_nets_missing,FLW-0204,$(call flat_session,func,slow,$(SELFTEST_THIN_SPEF),$(FLAT)/louver_src.v,$(ROOT)/$(SRC_SDC),$(SELFTEST)/spef_nets_missing_run))
+	$(call expect_failure,spef_cut,ERROR|FLW-0204,$(call flat_session,func,slow,$(SELFTEST)/cut.spef,$(FLAT)/louver_src.v,$(ROOT)/$(SRC_SDC),$(SELFTEST)/spef_cut_run))
+	$(call expect_failure,netlist_missing,ERROR,$(call flat_session,func,slow,$(FLAT)/louver_bank.spef,$(SELFTEST)/none.v,$(ROOT)/$(SRC_SDC),$(SELFTEST)/netlist_missing_run))
+	$(call expect_failure,setup_negative,^FAIL +func +slow +setup +-,$(call flat_session,func,slow,$(FLAT)/louver_bank.spef,$(FLAT)/louver_src.v,$(SELFTEST)/fast_clock.sdc,$(SELFTEST)/setup_negative_run) && $(call flat_verdict,$(SELFTEST)/setup_negative_run.sum,$(SELFTEST)/setup_negative.rpt))
 	$(call expect_failure,summary_negative,^FAIL +func +slow +setup,$(call flat_verdict,$(SELFTEST)/negative.sum,$(SELFTEST)/negative.rpt))
 	$(call expect_failure,summary_unparsed,^FAIL +unparsed line,$(call flat_verdict,$(SELFTEST)/unparsed.sum,$(SELFTEST)/unparsed.rpt))
+	$(call expect_failure,summary_boundary_missing,^FAIL .* 32 boundary lines,$(call flat_verdict,$(SELFTEST)/boundary_missing.sum,$(SELFTEST)/boundary_missing.rpt))
 	$(call expect_failure,summary_missing,^FAIL +no summary,$(call flat_verdict,$(SELFTEST)/none.sum,$(SELFTEST)/none.rpt))
 	$(call expect_failure,pin_spread_limit,^FAIL +slow +Partition clock pins. spread,$(call clock_budget,$(SELFTEST)/pin_spread.rst,PIN_SPREAD_LIMIT=1))
 	$(call expect_failure,clocks_cut,no top line|partitions at the,$(call clock_budget,$(SELFTEST)/cut.rst,FLAT_CLOCKS='slow $(SELFTEST)/cut.clocks fast $(FLAT)/timing_func_fast.clocks'))

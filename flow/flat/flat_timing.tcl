@@ -25,10 +25,10 @@ if {[llength $partitions] != 8} {
     utl::error FLW 201 "flat timing: [llength $partitions] louver_bank instances, not eight"
 }
 
-# Parasitics
+# Parasitics, the bank's once for each instance found
 read_spef $::env(TOP_SPEF)
-foreach path $::env(BANK_PATHS) {
-    read_spef -path $path $::env(BANK_SPEF)
+foreach partition $partitions {
+    read_spef -path $partition $::env(BANK_SPEF)
 }
 
 # Every driver with a load must have its wires. Those left out are the unused SRAM outputs and
@@ -88,33 +88,51 @@ foreach {check side} {setup max hold min} {
 }
 
 # Paths across the partition boundary
-# Inbound paths run from the spine register through the partition's input pins, and outbound ones
-# from its output pins back to the spine.
-proc worst_through {pins side} {
-    set ends [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -sort_by_slack]
-    if {![llength $ends]} {
-        return {}
+# A class is set by the scopes that launch and capture its paths, the top (ports included) or the
+# partition. A path launched and captured in the top that runs through a partition, such as the
+# reset that forces the partition's credit output low, is a class of its own.
+source [file join [file dirname [file normalize [info script]]] path_clocks.tcl]
+set scopes [clocked_cells $partitions]
+set top_from [concat [dict get $scopes top] [all_inputs -no_clocks]]
+set top_to [concat [dict get $scopes top] [all_outputs]]
+
+proc scope_of {pin partitions} {
+    if {[get_property $pin is_port]} {
+        return top
     }
-    set end [lindex $ends 0]
-    return [list [get_property $end slack] [get_full_name [get_property $end startpoint]] \
-        [get_full_name [get_property $end endpoint]]]
+    set owner [lindex [split [get_full_name $pin] /] 0]
+    return [expr {$owner in $partitions ? $owner : "top"}]
 }
 
 set boundary {}
 foreach partition $partitions {
-    set inputs [get_pins $partition/* -filter "direction == input"]
-    set inputs [lsearch -all -inline -not -exact $inputs [get_pins $partition/core_clk]]
+    set cells [dict get $scopes $partition]
     set outputs [get_pins $partition/* -filter "direction == output"]
+    set classes [list \
+        in "top to $partition" top $partition $top_from {} $cells \
+        out "$partition to top" $partition top $cells {} $top_to \
+        through "top through $partition" top top $top_from [list -through $outputs] $top_to]
     foreach {check side} {setup max hold min} {
-        foreach {way pins} [list in $inputs out $outputs] {
-            set worst [worst_through $pins $side]
-            if {![llength $worst]} {
-                utl::error FLW 207 "flat timing: no $check path $way of $partition"
+        foreach {kind class launch capture from through to} $classes {
+            set end [lindex [find_timing_paths -from $from {*}$through -to $to -path_delay $side \
+                -group_path_count 1 -sort_by_slack] 0]
+            if {$end eq ""} {
+                if {$kind ne "through"} {
+                    utl::error FLW 207 "flat timing: no $check path $class"
+                }
+                lappend summary [format "%s %s boundary %s %s none" $mode $corner $class $check]
+                continue
             }
-            lassign $worst slack from to
-            lappend summary [format "%s %s boundary %s %s %s %.2f %s -> %s" $mode $corner $partition $way \
-                $check $slack $from $to]
-            dict lappend boundary $check,$way [list $slack $pins]
+            set start [$end startpoint]
+            set finish [$end endpoint]
+            if {[scope_of $start $partitions] ne $launch || [scope_of $finish $partitions] ne $capture} {
+                utl::error FLW 212 "flat timing: the $check path $class runs from [get_full_name $start] to\
+                    [get_full_name $finish]"
+            }
+            set slack [sta::time_sta_ui [$end slack]]
+            lappend summary [format "%s %s boundary %s %s %.2f %s -> %s" $mode $corner $class $check $slack \
+                [get_full_name $start] [get_full_name $finish]]
+            dict lappend boundary $check,$kind [list $slack $start $through $finish]
         }
     }
 }
@@ -131,11 +149,20 @@ report_checks -path_delay $judged_side -group_path_count 20 -endpoint_path_count
 puts "\nWorst paths"
 report_checks -path_delay $judged_side -group_path_count 3 -endpoint_path_count 1 \
     -fields {slew capacitance input_pin} -digits 1
-foreach way {in out} {
+foreach {kind title} {in "top to a partition" out "a partition to the top" through "the top through a partition"} {
     set check [expr {$judged_side eq "max" ? "setup" : "hold"}]
-    set worst [lindex [lsort -real -index 0 [dict get $boundary $check,$way]] 0]
-    puts "\nWorst $check path $way of a partition"
-    report_checks -path_delay $judged_side -through [lindex $worst 1] -fields {slew capacitance input_pin} -digits 1
+    if {![dict exists $boundary $check,$kind]} {
+        continue
+    }
+    lassign [lindex [lsort -real -index 0 [dict get $boundary $check,$kind]] 0] slack start through finish
+    puts "\nWorst $check path from $title"
+    if {[get_property $start is_port]} {
+        set from [get_ports [get_full_name $start]]
+    } else {
+        set from [$start instance]
+    }
+    report_checks -path_delay $judged_side -from $from {*}$through -to $finish \
+        -fields {slew capacitance input_pin} -digits 1
 }
 
 # Clock arrivals for the budget table

@@ -32,18 +32,21 @@ foreach file $::env(FLAT_SUMMARIES) {
                 incr judged
                 fail $row
             }
-        } elseif {[regexp {^(\w+) (slow|fast) boundary (\S+) (in|out) (setup|hold) (-?[\d.]+) \S+ -> \S+$} $line \
-                -> mode corner partition way check slack]} {
+        } elseif {[regexp {^(\w+) (slow|fast) boundary (top to \S+|\S+ to top|top through \S+) (setup|hold) (-?[\d.]+) \S+ -> \S+$} \
+                $line -> mode corner class check slack]} {
             incr crossings
             if {$check eq ($corner eq "slow" ? "setup" : "hold") && $slack < 0.0} {
                 fail $line
             }
+        } elseif {[regexp {^(\w+) (slow|fast) boundary top through \S+ (setup|hold) none$} $line]} {
+            incr crossings
         } else {
             fail "unparsed line in $file: $line"
         }
     }
-    if {$judged != 1 || $crossings != 32} {
-        fail "$file holds $judged judged checks and $crossings boundary lines, not 1 and 32"
+    # Three classes of each of the eight partitions, at setup and hold
+    if {$judged != 1 || $crossings != 48} {
+        fail "$file holds $judged judged checks and $crossings boundary lines, not 1 and 48"
     }
 }
 
