@@ -166,25 +166,24 @@ foreach {kind title} {in "top to a partition" out "a partition to the top" throu
 }
 
 # Clock arrivals for the budget table
-# Early and late arrivals carry the derates, so a sink's time is the midpoint of the two, as in the
-# levels' own clock reports. A partition's clock pin is timed at the inputs just inside it, because
-# a hierarchical pin has no arrival of its own beyond its driver's.
+# Early and late arrivals carry the derates, so every arrival here is the midpoint of the two, as in
+# the levels' own clock reports, and the earliest, mean, latest and skew of a group are all taken
+# over those midpoints. A partition's clock pin is timed at the inputs just inside it, because a
+# hierarchical pin has no arrival of its own beyond its driver's.
 proc arrival {pin} {
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
     if {![string is double -strict $late] || abs($late) > 1e6} {
         utl::error FLW 208 "flat timing: no clock reaches [get_full_name $pin]"
     }
-    return [list $early $late [expr {($early + $late) / 2.0}]]
+    return [expr {($early + $late) / 2.0}]
 }
 
-proc spread {entries} {
-    set early [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 0}]]
-    set late [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 1}]]
-    set middles [lmap entry $entries {lindex $entry 2}]
+proc spread {middles} {
+    set least [tcl::mathfunc::min {*}$middles]
+    set most [tcl::mathfunc::max {*}$middles]
     set mean [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
-    set skew [expr {[tcl::mathfunc::max {*}$middles] - [tcl::mathfunc::min {*}$middles]}]
-    return [format "sinks %d early %.2f late %.2f mean %.2f skew %.2f" [llength $entries] $early $late $mean $skew]
+    return [format "min %.2f mean %.2f max %.2f skew %.2f" $least $mean $most [expr {$most - $least}]]
 }
 
 if {[info exists ::env(FLAT_CLOCKS)] && $::env(FLAT_CLOCKS) ne ""} {
@@ -210,21 +209,21 @@ if {[info exists ::env(FLAT_CLOCKS)] && $::env(FLAT_CLOCKS) ne ""} {
         if {![llength $root]} {
             utl::error FLW 209 "flat timing: nothing behind the clock pin of $partition"
         }
-        set entries [lmap pin $root {arrival $pin}]
-        set early [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 0}]]
-        set late [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 1}]]
         if {![dict exists $sinks $partition]} {
             utl::error FLW 210 "flat timing: no clock sinks in $partition"
         }
-        lappend lines [format "partition %s pin early %.2f late %.2f mean %.2f %s" $partition $early $late \
-            [expr {($early + $late) / 2.0}] [spread [dict get $sinks $partition]]]
+        set middles [dict get $sinks $partition]
+        lappend lines [format "partition %s pin %s sinks %d %s" $partition [spread [lmap pin $root {arrival $pin}]] \
+            [llength $middles] [spread $middles]]
     }
     if {![dict exists $sinks top]} {
         utl::error FLW 211 "flat timing: no clock sinks at the top"
     }
-    lappend lines "top [spread [dict get $sinks top]]"
-    lappend lines "partitions [spread [concat {*}[lmap partition $partitions {dict get $sinks $partition}]]]"
-    lappend lines "all [spread [concat {*}[dict values $sinks]]]"
+    foreach {group middles} [list top [dict get $sinks top] \
+            partitions [concat {*}[lmap partition $partitions {dict get $sinks $partition}]] \
+            all [concat {*}[dict values $sinks]]] {
+        lappend lines [format "%s sinks %d %s" $group [llength $middles] [spread $middles]]
+    }
 
     set channel [open $::env(FLAT_CLOCKS) w]
     puts $channel [join $lines \n]
