@@ -20,9 +20,9 @@ ANALYSIS_LIBS_fast = $(STD_LIBS_FAST) $(MEMORY_LIBS)
 # The plan's eight bank instances
 EXPECTED_PARTITIONS ?= 8
 
-ANALYSIS_RUN_NAME = the final databases $(patsubst $(BUILD)/%,%,$(ANALYSIS_TOP_DB)) and \
-	$(patsubst $(BUILD)/%,%,$(ANALYSIS_BANK_DB)) in the build folder $(BUILD), at commit \
-	$$(git -C $(ROOT) rev-parse --short HEAD 2>/dev/null || echo none), $$(date -u +%Y-%m-%d)
+# build_name and LAYOUT_COMMIT come from flat.mk.
+ANALYSIS_RUN_NAME = the final databases $(call build_name,$(ANALYSIS_TOP_DB)) and $(call build_name,$(ANALYSIS_BANK_DB)), \
+	layouts at commit $(LAYOUT_COMMIT), $$(date -u +%Y-%m-%d)
 
 # Both levels linked flat at one mode and corner
 # $(call flat_analysis,MODE,CORNER,SCRIPT,MORE SETTINGS,LOG STEM)

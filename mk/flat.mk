@@ -59,10 +59,20 @@ flat_verdict = FLAT_SUMMARIES='$(1)' FLAT_VERDICT=$(2) tclsh flow/flat/timing_ve
 flat-timing: $(FLAT_RUNS:%=$(FLAT)/timing_%.rpt)
 	$(call flat_verdict,$(FLAT_RUNS:%=$(FLAT)/timing_%.sum),$(FLAT)/timing.rpt)
 
+# Run stamps
+# Reports name files under build/ wherever the build folder is. The layouts are rebuilt whenever
+# what their stages read changes, so they stand for the last commit that changed any of it, marked
+# when the checkout holds changes to it that are not committed.
+build_name = $(patsubst $(ROOT)/%,%,$(patsubst $(BUILD)/%,build/%,$(1)))
+LAYOUT_INPUTS = $(SRC_RTL) $(BANK_SDC) $(SRC_SDC) $(SYNTH_INPUTS) $(FLOW_SCRIPTS) $(BANK_FLOW_SCRIPTS) \
+	flow/louver_bank/abstract.tcl flow/common/cts_repair.tcl tools/clock_tree.mk tools/router_settings.tcl \
+	$(wildcard flow/louver_src/*.tcl flow/louver_src/*.mk)
+LAYOUT_COMMIT = $$(git -C $(ROOT) log -1 --format=%h -- $(LAYOUT_INPUTS) 2>/dev/null | grep . || echo none)$$(git \
+	-C $(ROOT) diff --quiet HEAD -- $(LAYOUT_INPUTS) 2>/dev/null || printf %s -modified)
+
 # Clock budget table
-FLAT_RUN_NAME = the flat run in build/flat on $(patsubst $(ROOT)/%,%,$(FLAT_TOP_DB)) and \
-	$(patsubst $(ROOT)/%,%,$(FLAT_BANK_DB)) at commit $$(git -C $(ROOT) rev-parse --short HEAD 2>/dev/null || echo none), \
-	$$(date -u +%Y-%m-%d)
+FLAT_RUN_NAME = the flat run in build/flat on $(call build_name,$(FLAT_TOP_DB)) and $(call build_name,$(FLAT_BANK_DB)), \
+	layouts at commit $(LAYOUT_COMMIT), $$(date -u +%Y-%m-%d)
 
 # $(call clock_budget,TABLE,MORE SETTINGS)
 clock_budget = FLAT_CLOCKS='slow $(FLAT)/timing_func_slow.clocks fast $(FLAT)/timing_func_fast.clocks' \
