@@ -64,7 +64,7 @@ ci:
 	@$(CI_SHELL); for test in $(CI_TESTS); do step tests-$$test $(MAKE) --no-print-directory -C $(ROOT)/tests $$test; done
 
 	@# Layout at full size, the bank before the top, which reads the bank's abstract
-	@$(CI_SHELL); for target in bank-place bank-route bank-final bank-abstract top-synth top-place scan-check top-cts top-grt top-route top-final bump-sources-check bump-sources-selftest equiv equiv-selftest handoff-check handoff-selftest; do \
+	@$(CI_SHELL); for target in bank-place bank-route bank-final bank-abstract top-synth top-place scan-check top-cts top-grt top-route top-final bump-sources-check bump-sources-selftest equiv equiv-selftest handoff-check handoff-selftest handoff-sdc-check handoff-sdc-selftest; do \
 		flow_step $$target; \
 	done
 

@@ -1,4 +1,4 @@
-# The top's constraints of one mode, resolved on the routed top and its extracted parasitics
+# One level's constraints of one mode, resolved on its routed database and extracted parasitics
 
 foreach library $::env(CORNER_LIBS) {
     read_liberty $library
