@@ -76,10 +76,11 @@ Runs
 ----
 
 The figures below come from three generated reports, each kept with the run records under its title.
-All three rest on the same routed layouts, those of commit 26c8719, at which *Clock budget* was
-made. *Flat paths* and *Apply loop clocks* were made at commit e4a570a, which adds only the analysis
-scripts and changes no flow input. Each report's first line names its build and the commit at which
-it was made. Whenever the layouts are rebuilt, the reports, not this page, hold the current figures.
+All three rest on the same routed layouts, those of commit 98754f9, which rebuilds the layouts of
+commit 26c8719 unchanged. Each report's first line names its databases under ``build/`` and the
+commit of the layouts, the last one that changed what the layout stages read. Every arrival in
+*Clock budget* is the midpoint of the early and late arrivals. Whenever the layouts are rebuilt, the
+reports, not this page, hold the current figures.
 The SRAMs have typical timing views only, derated by 10% at every corner, so the slack of any path
 into or out of an SRAM is an estimate.
 

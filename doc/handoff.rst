@@ -82,16 +82,17 @@ Clock
 eight partition clock pins through an H-tree along the spine (*Louver-SRC implementation plan*,
 section Clocks). The arrival at each partition's clock pin and at its flops and SRAM clock pins is in
 *Clock budget*. In the flat run behind this hand-off the eight pins see 210.6 to 215.5 ps at the slow
-corner and 128.4 to 131.5 ps at the fast one, and the latest sink of both levels 397.7 ps at the slow
-corner, against the specified 650 ps. ``fabric_clk`` reaches only the AHB-Lite slave and its side of
-the handshake.
+corner and 128.4 to 131.5 ps at the fast one, and the latest sink of both levels 371.3 ps at the slow
+corner, against the specified 650 ps. Each of these arrivals is the midpoint of the early and late
+arrivals, as every figure of *Clock budget* is. ``fabric_clk`` reaches only the AHB-Lite slave and its
+side of the handshake.
 
 The partition latency budget, from the clock pin to the mean of the partition's flops and SRAM clock
 pins, is 140 ps at the slow corner and 83 ps at the fast one, and each instance must lie within 15 ps
 of it. The figures stand in the partition's constraints (``clock_latency_budget_slow`` and
-``clock_latency_budget_fast``), which the hand-off ships, and ``make clock-budget`` reads them from
-there and judges each instance against them. Every
-instance met it in the flat run behind this hand-off.
+``clock_latency_budget_fast``), and ``make clock-budget`` reads them from there and judges each
+instance against them. The partition's resolved SDCs in the hand-off give both figures as comments
+below their first line. Every instance met it in the flat run behind this hand-off.
 
 Timing constraints
 ------------------
@@ -105,18 +106,25 @@ mean clock arrival of its domain. Scan ports take 40% of their domain's period i
 every port takes 3 ns in scan shift, where both clocks run at 10 ns. Every input is driven by a
 BUFx4 and every output loads 5 fF.
 
-The resolved SDC of each mode writes every budget against one register, the one whose clock arrival
-lies nearest the mean at the slow corner, so a tool without the sign-off command's SDC helper reads
-the same budgets. The Liberty views of the partition come from the same constraints without the
-driving cell, because the top's own drivers count it already.
+Our own constraints take the mean clock arrival from the sign-off command's SDC helper. The hand-off
+therefore carries them resolved, one SDC for each mode and level, written in a timing session on the
+routed layout and the parasitics of the hand-off. Each writes every budget against one register, the
+one whose clock arrival lies nearest the mean at the slow corner, so any timer reads the same budgets
+without the helper. In the partition's SDCs the bound on the reset feed-through from ``core_rst_n``
+to ``upd_credit`` holds that register's arrival at the slow corner as well, so at the fast corner the
+bound is 73 ps looser than the partition's own constraints make it. The Liberty views of the
+partition come from the same constraints without the driving cell, because the top's own drivers
+count it already.
 
 Flat timing
 -----------
 
 ``make flat-timing`` times both levels flat in both modes at the slow and fast corners, with each
 level's extracted parasitics and the 5% derates of the constraints. Setup is judged at the slow
-corner and hold at the fast one. The verdict table and the four reports are in the hand-off, with the
-worst paths across each partition boundary in both directions. In the flat run behind this hand-off
+corner and hold at the fast one. The verdict table and the four reports are in the hand-off. For
+every partition a report gives the worst setup and hold path of three classes, each set by where the
+path is launched and captured: top to partition, partition to top, and top through the partition,
+which is the reset feed-through into the top's credit register. In the flat run behind this hand-off
 the worst setup slack was +29.7 ps and the worst hold slack +10.6 ps, both in functional mode and
 inside the partitions. *Flat paths* gives the worst path of each class (inside the top, top to
 partition, partition to top, inside each instance) with its clock arrivals, and *Apply loop clocks*
@@ -145,8 +153,13 @@ it judges. What remains is listed here.
   bound on the feed-through from ``core_rst_n`` to ``upd_credit`` (100 ps inside the partition on top
   of the two port budgets) and the hold exception on that path. The top times that path by its own
   constraints alone, and the view writer warns that the model may be too tight there.
-- The partition's SDC needs the sign-off command's SDC helper, which the resolved SDCs of the top
-  don't.
+- ``make handoff-sdc-check`` times the routed partition with its resolved SDCs and compares worst
+  setup and hold slack with the figures of sign-off run 008 (*Partition slack in sign-off run 008*).
+  Hold agrees within 1.0 ps in both modes and corners. Setup does not, and the check stays listed in
+  the sign-off's pending list: at the slow corner the functional worst path is the FP32 adder's at
+  +29.7 ps, 5.0 ps under sign-off's +34.7 ps, because our extraction of the partition is not the
+  sign-off command's, and at the fast corner both modes read +135.8 ps against +62.7 ps, from the
+  feed-through bound above.
 - The hand-off has no abstract or timing view of ``louver_src`` itself. The chip reads the top's DEF
   or GDS for its outline and pins, and its netlist, parasitics and resolved SDCs for timing.
 - Flat timing, the clock budget and the split of the budgets between the levels are the project's own

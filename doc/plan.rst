@@ -167,7 +167,7 @@ shift mode both run at 10 ns with ``scan_en`` high.
      - 5.2 ps after them
    * - Any sink
      - at most 650 ps
-     - 397.7 ps
+     - 371.3 ps, the midpoint of its early and late arrivals
    * - Skew
      - 60 ps in a partition, 120 ps across both levels
      - 15.9 ps, 26.1 ps

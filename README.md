@@ -12,11 +12,11 @@ placed eight times around the top level `louver_src`, 96 SRAMs in all.
 
 ## Targets and results
 
-Figures come from the layouts built at commit 26c8719 (later commits change the flow only in a
-comment) and from the runs named in the last column, which `runs/` records. Setup is at the
-slow corner (SS, 0.63 V, 100 C) and hold at the fast one, with extracted parasitics and 5% derates.
-SRAM timing and power rest on the macros' typical-only abstract views, so every figure that involves
-them is an estimate.
+Figures come from the layouts of commit 98754f9, which rebuilds those of commit 26c8719 unchanged
+(the commits between change the flow only in a comment), and from the runs named in the last column,
+which `runs/` records. Setup is at the slow corner (SS, 0.63 V, 100 C) and hold at the fast one, with
+extracted parasitics and 5% derates. SRAM timing and power rest on the macros' typical-only abstract
+views, so every figure that involves them is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -25,7 +25,7 @@ them is an estimate.
 | Modes | functional and scan shift at 100 MHz | both timed at every corner, shift setup +6.5 ns | run 009, `make flat-timing` |
 | Port budgets | ingress 460/420, load and drain 330/330, AHB 750/750 ps | in the constraints against the mean clock arrival, checked by sign-off's sdc check at both levels | runs 008 and 009 |
 | Partition latency budget | in the partition's constraints, each instance within 15 ps | 140 ps slow and 83 ps fast; instances +2.2 to +8.3 ps and +1.2 to +5.3 ps off it | `make clock-budget` |
-| Insertion delay | at most 650 ps | 397.7 ps latest sink | `make clock-budget` |
+| Insertion delay | at most 650 ps | 371.3 ps latest sink, as the midpoint of its early and late arrivals | `make clock-budget` |
 | Skew | 60 ps in a partition, 120 ps across | 15.9 ps, 26.1 ps | `make clock-budget` |
 | Partition clock pins | within 20 ps of each other | 210.6 to 215.5 ps, 4.9 ps apart | `make clock-budget` |
 | Hold buffers | under 7% of cell area per level | bank 2.2%, top 3.7% | `make level-shares` |
@@ -57,7 +57,10 @@ branches. The hand-off views stand in `handoff/` with their manifest. The RTL is
 plan's section "RTL freeze"), with one change after the freeze for review case S5.
 
 Open, listed in `signoff/pending`: one own test stays in as a listed miss, since no legal reset shows
-the fabric side's re-arm at the ports.
+the fabric side's re-arm at the ports. The partition's resolved SDCs in the hand-off are timed
+against the figures of its sign-off run, and 3 of the 8 figures miss the 1 ps that the check allows:
+func setup at the slow corner and setup at the fast corner in both modes (see
+[doc/handoff.rst](doc/handoff.rst), Limitations and open items).
 
 Known weaknesses: two mutants survive the sign-off testbench, and neither can be shown at the ports
 with a legal input (an operation code that the register never accepts, and a swap of the bin sets
@@ -104,6 +107,7 @@ each step are listed in [tools/README.rst](tools/README.rst).
 | `make model` | the Murphi protocol models (outside CI; needs Debian's rumur) |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, DEF, SDC by mode, flat timing reports, clock budget table) and their manifest in `build/handoff/` |
 | `make handoff-check` | the hand-off views against the manifest and text views committed in `handoff/` (`make handoff-update` refreshes them) |
+| `make handoff-sdc-check` | the routed partition timed with its resolved SDCs at both corners, against the slack of its sign-off run kept in `runs/` (`make bank-slack-excerpt` writes that table again from the run's report) |
 | `make ci` | everything CI runs, ending with `N passed, N failed` |
 | `make signoff` | both levels rebuilt to GDS, the partition's and then the top's whole sign-off run, and the own checks (outside CI; about 100 minutes on this machine's 15 cores, with the layout steps at 4 threads: 10 for the layouts, 7 for the bank's run, 73 for the top's and 10 for the own checks) |
 | `signoff run signoff/louver_bank.toml` | the partition's sign-off alone; then the same for `louver_src` |
