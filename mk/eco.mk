@@ -85,34 +85,33 @@ $(ECO1_FINAL)/hold.rpt: $(ECO1_RESULTS)/6_final.odb
 
 eco1-layout: $(ECO1_FINAL)/louver_src.def $(ECO1_FINAL)/louver_src.gds $(ECO1_FINAL)/setup.rpt $(ECO1_FINAL)/hold.rpt
 
-# Equivalence with the patched RTL
-# The released netlist against the patched RTL must differ, and its differences name the registers
-# whose next state the ECO changes, from which the ECO's cells were derived. The ECO's netlist
-# against the same reference must be equivalent.
+# Changed registers and equivalence with the patched RTL
+# The released cfg_regs, synthesized alone, against the patched module names the registers whose
+# next state the ECO changes, and the inputs that show it. The ECO's cells were derived from that
+# list. The ECO's netlist must then be equivalent to the whole patched RTL.
 .PHONY: eco1-equiv eco1-derive
+include $(TOOLS_DIR)/eco_cone.mk
 ECO1_EQUIV := $(shell readlink -f $(BUILD))/equiv/eco1
 ECO1_EQUIV_LIBS = $(STD_LIBS_SLOW) $(MEMORY_LIBS)
+ECO1_MODULE_FILES := rtl/louver_pkg.sv rtl/cfg_regs.sv
+
+$(ECO1)/changed_registers.txt: $(ECO1_SRC)/applied $(ECO1_MODULE_FILES) $(TOOLS_DIR)/eco_cone.mk $(TOOLS_DIR)/eco_cone.tcl
+	$(call eco_cone,cfg_regs,$(ECO1_MODULE_FILES),$(ECO1_MODULE_FILES:%=$(ECO1_SRC)/%),$(ECO1_EQUIV)/cfg_regs,$@.new)
+	mv $@.new $@
+
+eco1-derive: $(ECO1)/changed_registers.txt
+	cat $<
 
 $(ECO1_EQUIV)/reference/ref.v: $(ECO1_SRC)/applied $(wildcard $(TOOLS_DIR)/equiv*)
 	$(call equiv_reference,louver_src,$(ECO1_RTL),louver_bank,$(ECO1_EQUIV_LIBS),$(@D))
 
-# $(call eco1_equiv,DATABASE,WORK FOLDER,EXPECTED)
-define eco1_equiv
-	$(call equiv_inputs,$(1) $(ECO1)/synth/stages)
-	rm -rf $(2) && mkdir -p $(2)/in
-	cp $(ECO1_EQUIV)/reference/ref.v $(ECO1_EQUIV)/reference/ref.v.boxes $(2)/in/
-	$(call equiv_netlist,$(1),louver_bank,$(2)/in/net.v)
-	$(call equiv_hints,$(ECO1)/synth/stages,louver_bank,$(2)/in)
-	$(call equiv_check,$(2),louver_src,$(ECO1_EQUIV_LIBS),core_clk fabric_clk,core_rst_n=0 fabric_rst_n=0,$(3))
-endef
-
-eco1-derive: $(ECO1_EQUIV)/reference/ref.v $(ECO1_NETLIST)
-	$(call eco1_equiv,$(TOP_RESULTS)/6_final.odb,$(ECO1_EQUIV)/released,difference)
-	tclsh $(TOOLS_DIR)/equiv_differences.tcl $(ECO1_EQUIV)/released > $(ECO1)/changed_registers.txt
-	cat $(ECO1)/changed_registers.txt
-
 eco1-equiv: $(ECO1_EQUIV)/reference/ref.v $(ECO1_NETLIST) $(ECO1_RESULTS)/6_final.odb
-	$(call eco1_equiv,$(ECO1_RESULTS)/6_final.odb,$(ECO1_EQUIV)/layout,)
+	$(call equiv_inputs,$(ECO1_RESULTS)/6_final.odb $(ECO1)/synth/stages)
+	rm -rf $(ECO1_EQUIV)/layout && mkdir -p $(ECO1_EQUIV)/layout/in
+	cp $(ECO1_EQUIV)/reference/ref.v $(ECO1_EQUIV)/reference/ref.v.boxes $(ECO1_EQUIV)/layout/in/
+	$(call equiv_netlist,$(ECO1_RESULTS)/6_final.odb,louver_bank,$(ECO1_EQUIV)/layout/in/net.v)
+	$(call equiv_hints,$(ECO1)/synth/stages,louver_bank,$(ECO1_EQUIV)/layout/in)
+	$(call equiv_check,$(ECO1_EQUIV)/layout,louver_src,$(ECO1_EQUIV_LIBS),core_clk fabric_clk,core_rst_n=0 fabric_rst_n=0,)
 
 # Own checks on the ECO's layout
 # Flat timing, the clock budget table and the cell shares run as on the released top, on the ECO's
@@ -131,3 +130,18 @@ eco1-scan: $(ECO1)/scan/louver_src.v $(SCAN)/louver_bank.v
 eco1-checks: $(ECO1_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory $(ECO1_CHECKS) flat-timing clock-budget level-shares
 	$(MAKE) --no-print-directory eco1-scan eco1-equiv
+
+# The derivation must refuse a module that the patch leaves unchanged.
+.PHONY: eco1-derive-selftest eco1-derive-unchanged
+eco1-derive-unchanged:
+	$(call eco_cone,cfg_regs,$(ECO1_MODULE_FILES),$(ECO1_MODULE_FILES:%=$(ROOT)/%),$(ECO1_EQUIV)/unchanged,$(ECO1)/unchanged.txt)
+
+eco1-derive-selftest:
+	@mkdir -p $(ECO1)
+	@if $(MAKE) --no-print-directory eco1-derive-unchanged > $(ECO1)/unchanged.log 2>&1; then \
+		echo "FAIL  eco1-derive found changed registers in an unchanged module"; exit 1; \
+	elif grep -qE '^FAIL  the released module is (EQUIVALENT|INCONCLUSIVE)' $(ECO1)/unchanged.txt; then \
+		echo "pass  eco1-derive: $$(cut -c7-120 $(ECO1)/unchanged.txt)"; \
+	else \
+		tail -n 3 $(ECO1)/unchanged.log; echo "FAIL  eco1-derive failed, but not on an unchanged module"; exit 1; \
+	fi

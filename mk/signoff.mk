@@ -1,14 +1,15 @@
-# Sign-off of both levels from a clean checkout
-# Every level is rebuilt to GDS, the sign-off command judges the bank and then the top, and the
-# project's own checks follow. The first failure stops the run, since the next work starts there.
+# Sign-off of every level from a clean checkout
+# Every level is rebuilt to GDS, the sign-off command judges the bank, the top and the top after
+# ECO 1, and the project's own checks follow. The first failure stops the run, since the next work
+# starts there.
 
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: signoff signoff-bank signoff-top signoff-own
+.PHONY: signoff signoff-bank signoff-top signoff-eco1 signoff-own
 
 # The configurations in signoff/ name the layouts under build/, so a build elsewhere would leave
 # the command judging whatever build/ holds. This stops the run before anything is built.
-ifneq ($(filter signoff signoff-bank signoff-top,$(MAKECMDGOALS)),)
+ifneq ($(filter signoff signoff-bank signoff-top signoff-eco1,$(MAKECMDGOALS)),)
 ifneq ($(abspath $(BUILD)),$(ROOT)/build)
 $(error sign-off: signoff/*.toml read $(ROOT)/build, and BUILD is $(BUILD))
 endif
@@ -22,10 +23,15 @@ signoff-bank: bank-final bank-abstract
 signoff-top: signoff-bank top-final bump-sources
 	signoff run signoff/louver_src.toml --out $(SIGNOFF_OUT)/louver_src
 
-signoff-own: top-final
+# ECO 1 is judged on its own layout of the released top, whose grid and bumps it keeps.
+signoff-eco1: signoff-top eco1-layout
+	signoff run signoff/louver_src_eco1.toml --out $(SIGNOFF_OUT)/louver_src_eco1
+
+signoff-own: top-final eco1-layout
 	$(MAKE) --no-print-directory scan-check flat-timing clock-budget level-shares equiv
 	$(MAKE) --no-print-directory -C tests xprop
+	$(MAKE) --no-print-directory eco1-checks
 
-# The own checks start once the top's run has ended, since one whole run takes the machine.
-signoff: signoff-top
+# The own checks start once the last run has ended, since one whole run takes the machine.
+signoff: signoff-eco1
 	$(MAKE) --no-print-directory signoff-own
