@@ -1,21 +1,22 @@
 #!/usr/bin/env python3
-"""Partition slack under the resolved SDCs against the figures of the partition's sign-off run."""
+"""Partition slack under the resolved SDCs against the partition's own SDC or its sign-off run."""
 
 import argparse
+import hashlib
 import json
 import re
 import sys
 from pathlib import Path
 
 MODES = ("func", "shift")
-CORNERS = {"slow": "SS", "fast": "FF"}
+CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 CHECKS = ("setup", "hold")
 HEADER = ("Figure", "Mode", "Corner", "Check", "Slack (ps)")
 
-ROW = re.compile(r"^(\w+)\s+(func|shift)\s+(slow|fast)\s+(setup|hold)\s+(-?\d+\.\d{3})$")
+ROW = re.compile(r"^(\w+)\s+(func|shift)\s+(slow|typical|fast)\s+(setup|hold)\s+(-?\d+\.\d{3})$")
 RULE = re.compile(r"^=+(  +=+)+$")
 TITLE = re.compile(r"^Figure\s+Mode\s+Corner\s+Check\s+Slack \(ps\)$")
-SESSION_LINE = re.compile(r"^(func|shift) (slow|fast) (setup|hold) (-?\d+\.\d{3})$")
+SESSION_LINE = re.compile(r"^(resolved|reference) (func|shift) (slow|typical|fast) (setup|hold) (-?\d+\.\d{3})$")
 
 
 def figure_name(mode, corner, check):
@@ -63,9 +64,10 @@ def excerpt(arguments):
         title,
         "=" * len(title),
         "",
-        f"The worst setup and hold slack of {arguments.level} in each mode at the slow (SS) and fast (FF)",
-        f"corners, as sign-off run {arguments.run} gave them in ns and written here in ps. The resolved SDCs of",
-        "the hand-off are timed against these figures by ``make handoff-sdc-check``.",
+        f"The worst setup and hold slack of {arguments.level} in each mode at the slow (SS), typical (TT) and",
+        f"fast (FF) corners, as sign-off run {arguments.run} gave them in ns and written here in ps. The resolved",
+        "SDCs of the hand-off are timed on that run's parasitics against these figures by ``make",
+        "handoff-sdc-signoff``.",
         "",
     ] + table(rows)
     sys.stdout.write("\n".join(lines) + "\n")
@@ -104,7 +106,7 @@ def read_excerpt(path, failures):
 
 
 def read_sessions(paths, failures):
-    figures = {}
+    figures = {"resolved": {}, "reference": {}}
     for path in map(Path, paths):
         if not path.is_file():
             failures.append(f"no session figures {path}")
@@ -117,34 +119,65 @@ def read_sessions(paths, failures):
             if not match:
                 failures.append(f"unparsed line {number} of {path}: {line}")
                 continue
-            mode, corner, check, slack = match.groups()
+            side, mode, corner, check, slack = match.groups()
             key = (mode, corner, check)
-            if key in figures:
-                failures.append(f"{mode} {corner} {check} twice in the session figures")
+            if key in figures[side]:
+                failures.append(f"{side} {mode} {corner} {check} twice in the session figures")
             else:
-                figures[key] = float(slack)
+                figures[side][key] = float(slack)
     return figures
+
+
+def check_report(arguments, expected, failures):
+    """The excerpt must hold the figures of the report beside the parasitics, on the layout timed here."""
+    report = Path(arguments.report)
+    if not report.is_file():
+        failures.append(f"no sign-off report {report}")
+        return
+    data = json.loads(report.read_text())
+    figures = data.get("figures", {})
+    for key, slack in expected.items():
+        value = figures.get(figure_name(*key))
+        if not isinstance(value, (int, float)):
+            failures.append(f"{report} has no figure {figure_name(*key)}")
+        elif abs(value * 1000.0 - slack) > 0.0005:
+            failures.append(f"{' '.join(key)}: the excerpt gives {slack:.3f} ps and {report} {value * 1000.0:.3f} ps")
+    layout = Path(arguments.layout)
+    judged = data.get("inputs", {}).get(arguments.layout_name)
+    if not layout.is_file():
+        failures.append(f"no layout {layout}")
+    elif judged != hashlib.sha256(layout.read_bytes()).hexdigest():
+        failures.append(f"{report} judged another {arguments.layout_name} than the one timed here")
 
 
 def compare(arguments):
     failures = []
-    expected = read_excerpt(Path(arguments.excerpt), failures)
     timed = read_sessions(arguments.sessions, failures)
+    if arguments.excerpt:
+        expected = read_excerpt(Path(arguments.excerpt), failures)
+        source = "sign-off"
+        if arguments.report:
+            check_report(arguments, expected, failures)
+    else:
+        expected = timed["reference"]
+        source = "own SDC"
+    resolved = timed["resolved"]
     rows = []
     for key in expected_keys():
         mode, corner, check = key
         if key not in expected:
-            failures.append(f"{mode} {corner} {check}: no sign-off figure in the excerpt")
-        if key not in timed:
+            failures.append(f"{mode} {corner} {check}: no {source} figure"
+                            + (" in the excerpt" if arguments.excerpt else " from the session"))
+        if key not in resolved:
             failures.append(f"{mode} {corner} {check}: no slack from the resolved SDC")
-        if key not in expected or key not in timed:
+        if key not in expected or key not in resolved:
             continue
-        difference = timed[key] - expected[key]
+        difference = resolved[key] - expected[key]
         verdict = "pass" if abs(difference) <= arguments.tolerance else "FAIL"
-        rows.append(f"{verdict:<4}  {mode:<5} {corner:<4} {check:<5} resolved {timed[key]:9.3f}  sign-off "
+        rows.append(f"{verdict:<4}  {mode:<5} {corner:<7} {check:<5} resolved {resolved[key]:9.3f}  {source} "
                     f"{expected[key]:9.3f}  difference {difference:+7.3f} ps")
         if verdict != "pass":
-            failures.append(f"{mode} {corner} {check}: {difference:+.3f} ps from sign-off, more than "
+            failures.append(f"{mode} {corner} {check}: {difference:+.3f} ps from the {source} figure, more than "
                             f"{arguments.tolerance} ps")
     for row in rows:
         print(row)
@@ -153,7 +186,7 @@ def compare(arguments):
     if failures:
         print(f"resolved SDC check: {len(failures)} failures")
         return 1
-    print(f"resolved SDC check: {len(rows)} figures within {arguments.tolerance} ps of sign-off")
+    print(f"resolved SDC check: {len(rows)} figures within {arguments.tolerance} ps of the {source} figures")
     return 0
 
 
@@ -165,11 +198,17 @@ def main():
     writer.add_argument("--report-name", required=True, help="the report's path as the table names it")
     writer.add_argument("--run", required=True)
     writer.add_argument("--level", required=True)
-    checker = commands.add_parser("compare", help="compare the resolved SDCs' slacks with the table")
-    checker.add_argument("--excerpt", required=True)
+    checker = commands.add_parser("compare", help="compare the resolved SDCs' slacks with the own SDC's or the table")
+    checker.add_argument("--excerpt", help="the sign-off figures; without it, the sessions' own SDC figures")
+    checker.add_argument("--report", help="the sign-off report, which the excerpt must match")
+    checker.add_argument("--layout", help="the layout timed here, which the report must have judged")
+    checker.add_argument("--layout-name", help="the layout's name among the report's inputs")
     checker.add_argument("--tolerance", type=float, required=True, help="in ps")
     checker.add_argument("sessions", nargs="+")
     arguments = parser.parse_args()
+    if arguments.command == "compare" and arguments.report and not (arguments.excerpt and arguments.layout
+                                                                     and arguments.layout_name):
+        parser.error("--report needs --excerpt, --layout and --layout-name")
     return excerpt(arguments) if arguments.command == "excerpt" else compare(arguments)
 
 
