@@ -22,9 +22,12 @@ signoff-bank: bank-final bank-abstract
 signoff-top: signoff-bank top-final bump-sources
 	signoff run signoff/louver_src.toml --out $(SIGNOFF_OUT)/louver_src
 
+# The resolved partition SDCs are timed on the parasitics of the partition's run last, so that a miss
+# there stops none of the checks above.
 signoff-own: top-final
 	$(MAKE) --no-print-directory scan-check flat-timing clock-budget level-shares equiv
 	$(MAKE) --no-print-directory -C tests xprop
+	$(MAKE) --no-print-directory handoff-sdc-signoff
 
 # The own checks start once the top's run has ended, since one whole run takes the machine.
 signoff: signoff-top
