@@ -139,14 +139,18 @@ every port takes 3 ns in scan shift, where both clocks run at 10 ns. Every input
 BUFx4 and every output loads 5 fF.
 
 Our own constraints take the mean clock arrival from the sign-off command's SDC helper. The hand-off
-therefore carries them resolved, one SDC for each mode and level, written in a timing session on the
-routed layout and the parasitics of the hand-off. Each writes every budget against one register, the
-one whose clock arrival lies nearest the mean at the slow corner, so any timer reads the same budgets
-without the helper. In the partition's SDCs the bound on the reset feed-through from ``core_rst_n``
-to ``upd_credit`` holds that register's arrival at the slow corner as well, so at the fast corner the
-bound is 73 ps looser than the partition's own constraints make it. The Liberty views of the
-partition come from the same constraints without the driving cell, because the top's own drivers
-count it already.
+therefore carries them resolved, written in timing sessions on the routed layout and the parasitics
+of the hand-off. Each writes every budget against one register, the one whose clock arrival lies
+nearest the mean, so any timer reads the same budgets without the helper. The partition has one SDC
+for each mode and corner (``louver_bank_func_slow.sdc`` to ``louver_bank_shift_fast.sdc``), each
+written in a session at its corner alone, because both that register and the bound on the reset
+feed-through from ``core_rst_n`` to ``upd_credit`` change with the corner. The bound holds the
+register's clock arrival as a number on top of 900 ps, and it reads 1068.6 ps at the slow corner,
+1024.3 ps at the typical and 996.9 ps at the fast one in the hand-off's SDCs. Time the partition at
+each corner with that corner's SDC. The kit has one set of extraction rules, so one extraction
+serves all three corners. The top has one SDC for each mode, resolved at the slow corner. The
+Liberty views of the partition come from the same constraints without the driving cell, because the
+top's own drivers count it already.
 
 Timing views of the top
 -----------------------
@@ -278,13 +282,22 @@ it judges. What remains is listed here.
   kit's technology LEF has no OVERLAP layer, and its timing views leave out what *Timing views of the
   top* lists. The top's DEF, netlist, parasitics and resolved SDCs stay in the hand-off for flat
   timing.
-- ``make handoff-sdc-check`` times the routed partition with its resolved SDCs and compares worst
-  setup and hold slack with the figures of sign-off run 008 (*Partition slack in sign-off run 008*).
-  Hold agrees within 1.0 ps in both modes and corners. Setup does not, and the check stays listed in
-  the sign-off's pending list: at the slow corner the functional worst path is the FP32 adder's at
-  +29.7 ps, 5.0 ps under sign-off's +34.7 ps, because our extraction of the partition is not the
-  sign-off command's, and at the fast corner both modes read +135.8 ps against +62.7 ps, from the
-  feed-through bound above.
+- ``make handoff-sdc-check`` times each resolved partition SDC beside the partition's own
+  constraints, in one session for each mode and corner on the partition's extraction, and all 12
+  worst setup and hold slacks agree exactly. ``make handoff-sdc-signoff`` times them on the
+  parasitics of sign-off run 008 against that run's figures (*Partition slack in sign-off run 008*).
+  Hold agrees within 0.5 ps at every corner. Setup is 1.9 ps under sign-off's at the slow corner,
+  3.1 ps at the typical and 3.4 ps at the fast one in both modes, so that check stays in the
+  sign-off's pending list. The worst setup path there is the reset feed-through, and its bound holds
+  the reference register's arrival from our own extraction of the partition, which gives 7.8% more
+  capacitance than the sign-off command's. With the run's own register and bound, the timer gives
+  that path within 0.02 ps of sign-off. On our extraction the functional worst path at the slow
+  corner is the FP32 adder's, at +29.7 ps.
+- On the same parasitics, the SDC helper picks another reference register in our timer than in the
+  sign-off command, at every corner. The partition's own constraints on the parasitics of run 008
+  give slack within 0.03 ps of sign-off's in our timer but for hold at the fast corner, +6.4 ps
+  against +8.2 ps. ``make handoff-sdc-check`` therefore shows that the resolved SDCs match the helper
+  as our timer runs it, not the register that sign-off picks.
 - Flat timing, the clock budget and the split of the budgets between the levels are the project's own
   checks. The sign-off command times the top with the partition's Liberty views and judges none of
   them.

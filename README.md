@@ -57,9 +57,10 @@ branches. The hand-off views stand in `handoff/` with their manifest. The RTL is
 plan's section "RTL freeze"), with one change after the freeze for review case S5.
 
 Open, listed in `signoff/pending`: one own test stays in as a listed miss, since no legal reset shows
-the fabric side's re-arm at the ports. The partition's resolved SDCs in the hand-off are timed
-against the figures of its sign-off run, and 3 of the 8 figures miss the 1 ps that the check allows:
-func setup at the slow corner and setup at the fast corner in both modes (see
+the fabric side's re-arm at the ports. The partition's resolved SDCs in the hand-off, one for each
+mode and corner, give exactly the slack of its own constraints, but timed on the parasitics of its
+sign-off run they miss that run's setup figures by 1.9 to 3.4 ps against the 1 ps that the check
+allows, because our extraction is not the sign-off command's (see
 [doc/handoff.rst](doc/handoff.rst), Limitations and open items).
 
 Known weaknesses: two mutants survive the sign-off testbench, and neither can be shown at the ports
@@ -105,10 +106,11 @@ each step are listed in [tools/README.rst](tools/README.rst).
 | `make flat-paths`, `make clock-analysis` | the worst flat path of each class with its clock arrivals, and the clocks of the apply loop and the partition boundary, kept in `runs/` as *Flat paths* and *Apply loop clocks* |
 | `make -C tests all` | the own tests (latency, apply rate, destination reads, bank empty, four banks, four-state reset, fabric reset release, self-checks) |
 | `make model` | the Murphi protocol models (outside CI; needs Debian's rumur) |
-| `make handoff` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, DEF, SDC by mode, flat timing reports, clock budget table, and the top's own abstract and timing views) and their manifest in `build/handoff/` |
+| `make handoff` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, DEF, SDC by mode, and for the partition by corner too, flat timing reports, clock budget table, and the top's own abstract and timing views) and their manifest in `build/handoff/` |
 | `make handoff-model-check`, `make handoff-model-selftest` | each port's setup and hold slack through the top's timing views against flat timing at the slow, typical and fast corners, and the check failing on a changed arc and on bad files |
 | `make handoff-check` | the hand-off views against the manifest and text views committed in `handoff/` (`make handoff-update` refreshes them) |
-| `make handoff-sdc-check` | the routed partition timed with its resolved SDCs at both corners, against the slack of its sign-off run kept in `runs/` (`make bank-slack-excerpt` writes that table again from the run's report) |
+| `make handoff-sdc-check`, `make handoff-sdc-selftest` | the routed partition timed with each resolved SDC and with its own constraints, in one session for each mode and corner, and the check failing on bad inputs |
+| `make handoff-sdc-signoff`, `make handoff-sdc-signoff-selftest` | the resolved partition SDCs timed on the parasitics of the partition's sign-off run, against that run's slack kept in `runs/` (`make bank-slack-excerpt` writes that table again from the run's report), and the check failing on bad inputs (outside CI; `make signoff` runs the check last) |
 | `make ci` | everything CI runs, ending with `N passed, N failed` |
 | `make signoff` | both levels rebuilt to GDS, the partition's and then the top's whole sign-off run, and the own checks (outside CI; about 100 minutes on this machine's 15 cores, with the layout steps at 4 threads: 10 for the layouts, 7 for the bank's run, 73 for the top's and 10 for the own checks) |
 | `signoff run signoff/louver_bank.toml` | the partition's sign-off alone; then the same for `louver_src` |
