@@ -23,26 +23,27 @@ bank-slack-excerpt:
 # in the same session where one is given
 # $(call sdc_slack,MODE,CORNER,RESOLVED SDC,SPEF,OWN SDC OR NOTHING,OUTPUT STEM)
 sdc_slack = mkdir -p $(dir $(6)) && rm -f $(6).slack && \
-	{ CORNER_LIBS='$(BANK_LIBS_$(2))' STAGE_DB=$(BANK_RESULTS)/6_final.odb STAGE_SPEF=$(4) \
+	{ STAGE_LEFS='$(FLAT_LEFS)' CORNER_LIBS='$(BANK_LIBS_$(2))' STAGE_DEF=$(BANK_FINAL)/louver_bank.def STAGE_SPEF=$(4) \
 	VIEW_SDC=$(3) DESIGN_SDC=$(5) SIGNOFF_MODE=$(1) SLACK_CORNER=$(2) SLACK_FIGURES=$(6).slack \
-	$(PNR_RUN) flow/handoff/sdc_slack.tcl > $(6).log 2>&1 || { tail -20 $(6).log; false; }; }
+	$(HANDOFF_STA_RUN) flow/handoff/sdc_slack.tcl > $(6).log 2>&1 || { tail -20 $(6).log; false; }; }
 
 sdc_mode = $(word 1,$(subst _, ,$(1)))
 sdc_corner = $(word 2,$(subst _, ,$(1)))
-SDC_SLACK_INPUTS := $(BANK_RESULTS)/6_final.odb flow/handoff/sdc_slack.tcl
+SDC_SLACK_INPUTS := $(BANK_FINAL)/louver_bank.def flow/handoff/sdc_slack.tcl
 
 # $(call sdc_compare,SESSION FIGURES,MORE OPTIONS)
 sdc_compare = $(SDC_SLACKS) compare --tolerance $(SDC_TOLERANCE) $(2) $(1)
 
 # Against the partition's own SDC
-# Each mode and corner is one session on the partition's extraction, with the resolved SDC in one
-# scene and constraints/louver_bank.sdc, through the sign-off command's helper, in the other.
+# Each mode and corner is one session on the parasitics that the SDCs were resolved on, with the
+# resolved SDC in one scene and constraints/louver_bank.sdc, through the sign-off command's helper,
+# in the other.
 SDC_CHECK := $(HANDOFF_WORK)/sdc_check
 SDC_CHECK_FIGURES := $(HANDOFF_BANK_SDC_RUNS:%=$(SDC_CHECK)/louver_bank_%.slack)
 
-$(SDC_CHECK_FIGURES): $(SDC_CHECK)/louver_bank_%.slack: $(HANDOFF)/louver_bank/louver_bank_%.sdc $(BANK_SDC) $(FLAT)/louver_bank.spef \
+$(SDC_CHECK_FIGURES): $(SDC_CHECK)/louver_bank_%.slack: $(HANDOFF)/louver_bank/louver_bank_%.sdc $(BANK_SDC) $(HANDOFF_BANK_RC) \
 		$(SDC_SLACK_INPUTS)
-	$(call sdc_slack,$(call sdc_mode,$*),$(call sdc_corner,$*),$<,$(FLAT)/louver_bank.spef,$(ROOT)/$(BANK_SDC),$(SDC_CHECK)/louver_bank_$*)
+	$(call sdc_slack,$(call sdc_mode,$*),$(call sdc_corner,$*),$<,$(HANDOFF_BANK_RC),$(ROOT)/$(BANK_SDC),$(SDC_CHECK)/louver_bank_$*)
 
 # The comparison is rerun on every call, so a miss keeps failing.
 handoff-sdc-check: $(SDC_CHECK_FIGURES)
@@ -97,8 +98,8 @@ handoff-sdc-selftest: $(SDC_CHECK_FIGURES)
 	grep -q '^set_clock_uncertainty -hold 12.0000 core_clk$$' $(SDC_SELFTEST_UNCERTAIN)
 	sed 's/^\(resolved shift typical hold\) .*$$/\1 unknown/' $(SDC_CHECK)/louver_bank_shift_typical.slack > $(SDC_SELFTEST_UNPARSED)
 	grep -q ' unknown$$' $(SDC_SELFTEST_UNPARSED)
-	$(call sdc_expect_failure,hold_uncertainty,^FAIL +func slow hold: -[0-9.]+ ps from the own SDC,$(call sdc_slack,func,slow,$(SDC_SELFTEST_UNCERTAIN),$(FLAT)/louver_bank.spef,$(ROOT)/$(BANK_SDC),$(SDC_SELFTEST)/hold_uncertainty_func_slow) && $(call sdc_compare,$(SDC_SELFTEST)/hold_uncertainty_func_slow.slack $(filter-out %_func_slow.slack,$(SDC_CHECK_FIGURES))))
-	$(call sdc_expect_failure,slow_sdc_at_fast,^FAIL +func fast setup: \+[0-9.]+ ps from the own SDC,$(call sdc_slack,func,fast,$(HANDOFF)/louver_bank/louver_bank_func_slow.sdc,$(FLAT)/louver_bank.spef,$(ROOT)/$(BANK_SDC),$(SDC_SELFTEST)/slow_sdc_func_fast) && $(call sdc_compare,$(SDC_SELFTEST)/slow_sdc_func_fast.slack $(filter-out %_func_fast.slack,$(SDC_CHECK_FIGURES))))
+	$(call sdc_expect_failure,hold_uncertainty,^FAIL +func slow hold: -[0-9.]+ ps from the own SDC,$(call sdc_slack,func,slow,$(SDC_SELFTEST_UNCERTAIN),$(HANDOFF_BANK_RC),$(ROOT)/$(BANK_SDC),$(SDC_SELFTEST)/hold_uncertainty_func_slow) && $(call sdc_compare,$(SDC_SELFTEST)/hold_uncertainty_func_slow.slack $(filter-out %_func_slow.slack,$(SDC_CHECK_FIGURES))))
+	$(call sdc_expect_failure,slow_sdc_at_fast,^FAIL +func fast setup: \+[0-9.]+ ps from the own SDC,$(call sdc_slack,func,fast,$(HANDOFF)/louver_bank/louver_bank_func_slow.sdc,$(HANDOFF_BANK_RC),$(ROOT)/$(BANK_SDC),$(SDC_SELFTEST)/slow_sdc_func_fast) && $(call sdc_compare,$(SDC_SELFTEST)/slow_sdc_func_fast.slack $(filter-out %_func_fast.slack,$(SDC_CHECK_FIGURES))))
 	$(call sdc_expect_failure,session_missing,^FAIL +shift typical setup: no own SDC figure,$(call sdc_compare,$(filter-out %_shift_typical.slack,$(SDC_CHECK_FIGURES))))
 	$(call sdc_expect_failure,line_unparsed,^FAIL +unparsed line,$(call sdc_compare,$(SDC_SELFTEST_UNPARSED) $(filter-out %_shift_typical.slack,$(SDC_CHECK_FIGURES))))
 

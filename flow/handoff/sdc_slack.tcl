@@ -1,10 +1,13 @@
 # Worst setup and hold slack of the routed partition under one resolved SDC at one corner, and
 # under the partition's own SDC beside it when DESIGN_SDC names that
 
+foreach lef $::env(STAGE_LEFS) {
+    read_lef $lef
+}
 foreach library $::env(CORNER_LIBS) {
     read_liberty $library
 }
-read_db $::env(STAGE_DB)
+read_def $::env(STAGE_DEF)
 read_spef -name extracted $::env(STAGE_SPEF)
 
 # Clocks of the mode just read
@@ -38,15 +41,15 @@ lappend sides resolved
 set lines {}
 foreach side $sides {
     foreach {check limit} {setup max hold min} {
-        set slack [worst_slack -$limit -scene $side]
+        set slack [sta::worst_slack -$limit -scene $side]
         if {![string is double -strict $slack]} {
             utl::error FLW 282 "$side SDC: no $check slack"
         }
         lappend lines [format "%s %s %s %s %.3f" $side $::env(SIGNOFF_MODE) $::env(SLACK_CORNER) $check $slack]
     }
     puts "== $side SDC"
-    report_checks -scene $side -path_delay max -fields {slew capacitance input_pin} -digits 3
-    report_checks -scene $side -path_delay min -fields {slew capacitance input_pin} -digits 3
+    report_checks -scenes $side -path_delay max -fields {slew capacitance input_pin} -digits 3
+    report_checks -scenes $side -path_delay min -fields {slew capacitance input_pin} -digits 3
 }
 
 # Figures last, so that a session cut short leaves none
