@@ -139,18 +139,40 @@ every port takes 3 ns in scan shift, where both clocks run at 10 ns. Every input
 BUFx4 and every output loads 5 fF.
 
 Our own constraints take the mean clock arrival from the sign-off command's SDC helper. The hand-off
-therefore carries them resolved, written in timing sessions on the routed layout and the parasitics
-of the hand-off. Each writes every budget against one register, the one whose clock arrival lies
-nearest the mean, so any timer reads the same budgets without the helper. The partition has one SDC
-for each mode and corner (``louver_bank_func_slow.sdc`` to ``louver_bank_shift_fast.sdc``), each
-written in a session at its corner alone, because both that register and the bound on the reset
-feed-through from ``core_rst_n`` to ``upd_credit`` change with the corner. The bound holds the
-register's clock arrival as a number on top of 900 ps, and it reads 1068.6 ps at the slow corner,
-1024.3 ps at the typical and 996.9 ps at the fast one in the hand-off's SDCs. Time the partition at
-each corner with that corner's SDC. The kit has one set of extraction rules, so one extraction
-serves all three corners. The top has one SDC for each mode, resolved at the slow corner. The
-Liberty views of the partition come from the same constraints without the driving cell, because the
-top's own drivers count it already.
+therefore carries them resolved, each written in a timing session on the routed layout. Each writes
+every budget against one register, the one whose clock arrival lies nearest the mean, so any timer
+reads the same budgets without the helper. The top has one SDC for each mode, resolved at the slow
+corner on the top's parasitics in the hand-off. The partition has one SDC for each mode and corner
+(``louver_bank_func_slow.sdc`` to ``louver_bank_shift_fast.sdc``), each written in a session at its
+corner alone, because both that register and the bound on the reset feed-through from
+``core_rst_n`` to ``upd_credit`` change with the corner. The bound holds the register's clock
+arrival as a number on top of 900 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Slow (ps)
+     - Typical (ps)
+     - Fast (ps)
+   * - func
+     - 1070.3
+     - 1026.4
+     - 999.6
+   * - shift
+     - 1068.8
+     - 1024.1
+     - 999.0
+
+The partition's SDCs are resolved on the parasitics that the sign-off command extracts from the
+partition's DEF, which OpenROAD's extraction gives net for net, and not on the partition SPEF of the
+hand-off. That SPEF is the router's extraction, which the flat run uses, and it gives the partition
+7.8% more capacitance. Time the partition at each corner with that corner's SDC, on the sign-off
+extraction where the feed-through matters. On the hand-off's SPEF these SDCs leave that path up to
+3.3 ps more setup slack than the partition's own constraints give there, as measured once with the
+sessions of ``make handoff-sdc-check`` on that SPEF, which no target repeats. The kit has one set of extraction rules, so one extraction serves all
+three corners. The Liberty views of the partition come from the partition's constraints without the
+driving cell, because the top's own drivers count it already.
 
 Timing views of the top
 -----------------------
@@ -283,21 +305,19 @@ it judges. What remains is listed here.
   top* lists. The top's DEF, netlist, parasitics and resolved SDCs stay in the hand-off for flat
   timing.
 - ``make handoff-sdc-check`` times each resolved partition SDC beside the partition's own
-  constraints, in one session for each mode and corner on the partition's extraction, and all 12
-  worst setup and hold slacks agree exactly. ``make handoff-sdc-signoff`` times them on the
-  parasitics of sign-off run 008 against that run's figures (*Partition slack in sign-off run 008*).
-  Hold agrees within 0.5 ps at every corner. Setup is 1.9 ps under sign-off's at the slow corner,
-  3.1 ps at the typical and 3.4 ps at the fast one in both modes, so that check stays in the
-  sign-off's pending list. The worst setup path there is the reset feed-through, and its bound holds
-  the reference register's arrival from our own extraction of the partition, which gives 7.8% more
-  capacitance than the sign-off command's. With the run's own register and bound, the timer gives
-  that path within 0.02 ps of sign-off. On our extraction the functional worst path at the slow
-  corner is the FP32 adder's, at +29.7 ps.
-- On the same parasitics, the SDC helper picks another reference register in our timer than in the
-  sign-off command, at every corner. The partition's own constraints on the parasitics of run 008
-  give slack within 0.03 ps of sign-off's in our timer but for hold at the fast corner, +6.4 ps
-  against +8.2 ps. ``make handoff-sdc-check`` therefore shows that the resolved SDCs match the helper
-  as our timer runs it, not the register that sign-off picks.
+  constraints, in one session for each mode and corner on the extraction that the SDCs were resolved
+  on, and all 12 worst setup and hold slacks agree exactly. ``make handoff-sdc-signoff`` times them
+  on the parasitics of sign-off run 008 against that run's figures (*Partition slack in sign-off run
+  008*). Eleven agree exactly, and hold in scan shift mode at the fast corner is +7.03 ps against
+  sign-off's +8.15 ps, so that check stays in the sign-off's pending list. In shift mode the
+  sign-off command's session names the functional mode's reference register (at the fast corner
+  ``u_apply.a5_result[31]``), which is the one that the helper picks before ``scan_en``'s case
+  analysis is set. A session that reads the constraints in their order sets it first, and the helper
+  then picks ``u_bins.filed_value[26]``.
+- The router's extraction, which flat timing and the hand-off's SPEFs use, gives the partition 7.8%
+  more capacitance than the sign-off command's. Timed alone on that extraction with its own
+  constraints, the partition's functional worst setup path at the slow corner is the FP32 adder's at
+  +29.7 ps, where sign-off run 008 finds the reset feed-through at +34.7 ps.
 - Flat timing, the clock budget and the split of the budgets between the levels are the project's own
   checks. The sign-off command times the top with the partition's Liberty views and judges none of
   them.

@@ -58,9 +58,10 @@ plan's section "RTL freeze"), with one change after the freeze for review case S
 
 Open, listed in `signoff/pending`: one own test stays in as a listed miss, since no legal reset shows
 the fabric side's re-arm at the ports. The partition's resolved SDCs in the hand-off, one for each
-mode and corner, give exactly the slack of its own constraints, but timed on the parasitics of its
-sign-off run they miss that run's setup figures by 1.9 to 3.4 ps against the 1 ps that the check
-allows, because our extraction is not the sign-off command's (see
+mode and corner, give exactly the slack of its own constraints, and timed on the parasitics of its
+sign-off run they give 11 of that run's 12 figures exactly. Hold in scan shift mode at the fast
+corner is 1.13 ps under sign-off's, against the 1 ps that the check allows, because sign-off's
+session picks the functional mode's reference register there (see
 [doc/handoff.rst](doc/handoff.rst), Limitations and open items).
 
 Known weaknesses: two mutants survive the sign-off testbench, and neither can be shown at the ports
