@@ -27,10 +27,14 @@ signoff-top: signoff-bank top-final bump-sources
 signoff-eco1: signoff-top eco1-layout
 	signoff run signoff/louver_src_eco1.toml --out $(SIGNOFF_OUT)/louver_src_eco1
 
+# The resolved partition SDCs are timed on the parasitics of the partition's run last, and a miss
+# there that signoff/pending lists is reported as listed, as in CI.
 signoff-own: top-final eco1-layout
 	$(MAKE) --no-print-directory scan-check flat-timing clock-budget level-shares equiv
 	$(MAKE) --no-print-directory -C tests xprop
 	$(MAKE) --no-print-directory eco1-checks
+	@$(MAKE) --no-print-directory handoff-sdc-signoff || { \
+		grep -q '^flow-handoff-sdc-signoff ' signoff/pending && echo "listed  handoff-sdc-signoff (signoff/pending)"; }
 
 # The own checks start once the last run has ended, since one whole run takes the machine.
 signoff: signoff-eco1
