@@ -123,8 +123,8 @@ ECO1_CHECKS := FLAT=$(ECO1)/flat FLAT_TOP_DB=$(ECO1_RESULTS)/6_final.odb
 $(ECO1)/scan/louver_src.v: $(ECO1_RESULTS)/6_final.odb
 	$(call scan_netlist,$<)
 
-eco1-scan: $(ECO1)/scan/louver_src.v $(SCAN)/louver_bank.v
-	$(SCAN_CHECK) --top louver_src --netlist $< --partition $(SCAN)/louver_bank.v --chains 33 \
+eco1-scan: $(ECO1)/scan/louver_src.v $(BUILD)/scan/louver_bank.v
+	$(SCAN_CHECK) --top louver_src --netlist $< --partition $(BUILD)/scan/louver_bank.v --chains 33 \
 		--clocks core_clk fabric_clk --work $(ECO1)/scan/top
 
 eco1-checks: $(ECO1_RESULTS)/6_final.odb

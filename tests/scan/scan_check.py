@@ -133,9 +133,9 @@ class Netlist:
                 length += 1
                 inversions += 1
                 net = pins.get("SI", "")
-            elif re.match(r"(BUF|HB)", master) and pin == "Y":
+            elif re.match(r"(BUF|HB|CKBUF)", master) and pin == "Y":
                 net = pins.get("A", "")
-            elif re.match(r"INV", master) and pin == "Y":
+            elif re.match(r"(INV|CKINV)", master) and pin == "Y":
                 inversions += 1
                 net = pins.get("A", "")
             elif master in inner and pin.startswith("scan_out["):
