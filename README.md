@@ -53,7 +53,9 @@ clock analysis of the apply loop and the partition boundary (*Apply loop clocks*
 [doc/clocking.rst](doc/clocking.rst)), the clock budget table for all eight instances, the
 hold-buffer and SLVT shares, the scan shift check of all 37 chains, the four-state reset check and
 the equivalence of each level's final netlist with the RTL. Coverage is 99.4% of lines and 99.3% of
-branches. The hand-off views stand in `handoff/` with their manifest. The RTL is frozen (see the
+branches. The hand-off views stand in `handoff/` with their manifest, among them the abstract and
+timing views of `louver_src` itself, checked against flat timing within 5 ps at every port and corner
+(`make handoff-model-check`), and the partition's SDCs resolved for each mode and corner. The RTL is frozen (see the
 plan's section "RTL freeze"), with one change after the freeze for review case S5.
 
 Open, listed in `signoff/pending`: one own test stays in as a listed miss, since no legal reset shows
@@ -74,19 +76,27 @@ The top's DRC ran on a fifth of its windows, as sign-off draws them. Metastabili
 the two response flops of the AHB-Lite slave have no reset, so `ahb_hresp` is unknown until the
 second fabric clock edge after power-up.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit tagged v1.0. Its layouts were built at commit 26c8719 and are
-rebuilt from the committed files by `make`. Both levels gave **SIGNOFF PASS** in whole sign-off runs
-on them (runs 008 and 009, recorded in `runs/signoff.csv`), and `signoff run --release` gave
-**SIGNOFF PASS** at both levels (the bank with 29 checks passed, the top with 30, each record check
-within 2% of the recorded figures). The hand-off views stand in `handoff/` with their manifest, and
-[doc/handoff.rst](doc/handoff.rst) holds the integration notes.
+A release is named by its commit. Its layouts are rebuilt from the committed files by `make`.
 
-Closed: every target in the table above, both levels' sign-off and release runs, the flat timing,
-clock budget, hold-buffer, SLVT, scan, four-state and equivalence checks, and the hand-off views.
-Open: the listed miss `tests-rearm_fabric` in `signoff/pending`, an own test and no sign-off check,
-so no release bar rests on it. The known weaknesses above stand as they are written.
+| Release | Commit | What changed | Sign-off runs it rests on |
+|---|---|---|---|
+| 1.0 | bac5acd | Both levels signed off in the frozen outline, with the hand-off views | Whole and `--release` runs of both levels on the layouts of commit 26c8719: runs 008 (bank) and 009 (top) |
+| 1.1 | this commit | Abstract and timing views of `louver_src` with their check against flat timing, the partition's SDC resolved for every mode and corner, corrected flat reports, and the interface's rules that the testbench had taken from the plan | The runs of 1.0, since no file that sign-off reads has changed |
+
+Release 1.1 changes no RTL, constraint, testbench or layout script. The input checksums that the
+sign-off command recorded in runs 008 and 009 were compared with the files of the 1.1 commit: every
+committed input (RTL, testbench, models, constraints and design files) is unchanged, and the rebuilt
+layouts differ from the recorded ones only in the GDS files' time stamps (the hand-off manifest's
+date-free checksums agree). The whole and `--release` runs of 1.0 therefore stand for 1.1. The
+files of ECO 1 (`eco/`, `flow/eco/`, `mk/eco.mk` and the ECO's sign-off configuration) are in the 1.1
+commit as work towards the next release and are not part of it.
+
+In 1.1 the closed items are those of 1.0 and the new hand-off views and checks above. Open, listed
+in `signoff/pending`: the own test `tests-rearm_fabric` (a listed miss) and one of the twelve
+figures of the resolved partition SDCs against sign-off run 008 (`flow-handoff-sdc-signoff`, 1.13 ps
+against the 1 ps allowed, outside CI). Neither is a sign-off check, so no release bar rests on them.
 
 ## Building and testing
 
