@@ -160,6 +160,12 @@ bank-abstract: $(BANK_LIB_SLOW) $(BANK_LIB_FAST) $(BANK_LIB_TYPICAL) $(BANK_LEF)
 TOP := $(BUILD)/louver_src
 TOP_NETLIST := $(TOP)/synth/louver_src.v
 TOP_RESULTS := $(TOP)/orfs/results/asap7/louver_src/base
+# The top after functional ECO 1, made from the released top's final database (mk/eco.mk)
+ECO1 := $(BUILD)/eco1
+ECO1_WORK := $(ECO1)/orfs
+ECO1_RESULTS := $(ECO1_WORK)/results/asap7/louver_src/base
+ECO1_FINAL := $(ECO1)/final
+
 TOP_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(ROOT)/flow/louver_src/config.mk WORK_HOME=$(TOP)/orfs \
 	LOUVER_ROOT=$(ROOT) SYNTH_NETLIST_FILES=$(TOP_NETLIST) DONT_USE_CELLS='$(DONT_USE_FLOW)' \
 	BANK_LEF=$(BANK_LEF) BANK_LIB_SLOW=$(BANK_LIB_SLOW) BANK_LIB_FAST=$(BANK_LIB_FAST)

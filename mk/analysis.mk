@@ -9,7 +9,7 @@
 # flat views are made by their own rules, from each level's final database.
 ANALYSIS := $(BUILD)/flat
 ANALYSIS_BANK_DB ?= $(BANK_RESULTS)/6_final.odb
-ANALYSIS_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
+ANALYSIS_TOP_DB ?= $(ECO1_RESULTS)/6_final.odb
 ANALYSIS_VIEWS := $(foreach level,louver_bank louver_src,$(ANALYSIS)/$(level).v $(ANALYSIS)/$(level).spef)
 ANALYSIS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

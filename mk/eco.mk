@@ -4,7 +4,6 @@
 
 .PHONY: eco1-sources
 
-ECO1 := $(BUILD)/eco1
 ECO1_SRC := $(ECO1)/src
 ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
 ECO1_COPIED := $(SRC_RTL) $(sort $(wildcard tb/*.sv)) $(sort $(wildcard sim/*.sv))
@@ -46,10 +45,7 @@ eco1-synth: $(ECO1_NETLIST)
 # The released top is rebuilt by its own rules, and the ECO script changes a copy of its final
 # database. The flow's final report and GDS merge then run on the result as on the released top.
 .PHONY: eco1-layout
-ECO1_WORK := $(ECO1)/orfs
-ECO1_RESULTS := $(ECO1_WORK)/results/asap7/louver_src/base
 ECO1_REPORTS := $(ECO1_WORK)/reports/asap7/louver_src/base
-ECO1_FINAL := $(ECO1)/final
 ECO1_FLOW = $(TOP_BACKEND_FLOW) WORK_HOME=$(ECO1_WORK)
 
 $(ECO1)/layout.sha256: $(TOP)/final.sha256 FORCE
@@ -114,11 +110,9 @@ eco1-equiv: $(ECO1_EQUIV)/reference/ref.v $(ECO1_NETLIST) $(ECO1_RESULTS)/6_fina
 	$(call equiv_check,$(ECO1_EQUIV)/layout,louver_src,$(ECO1_EQUIV_LIBS),core_clk fabric_clk,core_rst_n=0 fabric_rst_n=0,)
 
 # Own checks on the ECO's layout
-# Flat timing, the clock budget table and the cell shares run as on the released top, on the ECO's
-# database and in a folder of their own. The scan shift runs on the ECO's final netlist, since its
-# chains are the released ones.
+# Flat timing, the clock budget table and the cell shares take the top after ECO 1 by default. The
+# scan shift runs on the ECO's final netlist, since its chains are the released ones.
 .PHONY: eco1-checks eco1-scan
-ECO1_CHECKS := FLAT=$(ECO1)/flat FLAT_TOP_DB=$(ECO1_RESULTS)/6_final.odb
 
 $(ECO1)/scan/louver_src.v: $(ECO1_RESULTS)/6_final.odb
 	$(call scan_netlist,$<)
@@ -128,8 +122,7 @@ eco1-scan: $(ECO1)/scan/louver_src.v $(BUILD)/scan/louver_bank.v
 		--clocks core_clk fabric_clk --work $(ECO1)/scan/top
 
 eco1-checks: $(ECO1_RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory $(ECO1_CHECKS) flat-timing clock-budget level-shares
-	$(MAKE) --no-print-directory eco1-scan eco1-equiv
+	$(MAKE) --no-print-directory flat-timing clock-budget level-shares eco1-scan eco1-equiv
 
 # The derivation must refuse a module that the patch leaves unchanged.
 .PHONY: eco1-derive-selftest eco1-derive-unchanged

@@ -4,7 +4,9 @@
 
 FLAT := $(BUILD)/flat
 FLAT_BANK_DB ?= $(BANK_RESULTS)/6_final.odb
-FLAT_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
+# The top is the released one after ECO 1. FLAT and FLAT_TOP_DB on make's command line time another
+# layout in a folder of its own (make released-check does so for the released top).
+FLAT_TOP_DB ?= $(ECO1_RESULTS)/6_final.odb
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 FLAT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \

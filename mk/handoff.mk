@@ -28,7 +28,10 @@ HANDOFF_VIEWS := $(HANDOFF_TEXT) $(HANDOFF_BUILT)
 handoff_stamp = mkdir -p $(@D) && { printf '%s\n' '$(2)'; sed '1{/generated-by:/d}' $(1); } > $@.new && mv $@.new $@
 
 # Every view is rebuilt by the targets that own it, and the folder is then filled from their results.
-handoff: bank-final bank-abstract top-final flat-timing clock-budget
+# The top's views are those of the released top after ECO 1.
+HANDOFF_TOP_FINAL := $(ECO1_FINAL)
+
+handoff: bank-final bank-abstract eco1-layout flat-timing clock-budget
 	@$(MAKE) --no-print-directory handoff-views
 	@echo "hand-off views in $(HANDOFF), manifest $(HANDOFF)/manifest.txt"
 
@@ -89,7 +92,7 @@ $(HANDOFF)/louver_bank/louver_bank_%.sdc: $(BANK_FINAL)/louver_bank.def $(HANDOF
 	mv $@.new $@
 
 # Top level
-$(HANDOFF)/louver_src/louver_src.gds $(HANDOFF)/louver_src/louver_src.def: $(HANDOFF)/louver_src/%: $(TOP)/final/%
+$(HANDOFF)/louver_src/louver_src.gds $(HANDOFF)/louver_src/louver_src.def: $(HANDOFF)/louver_src/%: $(HANDOFF_TOP_FINAL)/%
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -99,7 +102,7 @@ $(HANDOFF)/louver_src/louver_src.v $(HANDOFF)/louver_src/louver_src.spef: $(HAND
 
 # One timing session a mode writes the top's constraints with every mode setting and port budget
 # resolved, since the SDC itself reads SIGNOFF_MODE and the clock arrivals of the routed tree.
-$(HANDOFF)/louver_src/louver_src_%.sdc: $(TOP_RESULTS)/6_final.odb $(FLAT)/louver_src.spef $(SRC_SDC) \
+$(HANDOFF)/louver_src/louver_src_%.sdc: $(FLAT_TOP_DB) $(FLAT)/louver_src.spef $(SRC_SDC) \
 		$(BANK_LIB_SLOW) flow/handoff/write_sdc.tcl
 	mkdir -p $(@D) $(HANDOFF_WORK)
 	FLOW_HOME=$(FLOW_HOME) CORNER_LIBS='$(TOP_LIBS_slow)' STAGE_DB=$< STAGE_SPEF=$(FLAT)/louver_src.spef \
@@ -151,7 +154,7 @@ $(HANDOFF_TOP_WORK)/view.sdc: $(HANDOFF_TOP_SDC) flow/handoff/model_harness.py
 	mkdir -p $(@D)
 	$(HANDOFF_TOP_TOOL) view-sdc --sdc $< --output $@
 
-$(HANDOFF)/louver_src/louver_src.lef: $(TOP_RESULTS)/6_final.odb flow/handoff/top_abstract.tcl
+$(HANDOFF)/louver_src/louver_src.lef: $(FLAT_TOP_DB) flow/handoff/top_abstract.tcl
 	mkdir -p $(HANDOFF_TOP_WORK)
 	STAGE_DB=$< VIEW_LEF=$(HANDOFF_TOP_WORK)/louver_src.lef CLOCK_PORTS='core_clk fabric_clk' SUPPLY_LAYER=M9 \
 		$(PNR_RUN) flow/handoff/top_abstract.tcl > $(HANDOFF_TOP_WORK)/lef.log 2>&1 || (tail -20 $(HANDOFF_TOP_WORK)/lef.log; false)
@@ -333,3 +336,38 @@ handoff-selftest: handoff
 	$(call handoff_case,unparsed_line,^FAIL  unparsed manifest line, \
 		sed -i 's/ bytes$$/ byte/' $$committed/manifest.txt)
 	@rm -rf $(HANDOFF_SELFTEST)
+
+# The released top
+# Release 1.1's top is still rebuilt by make as it was released. Its DEF, GDS, netlist and parasitics
+# must give the checksums that 1.1's manifest lists for them.
+.PHONY: released-check released-selftest
+RELEASED := $(BUILD)/released
+RELEASED_MANIFEST := runs/release_1.1_manifest.txt
+RELEASED_VIEWS := louver_src/louver_src.def louver_src/louver_src.gds louver_src/louver_src.v louver_src/louver_src.spef
+
+# $(call released_compare,FOLDER): the folder's views against 1.1's lines for them
+released_compare = grep -E '^louver_src/louver_src\.(def|gds|v|spef) ' $(RELEASED_MANIFEST) > $(1).manifest && \
+	$(HANDOFF_TOOL) check --manifest $(1).manifest --folder $(1) --committed $(1) --text $(RELEASED_VIEWS)
+
+$(RELEASED)/views/louver_src/louver_src.v: $(TOP_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory FLAT=$(RELEASED)/flat FLAT_TOP_DB=$(TOP_RESULTS)/6_final.odb \
+		$(RELEASED)/flat/louver_src.v
+	rm -rf $(RELEASED)/views && mkdir -p $(RELEASED)/views/louver_src
+	cp $(TOP)/final/louver_src.def $(TOP)/final/louver_src.gds $(RELEASED)/flat/louver_src.v \
+		$(RELEASED)/flat/louver_src.spef $(RELEASED)/views/louver_src/
+
+released-check: $(RELEASED)/views/louver_src/louver_src.v
+	$(call released_compare,$(RELEASED)/views)
+
+# A DEF with one byte changed must fail.
+released-selftest: $(RELEASED)/views/louver_src/louver_src.v
+	rm -rf $(RELEASED)/spoiled && cp -r $(RELEASED)/views $(RELEASED)/spoiled
+	at=$$(grep -b -o -m1 '^DIEAREA ( [0-9]' $(RELEASED)/spoiled/louver_src/louver_src.def | cut -d: -f1) && \
+		printf 9 | dd of=$(RELEASED)/spoiled/louver_src/louver_src.def bs=1 seek=$$((at + 10)) conv=notrunc status=none
+	@if $(call released_compare,$(RELEASED)/spoiled) > $(RELEASED)/spoiled.log 2>&1; then \
+		echo "FAIL  released-check passed on a changed DEF"; exit 1; \
+	elif grep -q '^FAIL  louver_src/louver_src.def: differs' $(RELEASED)/spoiled.log; then \
+		echo "pass  released-check: $$(grep -m1 '^FAIL' $(RELEASED)/spoiled.log)"; \
+	else \
+		tail -n 3 $(RELEASED)/spoiled.log; echo "FAIL  released-check failed, but not on the DEF"; exit 1; \
+	fi
