@@ -68,7 +68,8 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=apply_exit",
-      "+test=workload"
+      "+test=workload",
+      "+test=supersteps_clear"
     ]
   },
   "spec": "doc/interface.rst",
