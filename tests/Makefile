@@ -4,16 +4,27 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(ROOT)/tools/tools.mk
 
 THREADS ?= 4
+
+# Sources under test
+# SOURCES names a folder that holds rtl/, sim/ and tb/, relative to the checkout or absolute, so
+# the same targets run on a patched copy (SOURCES=build/eco1/src). Results of a copy go beside it.
+SOURCES ?= $(ROOT)
+override SOURCES := $(abspath $(if $(filter /%,$(SOURCES)),$(SOURCES),$(ROOT)/$(SOURCES)))
+ifeq ($(SOURCES),$(ROOT))
 BUILD := $(ROOT)/build/tests
+else
+BUILD := $(dir $(SOURCES))tests
+endif
 
 # The simulator commands come from the tools include: VERILATE builds two-state
 # runs from Verilator's options, and four_state_sim takes a file list, a top and
 # plusargs.
 
-RTL := $(ROOT)/rtl/louver_pkg.sv $(filter-out %/louver_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/*.sv))) \
-	$(sort $(wildcard $(ROOT)/sim/*.sv))
-BENCH := $(ROOT)/tb/louver_model.sv $(ROOT)/tb/louver_tb.sv
-RUNS := load_drain int_ops fp_ops thresholds backpressure out_of_range r14 core_reset fabric_reset apply_exit workload
+RTL := $(SOURCES)/rtl/louver_pkg.sv $(filter-out %/louver_pkg.sv,$(sort $(wildcard $(SOURCES)/rtl/*.sv))) \
+	$(sort $(wildcard $(SOURCES)/sim/*.sv))
+BENCH := $(SOURCES)/tb/louver_model.sv $(SOURCES)/tb/louver_tb.sv
+MORE_RUNS ?=
+RUNS := load_drain int_ops fp_ops thresholds backpressure out_of_range r14 core_reset fabric_reset apply_exit workload $(MORE_RUNS)
 VFLAGS := --binary --timing --assert -j $(THREADS) --x-initial unique --x-assign unique \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-TIMESCALEMOD -Wno-INITIALDLY
 
@@ -33,7 +44,8 @@ FAULTS := zero_operand held_read step_swap
 PROBE_FAULTS := read_pin bank_empty
 
 .PHONY: all bench bench_random latency apply_rate dest_reads bank_empty nb4 xprop reset_release rearm rearm_core rearm_fabric \
-	settle_core selfcheck clean $(addprefix fault_,$(FAULTS)) $(addprefix probe_fault_,$(PROBE_FAULTS))
+	settle_core selfcheck clean $(addprefix fault_,$(FAULTS)) $(addprefix probe_fault_,$(PROBE_FAULTS)) \
+	supersteps_clear_release supersteps_clear_fault supersteps_clear_released supersteps_clear_selfcheck
 
 all: bench latency apply_rate dest_reads bank_empty nb4 xprop reset_release selfcheck rearm_fabric
 
@@ -90,11 +102,11 @@ DEST_READ_EDIT := s/(apply_read \&\& (a2_row\[10:8\] == 3'(s)))/(apply_read \&\&
 
 $(BUILD)/dest_reads_bad/sim: $(RTL) $(BENCH) louver_probe_tb.sv
 	@rm -rf $(BUILD)/dest_reads_bad && mkdir -p $(BUILD)/dest_reads_bad/rtl
-	@cp $(ROOT)/rtl/*.sv $(BUILD)/dest_reads_bad/rtl/
+	@cp $(SOURCES)/rtl/*.sv $(BUILD)/dest_reads_bad/rtl/
 	@sed -i "$(DEST_READ_EDIT)" $(BUILD)/dest_reads_bad/rtl/apply_pipeline.sv
-	@! cmp -s $(ROOT)/rtl/apply_pipeline.sv $(BUILD)/dest_reads_bad/rtl/apply_pipeline.sv \
+	@! cmp -s $(SOURCES)/rtl/apply_pipeline.sv $(BUILD)/dest_reads_bad/rtl/apply_pipeline.sv \
 	  || { echo "FAIL  dest_reads: the read enable was not found in the apply pipeline"; exit 1; }
-	$(VERILATE) $(VFLAGS) --top-module louver_probe_tb $(subst $(ROOT)/rtl/,$(BUILD)/dest_reads_bad/rtl/,$(RTL)) $(BENCH) \
+	$(VERILATE) $(VFLAGS) --top-module louver_probe_tb $(subst $(SOURCES)/rtl/,$(BUILD)/dest_reads_bad/rtl/,$(RTL)) $(BENCH) \
 	  $(CURDIR)/louver_probe_tb.sv --Mdir $(BUILD)/dest_reads_bad -o sim > $(BUILD)/dest_reads_bad/build.log 2>&1
 
 # The probe on copies with one fault each: destination SRAMs whose read enable is tied high at
@@ -110,11 +122,11 @@ PROBE_FAULT_ERROR_bank_empty := reports empty
 
 $(BUILD)/probe_fault_%/sim: $(RTL) $(BENCH) louver_probe_tb.sv
 	@rm -rf $(BUILD)/probe_fault_$* && mkdir -p $(BUILD)/probe_fault_$*/rtl
-	@cp $(ROOT)/rtl/*.sv $(BUILD)/probe_fault_$*/rtl/
+	@cp $(SOURCES)/rtl/*.sv $(BUILD)/probe_fault_$*/rtl/
 	@sed -i "$(PROBE_FAULT_EDIT_$*)" $(BUILD)/probe_fault_$*/rtl/$(PROBE_FAULT_FILE_$*)
-	@! cmp -s $(ROOT)/rtl/$(PROBE_FAULT_FILE_$*) $(BUILD)/probe_fault_$*/rtl/$(PROBE_FAULT_FILE_$*) \
+	@! cmp -s $(SOURCES)/rtl/$(PROBE_FAULT_FILE_$*) $(BUILD)/probe_fault_$*/rtl/$(PROBE_FAULT_FILE_$*) \
 	  || { echo "FAIL  probe_fault_$*: the edit was not found in $(PROBE_FAULT_FILE_$*)"; exit 1; }
-	$(VERILATE) $(VFLAGS) --top-module louver_probe_tb $(subst $(ROOT)/rtl/,$(BUILD)/probe_fault_$*/rtl/,$(RTL)) $(BENCH) \
+	$(VERILATE) $(VFLAGS) --top-module louver_probe_tb $(subst $(SOURCES)/rtl/,$(BUILD)/probe_fault_$*/rtl/,$(RTL)) $(BENCH) \
 	  $(CURDIR)/louver_probe_tb.sv --Mdir $(BUILD)/probe_fault_$* -o sim > $(BUILD)/probe_fault_$*/build.log 2>&1
 
 $(addprefix probe_fault_,$(PROBE_FAULTS)): probe_fault_%: $(BUILD)/probe_fault_%/sim
@@ -140,11 +152,11 @@ FAULT_ERROR_step_swap := EMPTY never set in APPLY
 
 $(BUILD)/fault_%/sim: $(RTL) $(BENCH)
 	@rm -rf $(BUILD)/fault_$* && mkdir -p $(BUILD)/fault_$*/rtl
-	@cp $(ROOT)/rtl/*.sv $(BUILD)/fault_$*/rtl/
+	@cp $(SOURCES)/rtl/*.sv $(BUILD)/fault_$*/rtl/
 	@sed -i "$(FAULT_EDIT_$*)" $(BUILD)/fault_$*/rtl/$(FAULT_FILE_$*)
-	@! cmp -s $(ROOT)/rtl/$(FAULT_FILE_$*) $(BUILD)/fault_$*/rtl/$(FAULT_FILE_$*) \
+	@! cmp -s $(SOURCES)/rtl/$(FAULT_FILE_$*) $(BUILD)/fault_$*/rtl/$(FAULT_FILE_$*) \
 	  || { echo "FAIL  fault_$*: the edit was not found in $(FAULT_FILE_$*)"; exit 1; }
-	$(VERILATE) $(VFLAGS) --top-module louver_tb $(subst $(ROOT)/rtl/,$(BUILD)/fault_$*/rtl/,$(RTL)) $(BENCH) \
+	$(VERILATE) $(VFLAGS) --top-module louver_tb $(subst $(SOURCES)/rtl/,$(BUILD)/fault_$*/rtl/,$(RTL)) $(BENCH) \
 	  --Mdir $(BUILD)/fault_$* -o sim > $(BUILD)/fault_$*/build.log 2>&1
 
 $(addprefix fault_,$(FAULTS)): fault_%: $(BUILD)/fault_%/sim
@@ -192,11 +204,11 @@ RESET_ERROR_EDIT := s/reset_error_first <= address_phase \&\& !rst_n;/reset_erro
 
 $(BUILD)/reset_release_bad/files.f: $(RTL) louver_reset_tb.sv
 	@rm -rf $(BUILD)/reset_release_bad && mkdir -p $(BUILD)/reset_release_bad/rtl
-	@cp $(ROOT)/rtl/*.sv $(BUILD)/reset_release_bad/rtl/
+	@cp $(SOURCES)/rtl/*.sv $(BUILD)/reset_release_bad/rtl/
 	@sed -i "$(RESET_ERROR_EDIT)" $(BUILD)/reset_release_bad/rtl/ahb_slave.sv
-	@! cmp -s $(ROOT)/rtl/ahb_slave.sv $(BUILD)/reset_release_bad/rtl/ahb_slave.sv \
+	@! cmp -s $(SOURCES)/rtl/ahb_slave.sv $(BUILD)/reset_release_bad/rtl/ahb_slave.sv \
 	  || { echo "FAIL  reset_release: the ERROR flop for address phases in reset was not found in the slave"; exit 1; }
-	@printf '%s\n' $(subst $(ROOT)/rtl/,$(BUILD)/reset_release_bad/rtl/,$(RTL)) $(CURDIR)/louver_reset_tb.sv > $@
+	@printf '%s\n' $(subst $(SOURCES)/rtl/,$(BUILD)/reset_release_bad/rtl/,$(RTL)) $(CURDIR)/louver_reset_tb.sv > $@
 
 # The bench on copies of the block with the handshake re-arm taken out, one side at a
 # time; the reset runs must fail on both
@@ -207,11 +219,11 @@ REARM_RUN_core := core_reset
 
 $(BUILD)/rearm_%/sim: $(RTL) $(BENCH)
 	@rm -rf $(BUILD)/rearm_$* && mkdir -p $(BUILD)/rearm_$*/rtl
-	@cp $(ROOT)/rtl/*.sv $(BUILD)/rearm_$*/rtl/
+	@cp $(SOURCES)/rtl/*.sv $(BUILD)/rearm_$*/rtl/
 	@sed -i "$(REARM_EDIT_$*)" $(BUILD)/rearm_$*/rtl/cdc_handshake.sv
-	@! cmp -s $(ROOT)/rtl/cdc_handshake.sv $(BUILD)/rearm_$*/rtl/cdc_handshake.sv \
+	@! cmp -s $(SOURCES)/rtl/cdc_handshake.sv $(BUILD)/rearm_$*/rtl/cdc_handshake.sv \
 	  || { echo "FAIL  rearm_$*: the re-arm was not found in the handshake"; exit 1; }
-	$(VERILATE) $(VFLAGS) --top-module louver_tb $(subst $(ROOT)/rtl/,$(BUILD)/rearm_$*/rtl/,$(RTL)) $(BENCH) \
+	$(VERILATE) $(VFLAGS) --top-module louver_tb $(subst $(SOURCES)/rtl/,$(BUILD)/rearm_$*/rtl/,$(RTL)) $(BENCH) \
 	  --Mdir $(BUILD)/rearm_$* -o sim > $(BUILD)/rearm_$*/build.log 2>&1
 
 rearm: rearm_core rearm_fabric
@@ -226,11 +238,11 @@ SETTLE_EDIT := s/core_armed <= core_armed || (settled \&\& !core_request_seen);/
 
 $(BUILD)/settle_core/sim: $(RTL) $(BENCH)
 	@rm -rf $(BUILD)/settle_core && mkdir -p $(BUILD)/settle_core/rtl
-	@cp $(ROOT)/rtl/*.sv $(BUILD)/settle_core/rtl/
+	@cp $(SOURCES)/rtl/*.sv $(BUILD)/settle_core/rtl/
 	@sed -i "$(SETTLE_EDIT)" $(BUILD)/settle_core/rtl/cdc_handshake.sv
-	@! cmp -s $(ROOT)/rtl/cdc_handshake.sv $(BUILD)/settle_core/rtl/cdc_handshake.sv \
+	@! cmp -s $(SOURCES)/rtl/cdc_handshake.sv $(BUILD)/settle_core/rtl/cdc_handshake.sv \
 	  || { echo "FAIL  settle_core: the settle count was not found in the handshake"; exit 1; }
-	$(VERILATE) $(VFLAGS) --top-module louver_tb $(subst $(ROOT)/rtl/,$(BUILD)/settle_core/rtl/,$(RTL)) $(BENCH) \
+	$(VERILATE) $(VFLAGS) --top-module louver_tb $(subst $(SOURCES)/rtl/,$(BUILD)/settle_core/rtl/,$(RTL)) $(BENCH) \
 	  --Mdir $(BUILD)/settle_core -o sim > $(BUILD)/settle_core/build.log 2>&1
 
 settle_core: $(BUILD)/settle_core/sim
@@ -252,6 +264,53 @@ selfcheck: $(BUILD)/probe/sim $(BUILD)/nb4/sim $(BUILD)/xprop/files.f $(BUILD)/d
 	$(call expect_fail,cd $(BUILD)/reset_release_bad && $(call four_state_sim,$(BUILD)/reset_release_bad/files.f,louver_reset_tb,),$(BUILD)/reset_release_bad/run.log,reset_release,BENCH PASS)
 	@grep -q 'taken in reset: OKAY' $(BUILD)/reset_release_bad/run.log && grep -q 'answered OKAY at edge .* was lost' $(BUILD)/reset_release_bad/run.log \
 	  || { echo "FAIL  reset_release failed, but not on a write taken in reset, answered OKAY and lost"; exit 1; }
+
+# Clearing SUPERSTEPS (functional ECO 1), for a patched copy only: make SOURCES=build/eco1/src TARGET
+# The probe watches the register through the run that sweeps a clearing write across a release.
+ECO1_FAULT := $(ROOT)/eco/eco1/faults/clear_wins.patch
+ECO1_ONLY = @if [ '$(SOURCES)' = '$(ROOT)' ]; then echo "FAIL  $@: needs SOURCES with the ECO 1 patches applied"; exit 1; fi
+
+$(BUILD)/supersteps/sim: $(RTL) $(BENCH) louver_supersteps_tb.sv
+	@mkdir -p $(BUILD)/supersteps
+	$(VERILATE) $(VFLAGS) --top-module louver_supersteps_tb $(RTL) $(BENCH) $(CURDIR)/louver_supersteps_tb.sv \
+	  --Mdir $(BUILD)/supersteps -o sim > $(BUILD)/supersteps/build.log 2>&1
+
+supersteps_clear_release: $(BUILD)/supersteps/sim
+	$(ECO1_ONLY)
+	$(call expect_pass,$< +test=supersteps_clear_release +period_ns=0.8333,$(BUILD)/supersteps/run.log,supersteps_clear_release)
+	@grep -h '^FIGURE supersteps\|^supersteps_clear_release:' $(BUILD)/supersteps/run.log
+
+# A copy whose clear drops the release of its own cycle. The probe must see it at the register,
+# and the testbench's sweep at the pins.
+$(BUILD)/supersteps_fault/sim: $(RTL) $(BENCH) louver_supersteps_tb.sv $(ECO1_FAULT)
+	@rm -rf $(BUILD)/supersteps_fault && mkdir -p $(BUILD)/supersteps_fault/rtl
+	@cp $(SOURCES)/rtl/*.sv $(BUILD)/supersteps_fault/rtl/
+	@patch -p4 --forward --batch --no-backup-if-mismatch -d $(BUILD)/supersteps_fault < $(ECO1_FAULT) > $(BUILD)/supersteps_fault/patch.log \
+	  || { cat $(BUILD)/supersteps_fault/patch.log; echo "FAIL  supersteps_clear_fault: the fault does not apply"; exit 1; }
+	$(VERILATE) $(VFLAGS) --top-module louver_supersteps_tb $(subst $(SOURCES)/rtl/,$(BUILD)/supersteps_fault/rtl/,$(RTL)) $(BENCH) \
+	  $(CURDIR)/louver_supersteps_tb.sv --Mdir $(BUILD)/supersteps_fault -o sim > $(BUILD)/supersteps_fault/build.log 2>&1
+
+supersteps_clear_fault: $(BUILD)/supersteps_fault/sim
+	$(ECO1_ONLY)
+	$(call expect_fail,$< +test=supersteps_clear_release +period_ns=0.8333,$(BUILD)/supersteps_fault/run.log,supersteps_clear_fault,BENCH PASS)
+	@grep -q '^ERROR: SUPERSTEPS holds 0 after a clearing write that met' $(BUILD)/supersteps_fault/run.log \
+	  || { echo "FAIL  supersteps_clear_fault failed, but the probe did not see the lost release"; exit 1; }
+	@grep -q '^ERROR: .*SUPERSTEPS reads 0 after a clear at lead' $(BUILD)/supersteps_fault/run.log \
+	  || { echo "FAIL  supersteps_clear_fault failed, but not in the testbench's sweep"; exit 1; }
+
+# The patched testbench on the released RTL, which ignores a write to SUPERSTEPS
+$(BUILD)/supersteps_released/sim: $(subst $(SOURCES)/,$(ROOT)/,$(RTL)) $(BENCH)
+	@mkdir -p $(BUILD)/supersteps_released
+	$(VERILATE) $(VFLAGS) --top-module louver_tb $(subst $(SOURCES)/,$(ROOT)/,$(RTL)) $(BENCH) \
+	  --Mdir $(BUILD)/supersteps_released -o sim > $(BUILD)/supersteps_released/build.log 2>&1
+
+supersteps_clear_released: $(BUILD)/supersteps_released/sim
+	$(ECO1_ONLY)
+	$(call expect_fail,$< +test=supersteps_clear +period_ns=0.8333,$(BUILD)/supersteps_released/supersteps_clear.log,supersteps_clear on the released RTL,BENCH PASS)
+	$(call expect_fail,$< +test=supersteps_clear_release +period_ns=0.8333,$(BUILD)/supersteps_released/supersteps_clear_release.log,supersteps_clear_release on the released RTL,BENCH PASS)
+	$(call expect_fail,$< +test=out_of_range +period_ns=0.8333,$(BUILD)/supersteps_released/out_of_range.log,out_of_range on the released RTL,BENCH PASS)
+
+supersteps_clear_selfcheck: supersteps_clear_fault supersteps_clear_released
 
 clean:
 	rm -rf $(BUILD)
