@@ -151,6 +151,8 @@ project's own tests in ``tests/``.
      - moderate
      - The clear keeps the release of its own cycle, so ``SUPERSTEPS`` reads 1 afterwards, the rule
        that ``DROPPED`` follows for its drops.
-     - ECO 1 testbench run ``supersteps_clear_release``, which sweeps the write across the release and
-       checks the reading in each case, and own test ``supersteps_clear_release`` on the patched copy,
-       which confirms at the register that the sweep meets the release in the same cycle.
+     - ECO 1 testbench run ``supersteps_clear``, whose sweep (also the run ``supersteps_clear_release``
+       alone) moves the write across the release and checks each reading against a read at the same
+       timing, and own test ``supersteps_clear_release`` on the patched copy, which confirms at the
+       register that the sweep meets the release in the same cycle and that it fails on a copy where
+       the clear wins.
