@@ -6,6 +6,7 @@ CI_RESULTS := $(CI)/results
 PENDING := $(ROOT)/signoff/pending
 CI_MAKE := $(MAKE) --no-print-directory -C $(ROOT) THREADS=4
 CI_TESTS := $(shell sed -n 's/^all://p' $(ROOT)/tests/Makefile)
+CI_ECO1_TESTS := supersteps_clear_release supersteps_clear_selfcheck
 
 .PHONY: ci check-floorplan check-floorplan-selftest ci-probe
 
@@ -62,6 +63,14 @@ ci:
 
 	@# Own tests
 	@$(CI_SHELL); for test in $(CI_TESTS); do step tests-$$test $(MAKE) --no-print-directory -C $(ROOT)/tests $$test; done
+
+	@# Functional ECO 1 on the patched copy of the sources
+	@$(CI_SHELL); step eco1-sources $(CI_MAKE) eco1-sources
+	@$(CI_SHELL); step signoff-eco1-bench 'signoff run signoff/louver_src_eco1.toml --only lock,design,bench --out build/ci/eco1_bench && signoff_verdict'
+	@$(CI_SHELL); step signoff-eco1-mutants 'signoff run signoff/louver_src_eco1.toml --only mutants -j 4 --out build/ci/eco1_mutants && signoff_verdict'
+	@$(CI_SHELL); for test in $(CI_ECO1_TESTS); do \
+		step eco1-$$test $(MAKE) --no-print-directory -C $(ROOT)/tests SOURCES=build/eco1/src $$test; \
+	done
 
 	@# Layout at full size, the bank before the top, which reads the bank's abstract
 	@$(CI_SHELL); for target in bank-place bank-route bank-final bank-abstract top-synth top-place scan-check top-cts top-grt top-route top-final bump-sources-check bump-sources-selftest equiv equiv-selftest handoff-check handoff-selftest; do \
