@@ -19,7 +19,7 @@
      start_apply();
      for (int p = 0; p < PORTS; p++) begin
        send_update(p, 32'(limit + p), 32'd1);
-@@ -1883,6 +1886,352 @@
+@@ -1883,6 +1886,361 @@
      drain_check(0, ROWS_PER_BANK);
    endtask
  
@@ -37,17 +37,23 @@
 +  int sweep_kept;
 +  int sweep_before;
 +
++  // The time goes through a real variable, because one simulator takes $realtime cast straight to
++  // an integer as whole nanoseconds.
++  function automatic longint now_ps();
++    real now_ns;
++    now_ns = $realtime;
++    return longint'(now_ns * 1000.0);
++  endfunction
++
 +  always @(posedge core_clk) begin
 +    longint now;
-+    now = longint'($realtime * 1000.0 + 0.5);
++    now = now_ps();
 +    core_period_ps = now - core_edge_ps;
 +    core_edge_ps = now;
 +  end
 +
 +  function automatic longint fabric_phase_ps();
-+    longint now;
-+    now = longint'($realtime * 1000.0 + 0.5);
-+    return (now - core_edge_ps) % core_period_ps;
++    return (now_ps() - core_edge_ps) % core_period_ps;
 +  endfunction
 +
 +  // Falling fabric_clk edge within tolerance of a phase, in picoseconds after a core edge
@@ -146,6 +152,9 @@
 +    count = int'(seen);
 +    if (count != exp_supersteps)
 +      fail($sformatf("SUPERSTEPS reads %0d before the sweep, expected %0d", count, exp_supersteps));
++
++    if (real'(core_period_ps) < 1000.0 * core_period - 2.0 || real'(core_period_ps) > 1000.0 * core_period + 2.0)
++      fail($sformatf("core_clk period measured as %0d ps against %0.4f ns", core_period_ps, core_period));
 +
 +    // First lead whose release comes too late for a read
 +    edge_lead = 0;
@@ -372,7 +381,7 @@
    // Main sequence
    initial begin
      bit [31:0] id_value;
-@@ -1947,6 +2296,12 @@
+@@ -1947,6 +2305,12 @@
      release_time = 0.0;
      last_core_edge = 0.0;
      releases_checked = 0;
@@ -385,7 +394,7 @@
      core_rst_n = 1'b0;
      fabric_rst_n = 1'b0;
      reset_expectations();
-@@ -1994,6 +2349,8 @@
+@@ -1994,6 +2358,8 @@
        "workload": run_workload();
        "latency": run_latency();
        "single_bank": run_single_bank();
