@@ -105,3 +105,8 @@ from = ["fabric_rst_n"]
 to = ["u_fabric_reset_sync.stage_n", "u_fabric_reset_sync.rst_out_n"]
 modes = ["func"]
 reason = "fabric_rst_n is asserted asynchronously and released through the fabric reset synchronizer"
+
+# A clearing write of SUPERSTEPS that drops the release of its own core cycle (review row E1)
+[[fault]]
+patch = "eco/eco1/faults/clear_wins.patch"
+fails = "bench"
