@@ -73,9 +73,12 @@ ci:
 	done
 
 	@# Layout at full size, the bank before the top, which reads the bank's abstract
-	@$(CI_SHELL); for target in bank-place bank-route bank-final bank-abstract top-synth top-place scan-check top-cts top-grt top-route top-final bump-sources-check bump-sources-selftest equiv equiv-selftest handoff-check handoff-selftest handoff-sdc-check handoff-sdc-selftest handoff-model-check handoff-model-selftest; do \
+	@$(CI_SHELL); for target in bank-place bank-route bank-final bank-abstract top-synth top-place scan-check top-cts top-grt top-route top-final bump-sources-check bump-sources-selftest equiv equiv-selftest released-check released-selftest eco1-synth eco1-layout eco1-derive eco1-derive-selftest eco1-equiv eco1-scan handoff-check handoff-selftest handoff-sdc-check handoff-sdc-selftest handoff-model-check handoff-model-selftest; do \
 		flow_step $$target; \
 	done
+
+	@# ECO 1's frozen items and figures against the released top
+	@$(CI_SHELL); step signoff-eco1-frozen 'signoff run signoff/louver_src_eco1.toml --only frozen --out build/ci/eco1_frozen && signoff_verdict'
 
 	@# Constraints and taps on the placed designs
 	@$(CI_SHELL); step signoff-bank-early 'signoff run signoff/louver_bank.toml --early build/louver_bank/placed.def --out build/ci/bank_early && signoff_verdict'

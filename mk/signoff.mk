@@ -29,10 +29,12 @@ signoff-eco1: signoff-top eco1-layout
 
 # The resolved partition SDCs are timed on the parasitics of the partition's run last, and a miss
 # there that signoff/pending lists is reported as listed, as in CI.
+# The released top's own checks of 1.1 stand for it, and make released-check shows that it still
+# rebuilds as then. Flat timing and the rest take the top after ECO 1.
 signoff-own: top-final eco1-layout
-	$(MAKE) --no-print-directory scan-check flat-timing clock-budget level-shares equiv
+	$(MAKE) --no-print-directory scan-check equiv released-check eco1-checks
 	$(MAKE) --no-print-directory -C tests xprop
-	$(MAKE) --no-print-directory eco1-checks
+	$(MAKE) --no-print-directory -C tests SOURCES=build/eco1/src xprop
 	@$(MAKE) --no-print-directory handoff-sdc-signoff || { \
 		grep -q '^flow-handoff-sdc-signoff ' signoff/pending && echo "listed  handoff-sdc-signoff (signoff/pending)"; }
 
