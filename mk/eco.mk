@@ -138,3 +138,15 @@ eco1-derive-selftest:
 	else \
 		tail -n 3 $(ECO1)/unchanged.log; echo "FAIL  eco1-derive failed, but not on an unchanged module"; exit 1; \
 	fi
+
+# Picture of the ECO's cells and rerouted nets for the run record
+.PHONY: eco1-picture
+ECO1_IMAGE := $(ROOT)/doc/images/louver_src_eco1.png
+
+$(ECO1_IMAGE): $(ECO1_FINAL)/louver_src.def flow/eco/eco1_image.tcl
+	mkdir -p $(@D)
+	FLOW_HOME=$(FLOW_HOME) BANK_LEF=$(BANK_LEF) LAYOUT_DEF=$< LAYOUT_IMAGE=$@ IMAGE_WIDTH=800 \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/eco/eco1_image.tcl \
+		> $(ECO1_FINAL)/image.log 2>&1 || (tail -20 $(ECO1_FINAL)/image.log; false)
+
+eco1-picture: $(ECO1_IMAGE)

@@ -31,7 +31,15 @@ endef
 $(FLAT)/louver_bank.v $(FLAT)/louver_bank.spef &: $(FLAT_BANK_DB) flow/flat/level_views.tcl
 	$(call flat_views,$<,louver_bank)
 
-$(FLAT)/louver_src.v $(FLAT)/louver_src.spef &: $(FLAT_TOP_DB) flow/flat/level_views.tcl
+# The top's views follow the database that they are written from by its name too, since another
+# top's database can be older than views already written.
+FLAT_TOP_SOURCE := $(FLAT)/louver_src.source
+$(FLAT_TOP_SOURCE): FORCE
+	@mkdir -p $(@D)
+	@echo '$(patsubst $(BUILD)/%,build/%,$(FLAT_TOP_DB))' > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(FLAT)/louver_src.v $(FLAT)/louver_src.spef &: $(FLAT_TOP_DB) $(FLAT_TOP_SOURCE) flow/flat/level_views.tcl
 	$(call flat_views,$<,louver_src)
 
 FLAT_VIEWS := $(foreach level,louver_bank louver_src,$(FLAT)/$(level).v $(FLAT)/$(level).spef)

@@ -92,7 +92,8 @@ $(HANDOFF)/louver_bank/louver_bank_%.sdc: $(BANK_FINAL)/louver_bank.def $(HANDOF
 	mv $@.new $@
 
 # Top level
-$(HANDOFF)/louver_src/louver_src.gds $(HANDOFF)/louver_src/louver_src.def: $(HANDOFF)/louver_src/%: $(HANDOFF_TOP_FINAL)/%
+$(HANDOFF)/louver_src/louver_src.gds $(HANDOFF)/louver_src/louver_src.def: $(HANDOFF)/louver_src/%: $(HANDOFF_TOP_FINAL)/% \
+		$(FLAT_TOP_SOURCE)
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -102,7 +103,7 @@ $(HANDOFF)/louver_src/louver_src.v $(HANDOFF)/louver_src/louver_src.spef: $(HAND
 
 # One timing session a mode writes the top's constraints with every mode setting and port budget
 # resolved, since the SDC itself reads SIGNOFF_MODE and the clock arrivals of the routed tree.
-$(HANDOFF)/louver_src/louver_src_%.sdc: $(FLAT_TOP_DB) $(FLAT)/louver_src.spef $(SRC_SDC) \
+$(HANDOFF)/louver_src/louver_src_%.sdc: $(FLAT_TOP_DB) $(FLAT_TOP_SOURCE) $(FLAT)/louver_src.spef $(SRC_SDC) \
 		$(BANK_LIB_SLOW) flow/handoff/write_sdc.tcl
 	mkdir -p $(@D) $(HANDOFF_WORK)
 	FLOW_HOME=$(FLOW_HOME) CORNER_LIBS='$(TOP_LIBS_slow)' STAGE_DB=$< STAGE_SPEF=$(FLAT)/louver_src.spef \
@@ -154,7 +155,7 @@ $(HANDOFF_TOP_WORK)/view.sdc: $(HANDOFF_TOP_SDC) flow/handoff/model_harness.py
 	mkdir -p $(@D)
 	$(HANDOFF_TOP_TOOL) view-sdc --sdc $< --output $@
 
-$(HANDOFF)/louver_src/louver_src.lef: $(FLAT_TOP_DB) flow/handoff/top_abstract.tcl
+$(HANDOFF)/louver_src/louver_src.lef: $(FLAT_TOP_DB) $(FLAT_TOP_SOURCE) flow/handoff/top_abstract.tcl
 	mkdir -p $(HANDOFF_TOP_WORK)
 	STAGE_DB=$< VIEW_LEF=$(HANDOFF_TOP_WORK)/louver_src.lef CLOCK_PORTS='core_clk fabric_clk' SUPPLY_LAYER=M9 \
 		$(PNR_RUN) flow/handoff/top_abstract.tcl > $(HANDOFF_TOP_WORK)/lef.log 2>&1 || (tail -20 $(HANDOFF_TOP_WORK)/lef.log; false)
