@@ -10,6 +10,17 @@ writes every view into ``build/handoff/``, and the text views and the manifest a
 README in the repository's ``handoff`` folder. That README lists each view, the command that writes it
 and how the manifest compares it.
 
+From release 1.2 the top in the hand-off is the released top after functional ECO 1 (a write clears
+``SUPERSTEPS``; see the interface, section Clearing SUPERSTEPS). The ECO adds 38 cells in free rows
+of the released top and reroutes 84 nets, and keeps the outline, pins, clock tree and every placed
+cell, so the abstract, the pin table and the partitions' views are those of 1.1. The top's DEF,
+GDS, netlist and parasitics are the ECO's, and its resolved SDCs, timing views and flat reports were
+written again from them. The worst flat slacks are those of 1.1 (+29.7 ps setup, +10.6 ps hold), and
+the resolved SDCs name other reference registers than those of 1.1 (for the AHB-Lite inputs
+``u_cdc_handshake.held_write_data[10]`` in place of ``held_address[6]``), since the register nearest
+the mean arrival is picked again on the ECO's extraction. The run record of ECO 1 (run 010) lists the new cells.
+``make released-check`` shows that the released top of 1.1 is still rebuilt as it was released.
+
 Figures below come from the runs and reports named beside them. They follow the layout, so the
 generated reports of ``make handoff`` are the reference and this page gives only what a reader needs
 to find their way: *Partition pins and placements* (``make handoff``), the flat timing reports and

@@ -122,7 +122,7 @@ eco1-scan: $(ECO1)/scan/louver_src.v $(BUILD)/scan/louver_bank.v
 		--clocks core_clk fabric_clk --work $(ECO1)/scan/top
 
 eco1-checks: $(ECO1_RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory flat-timing clock-budget level-shares eco1-scan eco1-equiv
+	$(MAKE) --no-print-directory flat-timing clock-budget eco1-clock-budget level-shares eco1-scan eco1-equiv
 
 # The derivation must refuse a module that the patch leaves unchanged.
 .PHONY: eco1-derive-selftest eco1-derive-unchanged
@@ -150,3 +150,22 @@ $(ECO1_IMAGE): $(ECO1_FINAL)/louver_src.def flow/eco/eco1_image.tcl
 		> $(ECO1_FINAL)/image.log 2>&1 || (tail -20 $(ECO1_FINAL)/image.log; false)
 
 eco1-picture: $(ECO1_IMAGE)
+
+# Clock budget against release 1.1
+# The ECO keeps the clock tree, so every figure of the clock budget table stays within 1 ps of the
+# table of 1.1 (runs/clock_budget.rst, made on the released top).
+.PHONY: eco1-clock-budget eco1-clock-budget-selftest
+ECO1_BUDGET_COMPARE = python3 flow/eco/compare_tables.py --reference runs/clock_budget.rst --tolerance 1.0
+
+eco1-clock-budget: clock-budget
+	$(ECO1_BUDGET_COMPARE) --table $(FLAT)/clock_budget.rst
+
+# A table with one arrival 2 ps later must fail.
+eco1-clock-budget-selftest: clock-budget
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+		print(re.sub(r"(?m)^(u_bank0 +[0-9.]+ +[0-9]+ +)([0-9]+)", lambda m: m.group(1) + str(int(m.group(2)) + 2), text, count=1), end="")' \
+		$(FLAT)/clock_budget.rst > $(ECO1)/clock_budget_spoiled.rst
+	! cmp -s $(FLAT)/clock_budget.rst $(ECO1)/clock_budget_spoiled.rst
+	@if $(ECO1_BUDGET_COMPARE) --table $(ECO1)/clock_budget_spoiled.rst > $(ECO1)/clock_budget_spoiled.log; then \
+		echo "FAIL  eco1-clock-budget passed on a table with an arrival 2 ps later"; exit 1; \
+	else echo "pass  eco1-clock-budget: $$(grep -m1 '^FAIL' $(ECO1)/clock_budget_spoiled.log)"; fi
