@@ -12,7 +12,8 @@ placed eight times around the top level `louver_src`, 96 SRAMs in all.
 
 ## Targets and results
 
-Figures come from the layouts of commit 98754f9, which rebuilds those of commit 26c8719 unchanged
+This table gives the figures of releases 1.0 and 1.1, and the section on release 1.2 gives those of
+the top after ECO 1. Figures come from the layouts of commit 98754f9, which rebuilds those of commit 26c8719 unchanged
 (the commits between change the flow only in a comment), and from the runs named in the last column,
 which `runs/` records. Setup is at the slow corner (SS, 0.63 V, 100 C) and hold at the fast one, with
 extracted parasitics and 5% derates. SRAM timing and power rest on the macros' typical-only abstract
@@ -43,7 +44,9 @@ views, so every figure that involves them is an estimate.
 
 Both levels give **SIGNOFF PASS** in whole runs of the sign-off command on their routed GDS, with the
 goals fixed at RTL freeze: the bank partition at the specified 62% in its new outline (run 008) and
-the top in its frozen outline (run 009).
+the top in its frozen outline (run 009). The top after functional ECO 1 (release 1.2) gives
+**SIGNOFF PASS** in its own configuration's whole run and **SIGNOFF PASS** in its `--release` run
+(run 010), with the released top's pins, outline, clock tree and placement kept.
 
 Closed: the specification, protocol models, RTL and testbench; both levels synthesized, placed,
 clocked, routed and merged to GDS at full size; both levels' whole sign-off runs; the partition at the
@@ -56,7 +59,8 @@ the equivalence of each level's final netlist with the RTL. Coverage is 99.4% of
 branches. The hand-off views stand in `handoff/` with their manifest, among them the abstract and
 timing views of `louver_src` itself, checked against flat timing within 5 ps at every port and corner
 (`make handoff-model-check`), and the partition's SDCs resolved for each mode and corner. The RTL is frozen (see the
-plan's section "RTL freeze"), with one change after the freeze for review case S5.
+plan's section "RTL freeze"), with one change after the freeze for review case S5, and the
+functional change of ECO 1 stands as patches in `eco/` that a copy of the sources takes.
 
 Open, listed in `signoff/pending`: one own test stays in as a listed miss, since no legal reset shows
 the fabric side's re-arm at the ports. The partition's resolved SDCs in the hand-off, one for each
@@ -65,6 +69,12 @@ sign-off run they give 11 of that run's 12 figures exactly. Hold in scan shift m
 corner is 1.13 ps under sign-off's, against the 1 ps that the check allows, because sign-off's
 session picks the functional mode's reference register there (see
 [doc/handoff.rst](doc/handoff.rst), Limitations and open items).
+
+The ECO's testbench run `supersteps_clear` pairs each clearing write with a read at the same timing
+to find the writes that meet a release, which rests on a read and a write of like timing being taken
+in the same core cycle; the interface does not state that, and the own test
+`supersteps_clear_release` confirms it at the register for each pair. A clear in the first cycle
+after a core reset can't be told from no clear at the ports, since the register reads 0 either way.
 
 Known weaknesses: two mutants survive the sign-off testbench, and neither can be shown at the ports
 with a legal input (an operation code that the register never accepts, and a swap of the bin sets
@@ -83,7 +93,8 @@ A release is named by its commit. Its layouts are rebuilt from the committed fil
 | Release | Commit | What changed | Sign-off runs it rests on |
 |---|---|---|---|
 | 1.0 | bac5acd | Both levels signed off in the frozen outline, with the hand-off views | Whole and `--release` runs of both levels on the layouts of commit 26c8719: runs 008 (bank) and 009 (top) |
-| 1.1 | 89c7b0e | Abstract and timing views of `louver_src` with their check against flat timing, the partition's SDC resolved for every mode and corner, corrected flat reports, and the interface's rules that the testbench had taken from the plan | The runs of 1.0, since no file that sign-off reads has changed |
+| 1.1 | 89c7b0e | Abstract and timing views of `louver_src` with their check against flat timing, the partition's SDC resolved for every mode and corner, corrected flat reports, and the interface's rules that the testbench had taken from the plan | The runs of 1.0 (runs 008 and 009, on the layouts of commit 26c8719), since no file that sign-off reads has changed |
+| 1.2 | this commit | Functional ECO 1: a write clears `SUPERSTEPS`. 38 cells added to the released top's routed database, 84 nets rerouted, nothing else moved; the hand-off carries the top after the ECO | Whole and `--release` runs of `signoff/louver_src_eco1.toml` on the ECO's layout (run 010), with the partition's run 008, repeated on the rebuilt partition with the same figures |
 
 Release 1.1 changes no RTL, constraint, testbench or layout script. The input checksums that the
 sign-off command recorded in runs 008 and 009 were compared with the files of the 1.1 commit: every
@@ -97,6 +108,38 @@ In 1.1 the closed items are those of 1.0 and the new hand-off views and checks a
 in `signoff/pending`: the own test `tests-rearm_fabric` (a listed miss) and one of the twelve
 figures of the resolved partition SDCs against sign-off run 008 (`flow-handoff-sdc-signoff`, 1.13 ps
 against the 1 ps allowed, outside CI). Neither is a sign-off check, so no release bar rests on them.
+
+### Release 1.2: functional ECO 1
+
+From release 1.2 a write to `SUPERSTEPS` clears it, and a clearing write that meets a superstep's
+release keeps that release (the interface, section Clearing SUPERSTEPS, and review row E1). The
+change is made as an ECO: `eco/eco1/` holds the RTL patch to `cfg_regs` and the testbench's patch,
+`make eco1-sources` applies them to a copy under `build/eco1/src`, and rtl/ and the testbench stay
+as released. `make eco1-layout` changes a copy of the released top's routed database, and run 010
+records how its cells were derived and placed. The hand-off carries the top after the ECO. The
+figures below come from the ECO's layout as `flow/eco/eco1.tcl` builds it since commit 7839390, on the
+released layouts of commit 98754f9, and from the runs named beside them.
+
+| Target | Goal | Measured | Run |
+|---|---|---|---|
+| Cells added | at most 44, from a plan of 38 | 38 | run 010, sign-off goals |
+| Cells moved or removed | 0 | 0 moved, 0 removed, 0 resized | run 010, sign-off frozen check |
+| Nets rerouted | at most 96, from a plan of 84 | 84 | run 010, sign-off goals |
+| Kept from the released top | pins, pin order, outline, clock tree, placement | all kept | run 010, sign-off frozen check |
+| Core clock | setup and hold met | top +67.0 ps / +12.8 ps (released: +68.0 / +12.8 ps), flat +29.7 / +10.6 ps | run 010, `make flat-timing` |
+| Clock budget | within 1 ps of release 1.1's table | worst difference 0.10 ps over 367 figures, all 42 targets met | `make eco1-clock-budget` |
+| Static IR drop | 2% at the top | VDD 1.96%, VSS 1.85% | run 010 |
+| Hold buffers, SLVT | under 7%, at most 28% | top 3.72%, 2.26% (unchanged) | `make level-shares` |
+| Scan | every chain shifts | 33 top chains, 813 shift cycles, on the ECO's routed netlist | `make eco1-scan` |
+| Four-state reset check | no unknown control output | pass on the patched copy | `make -C tests SOURCES=build/eco1/src xprop` |
+| Equivalence | the ECO's netlist equals the patched RTL | 1,164 points equivalent; sign-off's equiv and rtl checks pass | `make eco1-equiv`, run 010 |
+| Testbench on the patched copy | every run passes | 12 runs, bench 16 of 16 items; mutants pass; the fault where the clear drops the release is caught | run 010 |
+| Released top | still rebuilt as released | DEF, GDS, netlist and parasitics equal to 1.1's manifest | `make released-check` |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** whole, **SIGNOFF PASS** `--release` | run 010 |
+
+In 1.2 the closed items are those of 1.1 and every row above. Open, listed in `signoff/pending`, are
+the two items of 1.1, `tests-rearm_fabric` and `flow-handoff-sdc-signoff`; neither is a sign-off
+check, so no release bar rests on them.
 
 ## Building and testing
 
@@ -122,9 +165,14 @@ each step are listed in [tools/README.rst](tools/README.rst).
 | `make handoff-check` | the hand-off views against the manifest and text views committed in `handoff/` (`make handoff-update` refreshes them) |
 | `make handoff-sdc-check`, `make handoff-sdc-selftest` | the routed partition timed with each resolved SDC and with its own constraints, in one session for each mode and corner, and the check failing on bad inputs |
 | `make handoff-sdc-signoff`, `make handoff-sdc-signoff-selftest` | the resolved partition SDCs timed on the parasitics of the partition's sign-off run, against that run's slack kept in `runs/` (`make bank-slack-excerpt` writes that table again from the run's report), and the check failing on bad inputs (outside CI; `make signoff` runs the check last) |
+| `make eco1-sources`, `make eco1-synth` | the released sources with ECO 1's patches applied, in `build/eco1/src`, and their synthesis by the released script |
+| `make eco1-derive`, `make eco1-derive-selftest` | the registers whose next state ECO 1 changes, from the released `cfg_regs` against the patched one, and the check failing on an unchanged module |
+| `make eco1-layout`, `make eco1-picture` | the ECO on a copy of the released top's final database, with its final report, DEF and GDS in `build/eco1/final/`, and the picture of its cells in `doc/images/` |
+| `make eco1-equiv`, `make eco1-scan`, `make eco1-clock-budget` | the ECO's netlist against the patched RTL, the shift of every chain on its routed netlist, and its clock budget table against release 1.1's within 1 ps (with `make eco1-clock-budget-selftest`) |
+| `make released-check`, `make released-selftest` | the released top rebuilt and compared with the manifest of release 1.1, and the check failing on a changed DEF |
 | `make ci` | everything CI runs, ending with `N passed, N failed` |
-| `make signoff` | both levels rebuilt to GDS, the partition's and then the top's whole sign-off run, and the own checks (outside CI; about 100 minutes on this machine's 15 cores, with the layout steps at 4 threads: 10 for the layouts, 7 for the bank's run, 73 for the top's and 10 for the own checks) |
-| `signoff run signoff/louver_bank.toml` | the partition's sign-off alone; then the same for `louver_src` |
+| `make signoff` | every level rebuilt to GDS, the ECO included, the partition's, the top's and the ECO's whole sign-off runs in that order, and the own checks (outside CI; about three hours on this machine's 15 cores, with the layout steps at 4 threads: 15 for the layouts and the ECO, 7 for the bank's run, about 70 each for the top's and the ECO's and 15 for the own checks) |
+| `signoff run signoff/louver_bank.toml` | the partition's sign-off alone; then the same for `louver_src` and `louver_src_eco1` |
 
 `build/` holds every result and is rebuilt from the committed files. Stages rerun when the content of
 their inputs changes.
