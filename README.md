@@ -156,6 +156,7 @@ each step are listed in [tools/README.rst](tools/README.rst).
 | `make bank-abstract` | the partition's LEF and a Liberty view per corner, for the top |
 | `make bump-sources` | the top's IR-drop feed points under each bump pad, from the routed grid, into `signoff/louver_src.bumps.toml` |
 | `make scan-check` | a shift through every scan chain of both levels |
+| `make bank-quick-power`, `make bank-quick-power-selftest` | the partition's power at the typical corner on the testbench's `workload` run, simulated on the netlist of the database in `QUICK_POWER_DB` (by default the routed one), with the specified SRAM estimates added and a table by instance, in `build/quick_power/STAGE/`; and the check failing on a SAIF whose scope is renamed and on one without cell pins. It is an estimate for comparing layouts, not sign-off's figure |
 | `make flat-timing`, `make clock-budget`, `make level-shares` | flat timing of both levels in both modes at the slow and fast corners, the clock budget table against the partition's constraints, and each level's hold-buffer and SLVT shares |
 | `make flat-paths`, `make clock-analysis` | the worst flat path of each class with its clock arrivals, and the clocks of the apply loop and the partition boundary, kept in `runs/` as *Flat paths* and *Apply loop clocks* |
 | `make -C tests all` | the own tests (latency, apply rate, destination reads, bank empty, four banks, four-state reset, fabric reset release, self-checks) |
