@@ -54,15 +54,18 @@ $(BUILD)/bench/sim: $(RTL) $(BENCH)
 	@mkdir -p $(BUILD)/bench
 	$(VERILATE) $(VFLAGS) --top-module louver_tb $(RTL) $(BENCH) --Mdir $(BUILD)/bench -o sim > $(BUILD)/bench/build.log 2>&1
 
+# The name column takes the longest run name, so runs added by MORE_RUNS keep the columns in line.
+BENCH_NAME_WIDTH := $(shell printf '%s\n' $(RUNS) total | awk '{ if (length > width) width = length } END { print width }')
+
 bench: $(BUILD)/bench/sim
 	@total=0; status=0; for run in $(RUNS); do \
 	  start=$$(date +%s.%N); $< +test=$$run +period_ns=0.8333 > $(BUILD)/bench/$$run.log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); total=$$(echo "$$total + $$seconds" | bc); \
 	  verdict=$$(grep -v '^- ' $(BUILD)/bench/$$run.log | tail -n 1); \
-	  printf '%-14s %6.2f s  %s\n' $$run $$seconds "$$verdict"; \
+	  printf '%-$(BENCH_NAME_WIDTH)s %6.2f s  %s\n' $$run $$seconds "$$verdict"; \
 	  grep -h '^FIGURE' $(BUILD)/bench/$$run.log; \
 	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
-	done; printf 'total          %6.2f s\n' $$total; exit $$status
+	done; printf '%-$(BENCH_NAME_WIDTH)s %6.2f s\n' total $$total; exit $$status
 
 # The same runs from random register and memory contents
 bench_random: $(BUILD)/bench/sim
