@@ -338,37 +338,63 @@ handoff-selftest: handoff
 		sed -i 's/ bytes$$/ byte/' $$committed/manifest.txt)
 	@rm -rf $(HANDOFF_SELFTEST)
 
-# The released top
-# Release 1.1's top is still rebuilt by make as it was released. Its DEF, GDS, netlist and parasitics
-# must give the checksums that 1.1's manifest lists for them.
-.PHONY: released-check released-selftest
-RELEASED := $(BUILD)/released
-RELEASED_MANIFEST := runs/release_1.1_manifest.txt
+# Released tops
+# A release's top is still rebuilt by make as it was released. Its DEF, GDS, netlist and parasitics
+# must give the checksums that the release's manifest lists for them. Each release is rebuilt into a
+# folder of its own, where the flat views are written from its final database as the hand-off wrote
+# them.
+.PHONY: released-check released-selftest release-1.2-check release-1.2-selftest
 RELEASED_VIEWS := louver_src/louver_src.def louver_src/louver_src.gds louver_src/louver_src.v louver_src/louver_src.spef
 
-# $(call released_compare,FOLDER): the folder's views against 1.1's lines for them
-released_compare = grep -E '^louver_src/louver_src\.(def|gds|v|spef) ' $(RELEASED_MANIFEST) > $(1).manifest && \
+# $(call released_compare,FOLDER,MANIFEST): the folder's views against the release's lines for them
+released_compare = grep -E '^louver_src/louver_src\.(def|gds|v|spef) ' $(2) > $(1).manifest && \
 	$(HANDOFF_TOOL) check --manifest $(1).manifest --folder $(1) --committed $(1) --text $(RELEASED_VIEWS)
 
-$(RELEASED)/views/louver_src/louver_src.v: $(TOP_RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory FLAT=$(RELEASED)/flat FLAT_TOP_DB=$(TOP_RESULTS)/6_final.odb \
-		$(RELEASED)/flat/louver_src.v
-	rm -rf $(RELEASED)/views && mkdir -p $(RELEASED)/views/louver_src
-	cp $(TOP)/final/louver_src.def $(TOP)/final/louver_src.gds $(RELEASED)/flat/louver_src.v \
-		$(RELEASED)/flat/louver_src.spef $(RELEASED)/views/louver_src/
-
-released-check: $(RELEASED)/views/louver_src/louver_src.v
-	$(call released_compare,$(RELEASED)/views)
+# $(call released_views,FOLDER,FINAL DATABASE,FINAL FOLDER): the flat views and the layout's copies
+define released_views
+	$(MAKE) --no-print-directory FLAT=$(1)/flat FLAT_TOP_DB=$(2) $(1)/flat/louver_src.v
+	rm -rf $(1)/views && mkdir -p $(1)/views/louver_src
+	cp $(3)/louver_src.def $(3)/louver_src.gds $(1)/flat/louver_src.v $(1)/flat/louver_src.spef $(1)/views/louver_src/
+endef
 
 # A DEF with one byte changed must fail.
-released-selftest: $(RELEASED)/views/louver_src/louver_src.v
-	rm -rf $(RELEASED)/spoiled && cp -r $(RELEASED)/views $(RELEASED)/spoiled
-	at=$$(grep -b -o -m1 '^DIEAREA ( [0-9]' $(RELEASED)/spoiled/louver_src/louver_src.def | cut -d: -f1) && \
-		printf 9 | dd of=$(RELEASED)/spoiled/louver_src/louver_src.def bs=1 seek=$$((at + 10)) conv=notrunc status=none
-	@if $(call released_compare,$(RELEASED)/spoiled) > $(RELEASED)/spoiled.log 2>&1; then \
-		echo "FAIL  released-check passed on a changed DEF"; exit 1; \
-	elif grep -q '^FAIL  louver_src/louver_src.def: differs' $(RELEASED)/spoiled.log; then \
-		echo "pass  released-check: $$(grep -m1 '^FAIL' $(RELEASED)/spoiled.log)"; \
+# $(call released_selftest,FOLDER,MANIFEST,CHECK NAME)
+define released_selftest
+	rm -rf $(1)/spoiled && cp -r $(1)/views $(1)/spoiled
+	at=$$(grep -b -o -m1 '^DIEAREA ( [0-9]' $(1)/spoiled/louver_src/louver_src.def | cut -d: -f1) && \
+		printf 9 | dd of=$(1)/spoiled/louver_src/louver_src.def bs=1 seek=$$((at + 10)) conv=notrunc status=none
+	@if $(call released_compare,$(1)/spoiled,$(2)) > $(1)/spoiled.log 2>&1; then \
+		echo "FAIL  $(3) passed on a changed DEF"; exit 1; \
+	elif grep -q '^FAIL  louver_src/louver_src.def: differs' $(1)/spoiled.log; then \
+		echo "pass  $(3): $$(grep -m1 '^FAIL' $(1)/spoiled.log)"; \
 	else \
-		tail -n 3 $(RELEASED)/spoiled.log; echo "FAIL  released-check failed, but not on the DEF"; exit 1; \
+		tail -n 3 $(1)/spoiled.log; echo "FAIL  $(3) failed, but not on the DEF"; exit 1; \
 	fi
+endef
+
+# Release 1.1, the released top
+RELEASED := $(BUILD)/released
+RELEASED_MANIFEST := runs/release_1.1_manifest.txt
+
+$(RELEASED)/views/louver_src/louver_src.v: $(TOP_RESULTS)/6_final.odb
+	$(call released_views,$(RELEASED),$(TOP_RESULTS)/6_final.odb,$(TOP)/final)
+
+released-check: $(RELEASED)/views/louver_src/louver_src.v
+	$(call released_compare,$(RELEASED)/views,$(RELEASED_MANIFEST))
+
+released-selftest: $(RELEASED)/views/louver_src/louver_src.v
+	$(call released_selftest,$(RELEASED),$(RELEASED_MANIFEST),released-check)
+
+# Release 1.2, the top after ECO 1
+RELEASE_1_2 := $(BUILD)/release_1.2
+RELEASE_1_2_MANIFEST := runs/release_1.2_manifest.txt
+
+$(RELEASE_1_2)/views/louver_src/louver_src.v: $(ECO1_RESULTS)/6_final.odb $(ECO1_FINAL)/louver_src.def \
+		$(ECO1_FINAL)/louver_src.gds
+	$(call released_views,$(RELEASE_1_2),$(ECO1_RESULTS)/6_final.odb,$(ECO1_FINAL))
+
+release-1.2-check: $(RELEASE_1_2)/views/louver_src/louver_src.v
+	$(call released_compare,$(RELEASE_1_2)/views,$(RELEASE_1_2_MANIFEST))
+
+release-1.2-selftest: $(RELEASE_1_2)/views/louver_src/louver_src.v
+	$(call released_selftest,$(RELEASE_1_2),$(RELEASE_1_2_MANIFEST),release-1.2-check)
