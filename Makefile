@@ -125,7 +125,8 @@ bank-place: $(BANK_RESULTS)/3_place.odb $(BANK)/place.rpt $(BANK)/placed.def
 
 # Bank abstract for the top
 # Each corner's timing view comes from a session of its own with no port drivers in the SDC. The flow
-# reads the slow and fast views, and sign-off also the typical one.
+# reads the slow and fast views, and sign-off also the typical one. The views follow the content of
+# the database that they are written from.
 BANK_ABSTRACT_STAGE ?= 6_final
 BANK_LEF := $(BANK)/abstract/louver_bank.lef
 BANK_LIB_SLOW := $(BANK)/abstract/louver_bank_slow.lib
@@ -134,8 +135,8 @@ BANK_LIB_TYPICAL := $(BANK)/abstract/louver_bank_typical.lib
 STD_LIBS_FAST = $(subst _SS_,_FF_,$(STD_LIBS_SLOW))
 STD_LIBS_TYPICAL = $(subst _SS_,_TT_,$(STD_LIBS_SLOW))
 
-$(BANK)/abstract.sha256: $(BANK)/place.sha256 FORCE
-	$(call digest,$(BANK)/place.sha256 $(BANK_SDC) flow/louver_bank/abstract.tcl,$(BANK_ABSTRACT_STAGE))
+$(BANK)/abstract.sha256: $(BANK_RESULTS)/$(BANK_ABSTRACT_STAGE).odb FORCE
+	$(call digest,$(BANK_RESULTS)/$(BANK_ABSTRACT_STAGE).odb $(BANK_SDC) flow/louver_bank/abstract.tcl,$(BANK_ABSTRACT_STAGE))
 
 # $(call bank_view,CELL LIBERTY FILES,VIEW,LOG NAME,MORE SETTINGS)
 bank_view = FLOW_HOME=$(FLOW_HOME) STAGE_DB=$(BANK_RESULTS)/$(BANK_ABSTRACT_STAGE).odb \
@@ -143,8 +144,7 @@ bank_view = FLOW_HOME=$(FLOW_HOME) STAGE_DB=$(BANK_RESULTS)/$(BANK_ABSTRACT_STAG
 	$(PNR_RUN) flow/louver_bank/abstract.tcl > $(BANK)/abstract/$(3).log 2>&1 \
 	|| (tail -20 $(BANK)/abstract/$(3).log; false)
 
-$(BANK_LIB_SLOW) $(BANK_LIB_FAST) $(BANK_LIB_TYPICAL) $(BANK_LEF) &: $(BANK)/abstract.sha256 \
-		$(BANK_RESULTS)/$(BANK_ABSTRACT_STAGE).odb
+$(BANK_LIB_SLOW) $(BANK_LIB_FAST) $(BANK_LIB_TYPICAL) $(BANK_LEF) &: $(BANK)/abstract.sha256
 	mkdir -p $(BANK)/abstract
 	$(call bank_view,$(STD_LIBS_SLOW),$(BANK_LIB_SLOW),slow,VIEW_LEF=$(BANK_LEF))
 	$(call bank_view,$(STD_LIBS_FAST),$(BANK_LIB_FAST),fast)

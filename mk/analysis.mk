@@ -37,7 +37,11 @@ flat_analysis = FLAT_LEFS='$(ANALYSIS_LEFS)' CORNER_LIBS='$(ANALYSIS_LIBS_$(2))'
 FLAT_PATH_RUNS := func_slow func_fast shift_slow shift_fast
 FLAT_PATH_SCRIPTS := flow/flat/flat_paths.tcl flow/flat/flat_load.tcl flow/flat/path_clocks.tcl
 
-$(ANALYSIS)/paths_%.rpt: $(ANALYSIS_VIEWS) $(SRC_SDC) $(FLAT_PATH_SCRIPTS)
+# Each group of sessions follows the content of what it reads.
+$(ANALYSIS)/paths.sha256: $(ANALYSIS_VIEWS) FORCE
+	$(call digest,$(ANALYSIS_VIEWS) $(SRC_SDC) $(FLAT_PATH_SCRIPTS),flat paths)
+
+$(ANALYSIS)/paths_%.rpt: $(ANALYSIS)/paths.sha256
 	rm -f $(ANALYSIS)/paths_$*.sum
 	$(call flat_analysis,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),flow/flat/flat_paths.tcl, \
 		FLAT_PATHS_SUMMARY=$(ANALYSIS)/paths_$*.sum,$(ANALYSIS)/paths_$*)
@@ -62,8 +66,17 @@ CLOCK_ANALYSIS_RUNS := partition_slow partition_fast flat_slow flat_fast
 clock_settings = ANALYSIS_SCOPE=$(1) BIN_SRAM=$(BIN_SRAM) DEST_SRAM=$(DEST_SRAM) \
 	CLOCK_SUMMARY=$(ANALYSIS)/clocks_$(1)_$(2).sum CLOCK_SINKS=$(ANALYSIS)/clocks_$(1)_$(2).sinks
 
+$(ANALYSIS)/clocks_partition.sha256: $(ANALYSIS_BANK_DB) FORCE
+	$(call digest,$(ANALYSIS_BANK_DB) $(BANK_SDC) $(CLOCK_ANALYSIS_SCRIPTS),$(BIN_SRAM) $(DEST_SRAM))
+
+$(ANALYSIS)/clocks_flat.sha256: $(ANALYSIS_VIEWS) FORCE
+	$(call digest,$(ANALYSIS_VIEWS) $(SRC_SDC) $(CLOCK_ANALYSIS_SCRIPTS),$(BIN_SRAM) $(DEST_SRAM))
+
+$(ANALYSIS)/partition_places.sha256: $(ANALYSIS_TOP_DB) FORCE
+	$(call digest,$(ANALYSIS_TOP_DB) flow/flat/partition_places.tcl,partition places)
+
 # The partition alone, extracted in its session as its own clock report does
-$(ANALYSIS)/clocks_partition_%.rpt: $(ANALYSIS_BANK_DB) $(BANK_SDC) $(CLOCK_ANALYSIS_SCRIPTS)
+$(ANALYSIS)/clocks_partition_%.rpt: $(ANALYSIS)/clocks_partition.sha256
 	@mkdir -p $(ANALYSIS)
 	rm -f $(ANALYSIS)/clocks_partition_$*.sum
 	FLOW_HOME=$(FLOW_HOME) STAGE_DB=$(ANALYSIS_BANK_DB) CORNER_LIBS='$(ANALYSIS_LIBS_$*)' \
@@ -73,14 +86,14 @@ $(ANALYSIS)/clocks_partition_%.rpt: $(ANALYSIS_BANK_DB) $(BANK_SDC) $(CLOCK_ANAL
 		|| { tail -20 $(ANALYSIS)/clocks_partition_$*.log; false; }
 	mv $(ANALYSIS)/clocks_partition_$*.log $@
 
-$(ANALYSIS)/clocks_flat_%.rpt: $(ANALYSIS_VIEWS) $(SRC_SDC) $(CLOCK_ANALYSIS_SCRIPTS)
+$(ANALYSIS)/clocks_flat_%.rpt: $(ANALYSIS)/clocks_flat.sha256
 	rm -f $(ANALYSIS)/clocks_flat_$*.sum
 	$(call flat_analysis,func,$*,flow/flat/clock_analysis.tcl,$(call clock_settings,flat,$*),$(ANALYSIS)/clocks_flat_$*)
 	mv $(ANALYSIS)/clocks_flat_$*.log $@
 
-$(ANALYSIS)/partition_places.txt: $(ANALYSIS_TOP_DB) flow/flat/partition_places.tcl
+$(ANALYSIS)/partition_places.txt: $(ANALYSIS)/partition_places.sha256
 	@mkdir -p $(ANALYSIS)
-	STAGE_DB=$< PARTITION_PLACES=$@ $(PNR_RUN) flow/flat/partition_places.tcl > $(ANALYSIS)/partition_places.log 2>&1 \
+	STAGE_DB=$(ANALYSIS_TOP_DB) PARTITION_PLACES=$@ $(PNR_RUN) flow/flat/partition_places.tcl > $(ANALYSIS)/partition_places.log 2>&1 \
 		|| { tail -20 $(ANALYSIS)/partition_places.log; rm -f $@; false; }
 
 # $(call clock_analysis_table,SUMMARY FILES,PLACES,TABLE)

@@ -22,7 +22,9 @@ define clock_report
 endef
 
 # Each stage's digest follows the one before it and adds the hooks of its own that the floorplan's
-# digest leaves out. Reports follow their scripts by date.
+# digest leaves out. Reports of the layout stages follow their scripts by date, while the final
+# layout's copies and clock reports, which the top, the hand-off and the clock budget read, follow
+# their inputs' content.
 
 # Clock tree and timing repair
 $(BANK)/cts.sha256: $(BANK)/place.sha256 FORCE
@@ -71,13 +73,14 @@ $(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.def $(BANK_RESULTS)/6_final.
 		$(BANK_RESULTS)/5_route.odb
 	$(BANK_FLOW) do-finish do-gds
 
-$(BANK_FINAL)/louver_bank.def: $(BANK_RESULTS)/6_final.def
-	mkdir -p $(@D)
-	cp $< $@
+BANK_FINAL_DIGESTS := $(BANK)/final_def.sha256 $(BANK)/final_gds.sha256
 
-$(BANK_FINAL)/louver_bank.gds: $(BANK_RESULTS)/6_final.gds
+$(BANK_FINAL_DIGESTS): $(BANK)/final_%.sha256: $(BANK_RESULTS)/6_final.% FORCE
+	$(call digest,$(BANK_RESULTS)/6_final.$*,copy)
+
+$(BANK_FINAL)/louver_bank.def $(BANK_FINAL)/louver_bank.gds: $(BANK_FINAL)/louver_bank.%: $(BANK)/final_%.sha256
 	mkdir -p $(@D)
-	cp $< $@
+	cp $(BANK_RESULTS)/6_final.$* $@
 
 $(BANK_FINAL)/setup.rpt: $(BANK_RESULTS)/6_final.odb flow/common/stage_report.tcl
 	mkdir -p $(@D)
@@ -87,9 +90,12 @@ $(BANK_FINAL)/hold.rpt: $(BANK_RESULTS)/6_final.odb flow/common/stage_report.tcl
 	mkdir -p $(@D)
 	STAGE_TREE=1 STAGE_EXTRACT=1 $(call stage_report,$<,$(BANK_SDC),$(BANK_LIBS_fast))
 
-$(BANK_FINAL)/clock_%.rpt: $(BANK_RESULTS)/6_final.odb flow/common/clock_report.tcl
+$(BANK)/final_clock.sha256: $(BANK_RESULTS)/6_final.odb FORCE
+	$(call digest,$(BANK_RESULTS)/6_final.odb $(BANK_SDC) flow/common/clock_report.tcl,clock report)
+
+$(BANK_FINAL)/clock_%.rpt: $(BANK)/final_clock.sha256
 	mkdir -p $(@D)
-	$(call clock_report,$<,$*,1)
+	$(call clock_report,$(BANK_RESULTS)/6_final.odb,$*,1)
 
 bank-final: $(BANK_FINAL)/louver_bank.def $(BANK_FINAL)/louver_bank.gds $(BANK_FINAL)/setup.rpt \
 	$(BANK_FINAL)/hold.rpt $(BANK_FINAL)/clock_slow.rpt $(BANK_FINAL)/clock_fast.rpt \

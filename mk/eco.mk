@@ -48,10 +48,10 @@ eco1-synth: $(ECO1_NETLIST)
 ECO1_REPORTS := $(ECO1_WORK)/reports/asap7/louver_src/base
 ECO1_FLOW = $(TOP_BACKEND_FLOW) WORK_HOME=$(ECO1_WORK)
 
-$(ECO1)/layout.sha256: $(TOP)/final.sha256 FORCE
-	$(call digest,$(TOP)/final.sha256 flow/eco/eco1.tcl flow/louver_src/global_route.tcl,eco1 layout)
+$(ECO1)/layout.sha256: $(TOP)/final.sha256 $(TOP_RESULTS)/6_final.odb FORCE
+	$(call digest,$(TOP)/final.sha256 $(TOP_RESULTS)/6_final.odb flow/eco/eco1.tcl flow/louver_src/global_route.tcl,eco1 layout)
 
-$(ECO1_RESULTS)/6_1_fill.odb: $(ECO1)/layout.sha256 $(TOP_RESULTS)/6_final.odb
+$(ECO1_RESULTS)/6_1_fill.odb: $(ECO1)/layout.sha256
 	mkdir -p $(@D) $(ECO1_REPORTS)
 	FLOW_HOME=$(FLOW_HOME) LOUVER_FLOW_DIR=$(ROOT)/flow/louver_src ECO_START_DB=$(TOP_RESULTS)/6_final.odb \
 		ECO_RESULT_DB=$@.new ECO_REPORTS=$(ECO1_REPORTS) \
@@ -63,13 +63,14 @@ $(ECO1_RESULTS)/6_1_fill.odb: $(ECO1)/layout.sha256 $(TOP_RESULTS)/6_final.odb
 $(ECO1_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_final.def $(ECO1_RESULTS)/6_final.gds &: $(ECO1_RESULTS)/6_1_fill.odb
 	$(ECO1_FLOW) do-6_report do-gds
 
-$(ECO1_FINAL)/louver_src.def: $(ECO1_RESULTS)/6_final.def
-	mkdir -p $(@D)
-	cp $< $@
+ECO1_FINAL_DIGESTS := $(ECO1)/final_def.sha256 $(ECO1)/final_gds.sha256
 
-$(ECO1_FINAL)/louver_src.gds: $(ECO1_RESULTS)/6_final.gds
+$(ECO1_FINAL_DIGESTS): $(ECO1)/final_%.sha256: $(ECO1_RESULTS)/6_final.% FORCE
+	$(call digest,$(ECO1_RESULTS)/6_final.$*,copy)
+
+$(ECO1_FINAL)/louver_src.def $(ECO1_FINAL)/louver_src.gds: $(ECO1_FINAL)/louver_src.%: $(ECO1)/final_%.sha256
 	mkdir -p $(@D)
-	cp $< $@
+	cp $(ECO1_RESULTS)/6_final.$* $@
 
 $(ECO1_FINAL)/setup.rpt: $(ECO1_RESULTS)/6_final.odb
 	mkdir -p $(@D)

@@ -28,19 +28,27 @@ define flat_views
 		$(PNR_RUN) flow/flat/level_views.tcl > $(FLAT)/$(2)_views.log 2>&1 || (tail -20 $(FLAT)/$(2)_views.log; false)
 endef
 
-$(FLAT)/louver_bank.v $(FLAT)/louver_bank.spef &: $(FLAT_BANK_DB) flow/flat/level_views.tcl
-	$(call flat_views,$<,louver_bank)
+# Each database is digested with its name, so the views follow another layout's database too, even
+# one older than the views already written. The top's digest also serves the hand-off's views of it.
+FLAT_BANK_DIGEST := $(FLAT)/louver_bank_db.sha256
+FLAT_TOP_DIGEST := $(FLAT)/louver_src_db.sha256
 
-# The top's views follow the database that they are written from by its name too, since another
-# top's database can be older than views already written.
-FLAT_TOP_SOURCE := $(FLAT)/louver_src.source
-$(FLAT_TOP_SOURCE): FORCE
-	@mkdir -p $(@D)
-	@echo '$(patsubst $(BUILD)/%,build/%,$(FLAT_TOP_DB))' > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+$(FLAT_BANK_DIGEST): $(FLAT_BANK_DB) FORCE
+	$(call digest,$(FLAT_BANK_DB),database)
 
-$(FLAT)/louver_src.v $(FLAT)/louver_src.spef &: $(FLAT_TOP_DB) $(FLAT_TOP_SOURCE) flow/flat/level_views.tcl
-	$(call flat_views,$<,louver_src)
+$(FLAT_TOP_DIGEST): $(FLAT_TOP_DB) FORCE
+	$(call digest,$(FLAT_TOP_DB),database)
+
+$(FLAT)/%_views.sha256: $(FLAT)/%_db.sha256 FORCE
+	$(call digest,$(FLAT)/$*_db.sha256 flow/flat/level_views.tcl,views)
+
+.SECONDARY: $(FLAT)/louver_bank_views.sha256 $(FLAT)/louver_src_views.sha256
+
+$(FLAT)/louver_bank.v $(FLAT)/louver_bank.spef &: $(FLAT)/louver_bank_views.sha256
+	$(call flat_views,$(FLAT_BANK_DB),louver_bank)
+
+$(FLAT)/louver_src.v $(FLAT)/louver_src.spef &: $(FLAT)/louver_src_views.sha256
+	$(call flat_views,$(FLAT_TOP_DB),louver_src)
 
 FLAT_VIEWS := $(foreach level,louver_bank louver_src,$(FLAT)/$(level).v $(FLAT)/$(level).spef)
 
@@ -57,7 +65,11 @@ flat_session = mkdir -p $(dir $(6)) && rm -f $(6).sum $(6).clocks && \
 	$(PNR_RUN) flow/flat/flat_timing.tcl > $(6).log 2>&1 || { tail -20 $(6).log; false; }; } && \
 	mv $(6).log $(6).rpt
 
-$(FLAT)/timing_%.rpt: $(FLAT_VIEWS) $(SRC_SDC) flow/flat/flat_timing.tcl flow/flat/path_clocks.tcl
+# Every session reads the same files, so one digest serves them all.
+$(FLAT)/timing.sha256: $(FLAT_VIEWS) FORCE
+	$(call digest,$(FLAT_VIEWS) $(SRC_SDC) flow/flat/flat_timing.tcl flow/flat/path_clocks.tcl,flat timing)
+
+$(FLAT)/timing_%.rpt: $(FLAT)/timing.sha256
 	$(call flat_session,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(FLAT)/louver_bank.spef,$(FLAT)/louver_src.v,$(ROOT)/$(SRC_SDC),$(FLAT)/timing_$*)
 
 FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))

@@ -14,11 +14,18 @@ define scan_netlist
 	STAGE_DB=$(1) STAGE_NETLIST=$@ $(PNR_RUN) tests/scan/write_netlist.tcl > $@.log 2>&1 || (tail -20 $@.log; false)
 endef
 
-$(SCAN)/louver_bank.v: $(BANK_RESULTS)/3_place.odb
-	$(call scan_netlist,$<)
+# The bank's netlist serves the top's check and the ECO's too, so each follows its database's content.
+$(SCAN)/louver_bank.sha256: $(BANK_RESULTS)/3_place.odb FORCE
+	$(call digest,$(BANK_RESULTS)/3_place.odb tests/scan/write_netlist.tcl,scan netlist)
 
-$(SCAN)/louver_src.v: $(TOP_RESULTS)/3_place.odb
-	$(call scan_netlist,$<)
+$(SCAN)/louver_src.sha256: $(TOP_RESULTS)/3_place.odb FORCE
+	$(call digest,$(TOP_RESULTS)/3_place.odb tests/scan/write_netlist.tcl,scan netlist)
+
+$(SCAN)/louver_bank.v: $(SCAN)/louver_bank.sha256
+	$(call scan_netlist,$(BANK_RESULTS)/3_place.odb)
+
+$(SCAN)/louver_src.v: $(SCAN)/louver_src.sha256
+	$(call scan_netlist,$(TOP_RESULTS)/3_place.odb)
 
 scan-check-bank: $(SCAN)/louver_bank.v
 	$(SCAN_CHECK) --top louver_bank --netlist $< --chains 4 --clocks core_clk --work $(SCAN)/bank

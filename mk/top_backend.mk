@@ -9,8 +9,7 @@ TOP_IMAGE := $(ROOT)/doc/images/louver_src.png
 TOP_BANK_GDS := $(BANK)/final/louver_bank.gds
 TOP_ROUTER_SETTINGS := $(TOOLS_DIR)/router_settings.tcl
 
-# The GDS merge takes the bank's routed layout once there is one, and leaves the bank's abstract
-# as an empty cell until then.
+# The GDS merge takes the bank's routed layout, which the final stage waits for.
 TOP_BACKEND_FLOW = $(TOP_FLOW) LOUVER_ROUTER_SETTINGS=$(TOP_ROUTER_SETTINGS) BANK_GDS=$(TOP_BANK_GDS)
 
 TOP_LIBS_slow = $(STD_LIBS_SLOW) $(MEMORY_LIBS) $(BANK_LIB_SLOW)
@@ -77,20 +76,23 @@ $(TOP)/route.rpt: $(TOP_RESULTS)/5_route.odb
 top-route: $(TOP_RESULTS)/5_route.odb $(TOP)/route.rpt
 
 # Final database, DEF and GDS, at the paths that sign-off reads
-$(TOP)/final.sha256: $(TOP)/route.sha256 FORCE
-	$(call digest,$(TOP)/route.sha256 $(wildcard $(TOP_BANK_GDS)),final)
+# The bank's GDS is built first, because the merge leaves the partitions as empty cells when it finds
+# none, and the top's GDS would then stand until the next call.
+$(TOP)/final.sha256: $(TOP)/route.sha256 $(TOP_BANK_GDS) FORCE
+	$(call digest,$(TOP)/route.sha256 $(TOP_BANK_GDS),final)
 
 $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds &: $(TOP)/final.sha256 \
 		$(TOP_RESULTS)/5_route.odb
 	$(TOP_BACKEND_FLOW) do-finish do-gds
 
-$(TOP_FINAL)/louver_src.def: $(TOP_RESULTS)/6_final.def
-	mkdir -p $(@D)
-	cp $< $@
+TOP_FINAL_DIGESTS := $(TOP)/final_def.sha256 $(TOP)/final_gds.sha256
 
-$(TOP_FINAL)/louver_src.gds: $(TOP_RESULTS)/6_final.gds
+$(TOP_FINAL_DIGESTS): $(TOP)/final_%.sha256: $(TOP_RESULTS)/6_final.% FORCE
+	$(call digest,$(TOP_RESULTS)/6_final.$*,copy)
+
+$(TOP_FINAL)/louver_src.def $(TOP_FINAL)/louver_src.gds: $(TOP_FINAL)/louver_src.%: $(TOP)/final_%.sha256
 	mkdir -p $(@D)
-	cp $< $@
+	cp $(TOP_RESULTS)/6_final.$* $@
 
 $(TOP_FINAL)/setup.rpt: $(TOP_RESULTS)/6_final.odb
 	mkdir -p $(@D)
