@@ -62,3 +62,83 @@ $(BANK_POWER_VIEWS) &: $(BANK_POWER_NETLIST) FORCE
 endif
 
 bank-power: $(BANK_POWER_VIEWS)
+
+# Power recovery on the released partition
+# The released partition's routed database takes smaller SRAM clock buffers
+# (flow/power/recovery.tcl). The flow's final report and GDS merge then run on the
+# result as on the released partition.
+RECOVERED := $(BUILD)/louver_bank_recovered
+RECOVERED_RESULTS := $(RECOVERED)/orfs/results/asap7/louver_bank/base
+RECOVERED_REPORTS := $(RECOVERED)/orfs/reports/asap7/louver_bank/base
+RECOVERED_FINAL := $(RECOVERED)/final
+RECOVERY_STEPS ?= clock
+RECOVERY_SETTINGS := RECOVERY_SRAM_CLOCK_BUFFER=BUFx6f_ASAP7_75t_L
+RECOVERED_VIEWS := $(RECOVERED_FINAL)/louver_bank.def $(RECOVERED_FINAL)/louver_bank.gds \
+	$(RECOVERED)/abstract/louver_bank.lef \
+	$(foreach corner,slow fast typical,$(RECOVERED)/abstract/louver_bank_$(corner).lib)
+
+$(RECOVERED)/recovery.sha256: $(BANK)/final.sha256 FORCE
+	$(call digest,$(BANK)/final.sha256 flow/power/recovery.tcl $(BANK_SDC),$(RECOVERY_STEPS) $(RECOVERY_SETTINGS))
+
+$(RECOVERED_RESULTS)/6_1_fill.odb: $(RECOVERED)/recovery.sha256 $(BANK_RESULTS)/6_final.odb
+	rm -rf $(RECOVERED)/orfs
+	mkdir -p $(@D) $(RECOVERED_REPORTS)
+	FLOW_HOME=$(FLOW_HOME) SLOW_LIBS='$(BANK_LIBS_slow)' FAST_LIBS='$(BANK_LIBS_fast)' \
+		DESIGN_SDC=$(ROOT)/$(BANK_SDC) RECOVERY_START_DB=$(BANK_RESULTS)/6_final.odb \
+		RECOVERY_RESULT_DB=$@.new RECOVERY_REPORTS=$(RECOVERED_REPORTS) RECOVERY_STEPS='$(RECOVERY_STEPS)' \
+		$(RECOVERY_SETTINGS) $(PNR_RUN) flow/power/recovery.tcl > $(RECOVERED)/recovery.log 2>&1 \
+		|| (tail -30 $(RECOVERED)/recovery.log; false)
+	grep -E '^recovery:' $(RECOVERED)/recovery.log
+	cp $(BANK_RESULTS)/6_final.sdc $(RECOVERED_RESULTS)/6_1_fill.sdc
+	mv $@.new $@
+
+$(RECOVERED_RESULTS)/6_final.odb $(RECOVERED_RESULTS)/6_final.def $(RECOVERED_RESULTS)/6_final.gds &: \
+		$(RECOVERED_RESULTS)/6_1_fill.odb
+	$(BANK_FLOW) WORK_HOME=$(RECOVERED)/orfs do-6_report do-gds
+
+$(RECOVERED_FINAL)/louver_bank.def: $(RECOVERED_RESULTS)/6_final.def
+	mkdir -p $(@D)
+	cp $< $@
+
+$(RECOVERED_FINAL)/louver_bank.gds: $(RECOVERED_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+# Its abstract, one corner a session, as for the released partition
+recovered_view = FLOW_HOME=$(FLOW_HOME) STAGE_DB=$(RECOVERED_RESULTS)/6_final.odb \
+	DESIGN_SDC=$(ROOT)/$(BANK_SDC) PORT_DRIVER= CORNER_LIBS='$(1) $(MEMORY_LIBS)' VIEW_LIB=$(2) $(4) \
+	$(PNR_RUN) flow/louver_bank/abstract.tcl > $(RECOVERED)/abstract/$(3).log 2>&1 \
+	|| (tail -20 $(RECOVERED)/abstract/$(3).log; false)
+
+$(filter $(RECOVERED)/abstract/%,$(RECOVERED_VIEWS)) &: $(RECOVERED_RESULTS)/6_final.odb flow/louver_bank/abstract.tcl
+	mkdir -p $(RECOVERED)/abstract
+	$(call recovered_view,$(STD_LIBS_SLOW),$(RECOVERED)/abstract/louver_bank_slow.lib,slow, \
+		VIEW_LEF=$(RECOVERED)/abstract/louver_bank.lef)
+	$(call recovered_view,$(STD_LIBS_FAST),$(RECOVERED)/abstract/louver_bank_fast.lib,fast)
+	$(call recovered_view,$(STD_LIBS_TYPICAL),$(RECOVERED)/abstract/louver_bank_typical.lib,typical)
+
+.PHONY: bank-recovered
+bank-recovered: $(RECOVERED_VIEWS)
+
+# The top's GDS with the partition of release 1.3
+# Both the released top and the top after ECO 1 keep their routed layouts; only the merge takes the
+# new partition's GDS in place of the released one.
+MERGED := $(BUILD)/merged
+
+# $(call top_merge,NAME,RESULTS FOLDER)
+define top_merge
+$(MERGED)/$(1).sha256: FORCE
+	$$(call digest,$(2)/6_final.def $(RECOVERED_FINAL)/louver_bank.gds,merge)
+
+$(MERGED)/$(1)/louver_src.gds: $(MERGED)/$(1).sha256 $(2)/6_final.def $(RECOVERED_FINAL)/louver_bank.gds
+	rm -rf $(MERGED)/$(1)/orfs
+	mkdir -p $(MERGED)/$(1)/orfs/results/asap7/louver_src/base $(MERGED)/$(1)/orfs/logs/asap7/louver_src/base \
+		$(MERGED)/$(1)/orfs/reports/asap7/louver_src/base
+	cp $(2)/6_final.def $(MERGED)/$(1)/orfs/results/asap7/louver_src/base/
+	$$(TOP_BACKEND_FLOW) WORK_HOME=$(MERGED)/$(1)/orfs BANK_GDS=$(RECOVERED_FINAL)/louver_bank.gds do-gds
+	cp $(MERGED)/$(1)/orfs/results/asap7/louver_src/base/6_final.gds $$@
+endef
+$(eval $(call top_merge,top,$(TOP_RESULTS)))
+$(eval $(call top_merge,eco1,$(ECO1_RESULTS)))
+
+top-merges: $(MERGED)/top/louver_src.gds $(MERGED)/eco1/louver_src.gds
