@@ -64,15 +64,15 @@ endif
 bank-power: $(BANK_POWER_VIEWS)
 
 # Power recovery on the released partition
-# The released partition's routed database takes smaller SRAM clock buffers
-# (flow/power/recovery.tcl). The flow's final report and GDS merge then run on the
+# The released partition's routed database takes smaller SRAM clock buffers and sizes recovered
+# where slack allows (flow/power/recovery.tcl). The flow's final report and GDS merge then run on the
 # result as on the released partition.
 RECOVERED := $(BUILD)/louver_bank_recovered
 RECOVERED_RESULTS := $(RECOVERED)/orfs/results/asap7/louver_bank/base
 RECOVERED_REPORTS := $(RECOVERED)/orfs/reports/asap7/louver_bank/base
 RECOVERED_FINAL := $(RECOVERED)/final
-RECOVERY_STEPS ?= clock
-RECOVERY_SETTINGS := RECOVERY_SRAM_CLOCK_BUFFER=BUFx6f_ASAP7_75t_L
+RECOVERY_STEPS ?= clock sizes
+RECOVERY_SETTINGS := RECOVERY_SRAM_CLOCK_BUFFER=BUFx6f_ASAP7_75t_L RECOVERY_SETUP_MARGIN=20
 RECOVERED_VIEWS := $(RECOVERED_FINAL)/louver_bank.def $(RECOVERED_FINAL)/louver_bank.gds \
 	$(RECOVERED)/abstract/louver_bank.lef \
 	$(foreach corner,slow fast typical,$(RECOVERED)/abstract/louver_bank_$(corner).lib)

@@ -57,6 +57,61 @@ if {"clock" in $steps} {
     puts "recovery: $swapped SRAM clock buffers now [$smaller getName]"
 }
 
+# Sizes and thresholds where slack allows
+# Each logic cell tries its smaller and higher-threshold twins, smallest first, and keeps the first
+# that leaves setup above the margin, and hold, slew and capacitance no worse than at the start. New
+# slews keep 60 ps under the limit, since the nets are routed again afterwards. Clock, hold and port
+# cells, flops and gates stay as they are.
+proc threshold_rank {name} {
+    if {[string match *_ASAP7_75t_R $name]} { return 0 }
+    if {[string match *_ASAP7_75t_L $name]} { return 1 }
+    return 2
+}
+if {"sizes" in $steps} {
+    sta::make_equiv_cells
+    set setup_floor $::env(RECOVERY_SETUP_MARGIN)
+    set hold_floor [sta::worst_slack -min]
+    set slew_floor [sta::max_slew_violation_count]
+    set slew_margin [expr {min([sta::max_slew_check_slack], 60.0)}]
+    set capacitance_floor [sta::max_capacitance_violation_count]
+    set tried 0
+    set kept 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [$inst getMaster]
+        set master_name [$master getName]
+        if {[$inst isDoNotTouch] || [$master isBlock] || [$inst getPlacementStatus] eq "LOCKED"} continue
+        if {![regexp {^(AND|OR|NAND|NOR|AO|OA|AOI|OAI|XOR|XNOR|INV|BUF|MAJ|FA|HA|NOR|A2O|O2A)} $master_name]} continue
+        if {[regexp {^(hold|clkbuf|clkload|input|output|.*_clock_buffer)} $name]} continue
+        set cell [get_lib_cells -quiet */$master_name]
+        if {$cell eq ""} continue
+        set width [$master getWidth]
+        set rank [threshold_rank $master_name]
+        set options {}
+        foreach twin [sta::find_equiv_cells [lindex $cell 0]] {
+            set twin_name [get_name $twin]
+            set twin_master [[ord::get_db] findMaster $twin_name]
+            if {$twin_master eq "NULL" || $twin_name eq $master_name} continue
+            if {[$twin_master getWidth] > $width || [threshold_rank $twin_name] > $rank} continue
+            if {[$twin_master getWidth] == $width && [threshold_rank $twin_name] == $rank} continue
+            lappend options [list [$twin_master getWidth] [threshold_rank $twin_name] $twin_master]
+        }
+        foreach option [lsort -integer -index 0 [lsort -integer -index 1 $options]] {
+            incr tried
+            $inst swapMaster [lindex $option 2]
+            if {[sta::worst_slack -max] >= $setup_floor && [sta::worst_slack -min] >= $hold_floor
+                    && [sta::max_slew_violation_count] <= $slew_floor
+                    && [sta::max_slew_check_slack] >= $slew_margin
+                    && [sta::max_capacitance_violation_count] <= $capacitance_floor} {
+                incr kept
+                break
+            }
+            $inst swapMaster $master
+        }
+    }
+    puts "recovery: $tried swaps tried, $kept cells smaller or on a higher threshold"
+}
+
 # Changed cells
 set after [masters]
 set changed {}
