@@ -60,8 +60,8 @@ if {"clock" in $steps} {
 # Sizes and thresholds where slack allows
 # Each logic cell tries its smaller and higher-threshold twins, smallest first, and keeps the first
 # that leaves setup above the margin, and hold, slew and capacitance no worse than at the start. New
-# slews keep 60 ps under the limit, since the nets are routed again afterwards. Clock, hold and port
-# cells, flops and gates stay as they are.
+# slews keep 60 ps under the limit, since the nets are routed again afterwards. Clock, hold, port and
+# scan enable cells, flops and gates stay as they are.
 proc threshold_rank {name} {
     if {[string match *_ASAP7_75t_R $name]} { return 0 }
     if {[string match *_ASAP7_75t_L $name]} { return 1 }
@@ -76,11 +76,26 @@ if {"sizes" in $steps} {
     set capacitance_floor [sta::max_capacitance_violation_count]
     set tried 0
     set kept 0
+
+    # The scan enable's buffers are held by case analysis here, so this session sees no slew on them.
+    set scan_tree {}
+    set nets [list [[$block findBTerm scan_en] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]] && $inst ni $scan_tree} {
+                lappend scan_tree $inst
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    puts "recovery: [llength $scan_tree] scan enable buffers kept"
     foreach inst [$block getInsts] {
         set name [$inst getName]
         set master [$inst getMaster]
         set master_name [$master getName]
-        if {[$inst isDoNotTouch] || [$master isBlock] || [$inst getPlacementStatus] eq "LOCKED"} continue
+        if {[$inst isDoNotTouch] || [$master isBlock] || [$inst getPlacementStatus] eq "LOCKED" || $inst in $scan_tree} continue
         if {![regexp {^(AND|OR|NAND|NOR|AO|OA|AOI|OAI|XOR|XNOR|INV|BUF|MAJ|FA|HA|NOR|A2O|O2A)} $master_name]} continue
         if {[regexp {^(hold|clkbuf|clkload|input|output|.*_clock_buffer)} $name]} continue
         set cell [get_lib_cells -quiet */$master_name]
