@@ -89,6 +89,8 @@ $(RECOVERED_RESULTS)/6_1_fill.odb: $(RECOVERED)/recovery.sha256 $(BANK_RESULTS)/
 		$(RECOVERY_SETTINGS) $(PNR_RUN) flow/power/recovery.tcl > $(RECOVERED)/recovery.log 2>&1 \
 		|| (tail -30 $(RECOVERED)/recovery.log; false)
 	grep -E '^recovery:' $(RECOVERED)/recovery.log
+	@violations=$$(grep -c 'violation type' $(RECOVERED_REPORTS)/recovery_route_drc.rpt || true); \
+		echo "router violations: $$violations"; [ "$$violations" = 0 ]
 	cp $(BANK_RESULTS)/6_final.sdc $(RECOVERED_RESULTS)/6_1_fill.sdc
 	mv $@.new $@
 

@@ -61,7 +61,7 @@ if {"clock" in $steps} {
 # Each logic cell tries its smaller and higher-threshold twins, smallest first, and keeps the first
 # that leaves setup above the margin, and hold, slew and capacitance no worse than at the start. New
 # slews keep 60 ps under the limit, since the nets are routed again afterwards. Clock, hold, port and
-# scan enable cells, flops and gates stay as they are.
+# scan enable cells, drivers of SRAM pins, flops and gates stay as they are.
 proc threshold_rank {name} {
     if {[string match *_ASAP7_75t_R $name]} { return 0 }
     if {[string match *_ASAP7_75t_L $name]} { return 1 }
@@ -91,11 +91,28 @@ if {"sizes" in $steps} {
         }
     }
     puts "recovery: [llength $scan_tree] scan enable buffers kept"
+
+    # Nets into SRAM pins keep their wires, since the router leaves spacing faults at those pins.
+    set sram_drivers {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            foreach driver [$net getITerms] {
+                if {[$driver isOutputSignal]} {
+                    lappend sram_drivers [$driver getInst]
+                }
+            }
+        }
+    }
+    set sram_drivers [lsort -unique $sram_drivers]
+    puts "recovery: [llength $sram_drivers] cells that drive SRAM pins kept"
     foreach inst [$block getInsts] {
         set name [$inst getName]
         set master [$inst getMaster]
         set master_name [$master getName]
-        if {[$inst isDoNotTouch] || [$master isBlock] || [$inst getPlacementStatus] eq "LOCKED" || $inst in $scan_tree} continue
+        if {[$inst isDoNotTouch] || [$master isBlock] || [$inst getPlacementStatus] eq "LOCKED" || $inst in $scan_tree || $inst in $sram_drivers} continue
         if {![regexp {^(AND|OR|NAND|NOR|AO|OA|AOI|OAI|XOR|XNOR|INV|BUF|MAJ|FA|HA|NOR|A2O|O2A)} $master_name]} continue
         if {[regexp {^(hold|clkbuf|clkload|input|output|.*_clock_buffer)} $name]} continue
         set cell [get_lib_cells -quiet */$master_name]
