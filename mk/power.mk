@@ -75,3 +75,23 @@ bank-quick-power-selftest: $(QUICK_POWER)/pins.saif
 	grep -q '^quick power FAIL: .* cell pins .* have activity from the SAIF, under 90%' \
 		$(QUICK_POWER_SELFTEST)/nets/summary.log
 	@echo "quick power selftest PASS: both bad inputs fail"
+
+# Power by class and unit from a sign-off run of the partition
+.PHONY: power-breakdown power-breakdown-selftest
+POWER_RUN ?= build/signoff/louver_bank
+POWER_BREAKDOWN = python3 flow/power/power_breakdown.py --limits signoff/louver_bank.limits.toml
+
+power-breakdown:
+	$(POWER_BREAKDOWN) --run $(POWER_RUN)
+
+# A run whose instance table lost a column in one row must fail.
+power-breakdown-selftest:
+	rm -rf $(BUILD)/power_breakdown_selftest && mkdir -p $(BUILD)/power_breakdown_selftest/power
+	cp -r $(POWER_RUN)/report.json $(POWER_RUN)/layout $(POWER_RUN)/activity $(BUILD)/power_breakdown_selftest/
+	awk -F'\t' 'NR == 100 { NF = 5 } { print }' OFS='\t' $(POWER_RUN)/power/instances.tsv \
+		> $(BUILD)/power_breakdown_selftest/power/instances.tsv
+	@if $(POWER_BREAKDOWN) --run $(BUILD)/power_breakdown_selftest > $(BUILD)/power_breakdown_selftest.log 2>&1; then \
+		echo "FAIL  power-breakdown passed on a cut table"; exit 1; \
+	else \
+		echo "pass  power-breakdown: $$(grep -m1 '^FAIL' $(BUILD)/power_breakdown_selftest.log)"; \
+	fi
