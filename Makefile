@@ -152,6 +152,19 @@ $(BANK_LIB_SLOW) $(BANK_LIB_FAST) $(BANK_LIB_TYPICAL) $(BANK_LEF) &: $(BANK)/abs
 
 bank-abstract: $(BANK_LIB_SLOW) $(BANK_LIB_FAST) $(BANK_LIB_TYPICAL) $(BANK_LEF)
 
+# Partition of release 1.3
+# The released partition's routed database after power recovery (mk/bank_power.mk). Sign-off, the
+# top's GDS merges, flat timing and the hand-off read it; the top's own layout keeps reading the
+# released partition's abstract above.
+RECOVERED := $(BUILD)/louver_bank_recovered
+RECOVERED_RESULTS := $(RECOVERED)/orfs/results/asap7/louver_bank/base
+RECOVERED_REPORTS := $(RECOVERED)/orfs/reports/asap7/louver_bank/base
+RECOVERED_FINAL := $(RECOVERED)/final
+RECOVERED_LEF := $(RECOVERED)/abstract/louver_bank.lef
+RECOVERED_LIB_SLOW := $(RECOVERED)/abstract/louver_bank_slow.lib
+RECOVERED_LIB_FAST := $(RECOVERED)/abstract/louver_bank_fast.lib
+RECOVERED_LIB_TYPICAL := $(RECOVERED)/abstract/louver_bank_typical.lib
+
 # Top level
 # The bank is a black box given by its abstract. The top's config.mk reads the abstract through
 # ADDITIONAL_LEFS += $(BANK_LEF), ADDITIONAL_LIBS += $(BANK_LIB_SLOW),

@@ -67,10 +67,6 @@ bank-power: $(BANK_POWER_VIEWS)
 # The released partition's routed database takes smaller SRAM clock buffers and sizes recovered
 # where slack allows (flow/power/recovery.tcl). The flow's final report and GDS merge then run on the
 # result as on the released partition.
-RECOVERED := $(BUILD)/louver_bank_recovered
-RECOVERED_RESULTS := $(RECOVERED)/orfs/results/asap7/louver_bank/base
-RECOVERED_REPORTS := $(RECOVERED)/orfs/reports/asap7/louver_bank/base
-RECOVERED_FINAL := $(RECOVERED)/final
 RECOVERY_STEPS ?= clock sizes
 RECOVERY_SETTINGS := RECOVERY_SRAM_CLOCK_BUFFER=BUFx6f_ASAP7_75t_L RECOVERY_SETUP_MARGIN=20
 RECOVERED_VIEWS := $(RECOVERED_FINAL)/louver_bank.def $(RECOVERED_FINAL)/louver_bank.gds \
@@ -120,7 +116,13 @@ $(filter $(RECOVERED)/abstract/%,$(RECOVERED_VIEWS)) &: $(RECOVERED_RESULTS)/6_f
 	$(call recovered_view,$(STD_LIBS_TYPICAL),$(RECOVERED)/abstract/louver_bank_typical.lib,typical)
 
 .PHONY: bank-recovered
-bank-recovered: $(RECOVERED_VIEWS)
+bank-recovered: $(RECOVERED_VIEWS) $(RECOVERED_FINAL)/clock_slow.rpt $(RECOVERED_FINAL)/clock_fast.rpt \
+	$(RECOVERED_FINAL)/clock_typical.rpt
+
+# Its clock reports, as the released partition's feed the clock budget table
+$(RECOVERED_FINAL)/clock_%.rpt: $(RECOVERED_RESULTS)/6_final.odb flow/common/clock_report.tcl
+	mkdir -p $(@D)
+	$(call clock_report,$<,$*,1)
 
 # The top's GDS with the partition of release 1.3
 # Both the released top and the top after ECO 1 keep their routed layouts; only the merge takes the

@@ -15,16 +15,18 @@ $(error sign-off: signoff/*.toml read $(ROOT)/build, and BUILD is $(BUILD))
 endif
 endif
 
-signoff-bank: bank-final bank-abstract
+# The partition of release 1.3 is the released one after power recovery. Its power goal stays open
+# in signoff/pending, so its verdict is OPEN at best, and so are the tops'.
+signoff-bank: bank-final bank-recovered
 	signoff run signoff/louver_bank.toml --out $(SIGNOFF_OUT)/louver_bank
 
 # The top's IR-drop run feeds each bump at points on the routed grid, so they are taken again from
 # the layout that is judged.
-signoff-top: signoff-bank top-final bump-sources
+signoff-top: signoff-bank top-final top-merges bump-sources
 	signoff run signoff/louver_src.toml --out $(SIGNOFF_OUT)/louver_src
 
 # ECO 1 is judged on its own layout of the released top, whose grid and bumps it keeps.
-signoff-eco1: signoff-top eco1-layout
+signoff-eco1: signoff-top eco1-layout top-merges
 	signoff run signoff/louver_src_eco1.toml --out $(SIGNOFF_OUT)/louver_src_eco1
 
 # The resolved partition SDCs are timed on the parasitics of the partition's run last, and a miss

@@ -2,10 +2,25 @@
 include = "signoff/louver_bank.limits.toml"
 design = "designs/louver_bank.json"
 
+# Release 1.3: the released partition after power recovery on its routed database. With
+# -D layout=louver_bank a run reads the released partition of release 1.2.
+[vars]
+layout = "louver_bank_recovered"
+
 [files]
 synth = "build/louver_bank/synth/louver_bank.v"
-def = "build/louver_bank/final/louver_bank.def"
-gds = "build/louver_bank/final/louver_bank.gds"
+def = "build/$layout/final/louver_bank.def"
+gds = "build/$layout/final/louver_bank.gds"
+
+# The top keeps its routed layout, so the partition's interface stays that of release 1.2.
+[frozen]
+start = "build/louver_bank/final/louver_bank.def"
+keep = ["pins", "pin_order", "outline"]
+
+# Release 1.3's power target, ten percent under release 1.2's 97.84 mW
+[[goal]]
+figure = "power_mw"
+max = 88.0
 
 # Partition port budget: every port is registered on both sides, and the top keeps 0.40 ns of each
 # cycle for its hop from the spine register to the pin

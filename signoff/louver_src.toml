@@ -6,7 +6,7 @@ patience = 3
 [files]
 synth = "build/louver_src/synth/louver_src.v"
 def = "build/louver_src/final/louver_src.def"
-gds = "build/louver_src/final/louver_src.gds"
+gds = "build/merged/top/louver_src.gds"
 
 [[mode]]
 name = "func"
@@ -32,9 +32,9 @@ model = ["sim/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "louver_bank"
-lef = "build/louver_bank/abstract/louver_bank.lef"
-gds = "build/louver_bank/final/louver_bank.gds"
-lib = { slow = "build/louver_bank/abstract/louver_bank_slow.lib", typical = "build/louver_bank/abstract/louver_bank_typical.lib", fast = "build/louver_bank/abstract/louver_bank_fast.lib" }
+lef = "build/louver_bank_recovered/abstract/louver_bank.lef"
+gds = "build/louver_bank_recovered/final/louver_bank.gds"
+lib = { slow = "build/louver_bank_recovered/abstract/louver_bank_slow.lib", typical = "build/louver_bank_recovered/abstract/louver_bank_typical.lib", fast = "build/louver_bank_recovered/abstract/louver_bank_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, "*u_bank*/scan_in*" = 0 }

@@ -7,7 +7,7 @@ patience = 3
 [files]
 synth = "build/eco1/synth/louver_src.v"
 def = "build/eco1/final/louver_src.def"
-gds = "build/eco1/final/louver_src.gds"
+gds = "build/merged/eco1/louver_src.gds"
 
 # The ECO adds cells in free rows of the released top and routes only the nets it touches.
 [frozen]
@@ -55,9 +55,9 @@ model = ["sim/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "louver_bank"
-lef = "build/louver_bank/abstract/louver_bank.lef"
-gds = "build/louver_bank/final/louver_bank.gds"
-lib = { slow = "build/louver_bank/abstract/louver_bank_slow.lib", typical = "build/louver_bank/abstract/louver_bank_typical.lib", fast = "build/louver_bank/abstract/louver_bank_fast.lib" }
+lef = "build/louver_bank_recovered/abstract/louver_bank.lef"
+gds = "build/louver_bank_recovered/final/louver_bank.gds"
+lib = { slow = "build/louver_bank_recovered/abstract/louver_bank_slow.lib", typical = "build/louver_bank_recovered/abstract/louver_bank_typical.lib", fast = "build/louver_bank_recovered/abstract/louver_bank_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, "*u_bank*/scan_in*" = 0 }
