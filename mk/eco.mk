@@ -158,15 +158,23 @@ eco1-picture: $(ECO1_IMAGE)
 .PHONY: eco1-clock-budget eco1-clock-budget-selftest
 ECO1_BUDGET_COMPARE = python3 flow/eco/compare_tables.py --reference runs/clock_budget.rst --tolerance 1.0
 
-eco1-clock-budget: clock-budget
-	$(ECO1_BUDGET_COMPARE) --table $(FLAT)/clock_budget.rst
+# It is made with the released partition, since release 1.3's partition moves the arrivals a few ps.
+ECO1_BUDGET_FLAT := $(ECO1)/flat_released
+ECO1_BUDGET_TABLE := $(ECO1_BUDGET_FLAT)/clock_budget.rst
+
+$(ECO1_BUDGET_TABLE): FORCE
+	$(MAKE) --no-print-directory FLAT=$(ECO1_BUDGET_FLAT) FLAT_BANK_DB=$(BANK_RESULTS)/6_final.odb \
+		FLAT_BANK_CLOCKS=$(BANK_FINAL) clock-budget
+
+eco1-clock-budget: $(ECO1_BUDGET_TABLE)
+	$(ECO1_BUDGET_COMPARE) --table $(ECO1_BUDGET_TABLE)
 
 # A table with one arrival 2 ps later must fail.
-eco1-clock-budget-selftest: clock-budget
+eco1-clock-budget-selftest: $(ECO1_BUDGET_TABLE)
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
 		print(re.sub(r"(?m)^(u_bank0 +[0-9.]+ +[0-9]+ +)([0-9]+)", lambda m: m.group(1) + str(int(m.group(2)) + 2), text, count=1), end="")' \
-		$(FLAT)/clock_budget.rst > $(ECO1)/clock_budget_spoiled.rst
-	! cmp -s $(FLAT)/clock_budget.rst $(ECO1)/clock_budget_spoiled.rst
+		$(ECO1_BUDGET_TABLE) > $(ECO1)/clock_budget_spoiled.rst
+	! cmp -s $(ECO1_BUDGET_TABLE) $(ECO1)/clock_budget_spoiled.rst
 	@if $(ECO1_BUDGET_COMPARE) --table $(ECO1)/clock_budget_spoiled.rst > $(ECO1)/clock_budget_spoiled.log; then \
 		echo "FAIL  eco1-clock-budget passed on a table with an arrival 2 ps later"; exit 1; \
 	else echo "pass  eco1-clock-budget: $$(grep -m1 '^FAIL' $(ECO1)/clock_budget_spoiled.log)"; fi

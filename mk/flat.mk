@@ -3,7 +3,10 @@
 .PHONY: flat-timing clock-budget level-shares flat-selftest
 
 FLAT := $(BUILD)/flat
-FLAT_BANK_DB ?= $(BANK_RESULTS)/6_final.odb
+# The partition is release 1.3's; FLAT_BANK_DB and FLAT_BANK_CLOCKS on make's command line time another.
+FLAT_BANK_DB ?= $(RECOVERED_RESULTS)/6_final.odb
+# The partition's own clock reports, from the same database
+FLAT_BANK_CLOCKS ?= $(RECOVERED_FINAL)
 # The top is the released one after ECO 1. FLAT and FLAT_TOP_DB on make's command line time another
 # layout in a folder of its own (make released-check does so for the released top).
 FLAT_TOP_DB ?= $(ECO1_RESULTS)/6_final.odb
@@ -98,12 +101,12 @@ FLAT_RUN_NAME = the flat run in build/flat on $(call build_name,$(FLAT_TOP_DB)) 
 
 # $(call clock_budget,TABLE,MORE SETTINGS)
 clock_budget = FLAT_CLOCKS='slow $(FLAT)/timing_func_slow.clocks fast $(FLAT)/timing_func_fast.clocks' \
-	BANK_CLOCK_REPORTS='slow $(BANK_FINAL)/clock_slow.rpt fast $(BANK_FINAL)/clock_fast.rpt' \
+	BANK_CLOCK_REPORTS='slow $(FLAT_BANK_CLOCKS)/clock_slow.rpt fast $(FLAT_BANK_CLOCKS)/clock_fast.rpt' \
 	FLAT_RUN="$(FLAT_RUN_NAME)" BUDGET_TABLE=$(1) BANK_SDC=$(ROOT)/$(BANK_SDC) \
 	PIN_SPREAD_LIMIT=$(PIN_SPREAD_LIMIT) $(2) tclsh flow/flat/clock_budget.tcl
 
-clock-budget: $(FLAT)/timing_func_slow.rpt $(FLAT)/timing_func_fast.rpt $(BANK_FINAL)/clock_slow.rpt \
-		$(BANK_FINAL)/clock_fast.rpt $(BANK_SDC)
+clock-budget: $(FLAT)/timing_func_slow.rpt $(FLAT)/timing_func_fast.rpt $(FLAT_BANK_CLOCKS)/clock_slow.rpt \
+		$(FLAT_BANK_CLOCKS)/clock_fast.rpt $(BANK_SDC)
 	$(call clock_budget,$(FLAT)/clock_budget.rst)
 
 # Hold-buffer area and SLVT share of each level

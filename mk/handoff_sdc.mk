@@ -23,13 +23,13 @@ bank-slack-excerpt:
 # in the same session where one is given
 # $(call sdc_slack,MODE,CORNER,RESOLVED SDC,SPEF,OWN SDC OR NOTHING,OUTPUT STEM)
 sdc_slack = mkdir -p $(dir $(6)) && rm -f $(6).slack && \
-	{ STAGE_LEFS='$(FLAT_LEFS)' CORNER_LIBS='$(BANK_LIBS_$(2))' STAGE_DEF=$(BANK_FINAL)/louver_bank.def STAGE_SPEF=$(4) \
+	{ STAGE_LEFS='$(FLAT_LEFS)' CORNER_LIBS='$(BANK_LIBS_$(2))' STAGE_DEF=$(RECOVERED_FINAL)/louver_bank.def STAGE_SPEF=$(4) \
 	VIEW_SDC=$(3) DESIGN_SDC=$(5) SIGNOFF_MODE=$(1) SLACK_CORNER=$(2) SLACK_FIGURES=$(6).slack \
 	$(HANDOFF_STA_RUN) flow/handoff/sdc_slack.tcl > $(6).log 2>&1 || { tail -20 $(6).log; false; }; }
 
 sdc_mode = $(word 1,$(subst _, ,$(1)))
 sdc_corner = $(word 2,$(subst _, ,$(1)))
-SDC_SLACK_INPUTS := $(BANK_FINAL)/louver_bank.def flow/handoff/sdc_slack.tcl
+SDC_SLACK_INPUTS := $(RECOVERED_FINAL)/louver_bank.def flow/handoff/sdc_slack.tcl
 
 # $(call sdc_compare,SESSION FIGURES,MORE OPTIONS)
 sdc_compare = $(SDC_SLACKS) compare --tolerance $(SDC_TOLERANCE) $(2) $(1)
