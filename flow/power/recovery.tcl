@@ -61,7 +61,7 @@ if {"clock" in $steps} {
 # Each logic cell tries its smaller and higher-threshold twins, smallest first, and keeps the first
 # that leaves setup above the margin, and hold, slew and capacitance no worse than at the start. New
 # slews keep 60 ps under the limit, since the nets are routed again afterwards. Clock, hold, port and
-# scan enable cells, drivers of SRAM pins, flops and gates stay as they are.
+# scan enable cells, drivers of SRAM pins and of output ports, flops and gates stay as they are.
 proc threshold_rank {name} {
     if {[string match *_ASAP7_75t_R $name]} { return 0 }
     if {[string match *_ASAP7_75t_L $name]} { return 1 }
@@ -108,11 +108,24 @@ if {"sizes" in $steps} {
     }
     set sram_drivers [lsort -unique $sram_drivers]
     puts "recovery: [llength $sram_drivers] cells that drive SRAM pins kept"
+
+    # Drivers of the partition's outputs see the top's wires, which this session doesn't load.
+    set port_drivers {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT"} continue
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend port_drivers [$iterm getInst]
+            }
+        }
+    }
+    puts "recovery: [llength $port_drivers] cells that drive output ports kept"
     foreach inst [$block getInsts] {
         set name [$inst getName]
         set master [$inst getMaster]
         set master_name [$master getName]
-        if {[$inst isDoNotTouch] || [$master isBlock] || [$inst getPlacementStatus] eq "LOCKED" || $inst in $scan_tree || $inst in $sram_drivers} continue
+        if {[$inst isDoNotTouch] || [$master isBlock] || [$inst getPlacementStatus] eq "LOCKED" || $inst in $scan_tree || $inst in $sram_drivers
+                || $inst in $port_drivers} continue
         if {![regexp {^(AND|OR|NAND|NOR|AO|OA|AOI|OAI|XOR|XNOR|INV|BUF|MAJ|FA|HA|NOR|A2O|O2A)} $master_name]} continue
         if {[regexp {^(hold|clkbuf|clkload|input|output|.*_clock_buffer)} $name]} continue
         set cell [get_lib_cells -quiet */$master_name]
