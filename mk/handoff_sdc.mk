@@ -4,11 +4,11 @@
 
 # The sign-off run's figures are committed as a table in runs/, since its report stays in the
 # build folder where it ran. bank-slack-excerpt writes that table again from the report.
-BANK_SIGNOFF_RUN := 008
+BANK_SIGNOFF_RUN := 011
 BANK_SIGNOFF := $(BUILD)/signoff/louver_bank
 BANK_SIGNOFF_REPORT := $(BANK_SIGNOFF)/report.json
 BANK_SIGNOFF_PARASITICS := $(BANK_SIGNOFF)/parasitics
-BANK_SIGNOFF_LAYOUT := $(BUILD)/louver_bank/final/louver_bank.def
+BANK_SIGNOFF_LAYOUT := $(RECOVERED_FINAL)/louver_bank.def
 BANK_SLACK_EXCERPT := runs/louver_bank_slack.rst
 SDC_SLACKS := python3 flow/handoff/sdc_slacks.py
 SDC_TOLERANCE := 1.0

@@ -316,7 +316,7 @@ set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -referenc
 set_output_delay 400.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.g_entry[4].value_q[12]$_SDFF_PP0_/CLK}] [get_ports {upd_credit}]
 set_max_delay -ignore_clock_latency\
     -from [get_ports {core_rst_n}]\
-    -to [get_ports {upd_credit}] 1022.8503
+    -to [get_ports {upd_credit}] 1022.8618
 set_false_path -hold\
     -from [get_ports {core_rst_n}]\
     -to [get_ports {upd_credit}]
