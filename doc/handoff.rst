@@ -110,8 +110,10 @@ mesh.
 The specified SRAM power counts 2.0 mW for each 256x64 bin SRAM and 2.5 mW for each 128x64
 destination SRAM, 28 mW for a partition's four and eight. These are estimates, because the SRAM
 models have a typical view only. Sign-off adds them to the power that the SRAMs' Liberty views give
-for their clock pins, so a partition counts 97.8 mW in its own sign-off run (*Bank: the outline at the
-specified 62% and the partition's clock latency budget*). The top counts each partition at that figure and
+for their clock pins, so a partition counted 97.8 mW in its own sign-off run (*Bank: the outline at
+the specified 62% and the partition's clock latency budget*), and 97.7 mW from release 1.3 (*Bank:
+power recovery for release 1.3*), where nearly all of the SRAMs' Liberty power is their clock pins'
+energy on every edge. The top counts each partition at that figure and
 821.3 mW in all, 782.7 mW of it in the partitions (*Top: the frozen outline with the shorter
 partitions, and the scan inputs' hold*). Static IR drop is shared between the levels, 1% inside a
 partition and 2% at the top. The runs gave 0.95% (VDD) and 0.64% (VSS) in the partition and 1.96%
@@ -318,17 +320,18 @@ it judges. What remains is listed here.
 - ``make handoff-sdc-check`` times each resolved partition SDC beside the partition's own
   constraints, in one session for each mode and corner on the extraction that the SDCs were resolved
   on, and all 12 worst setup and hold slacks agree exactly. ``make handoff-sdc-signoff`` times them
-  on the parasitics of sign-off run 008 against that run's figures (*Partition slack in sign-off run
-  008*). Eleven agree exactly, and hold in scan shift mode at the fast corner is +7.03 ps against
-  sign-off's +8.15 ps, so that check stays in the sign-off's pending list. In shift mode the
-  sign-off command's session names the functional mode's reference register (at the fast corner
-  ``u_apply.a5_result[31]``), which is the one that the helper picks before ``scan_en``'s case
-  analysis is set. A session that reads the constraints in their order sets it first, and the helper
-  then picks ``u_bins.filed_value[26]``.
+  on the parasitics of the partition's sign-off run against that run's figures (*Partition slack in
+  sign-off run 011*). On release 1.3's partition eleven agree exactly, and hold in scan shift mode at
+  the fast corner is +7.55 ps against sign-off's +8.32 ps, within the check's 1 ps (on release 1.2's
+  partition it was 1.13 ps off, and the check stayed open then). In shift mode the sign-off
+  command's session names the functional mode's reference register, which is the one that the
+  helper picks before ``scan_en``'s case analysis is set, while a session that reads the
+  constraints in their order sets it first and the helper then picks another register.
 - The router's extraction, which flat timing and the hand-off's SPEFs use, gives the partition 7.8%
   more capacitance than the sign-off command's. Timed alone on that extraction with its own
   constraints, the partition's functional worst setup path at the slow corner is the FP32 adder's at
-  +29.7 ps, where sign-off run 008 finds the reset feed-through at +34.7 ps.
+  +29.7 ps on release 1.2's partition, where sign-off run 008 finds the reset feed-through at
+  +34.7 ps.
 - Flat timing, the clock budget and the split of the budgets between the levels are the project's own
   checks. The sign-off command times the top with the partition's Liberty views and judges none of
   them.
