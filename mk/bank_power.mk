@@ -146,3 +146,11 @@ $(eval $(call top_merge,top,$(TOP_RESULTS)))
 $(eval $(call top_merge,eco1,$(ECO1_RESULTS)))
 
 top-merges: $(MERGED)/top/louver_src.gds $(MERGED)/eco1/louver_src.gds
+
+# Scan shift through the recovered partition's four chains, on its routed netlist
+.PHONY: bank-recovered-scan
+$(RECOVERED)/scan/louver_bank.v: $(RECOVERED_RESULTS)/6_final.odb
+	$(call scan_netlist,$<)
+
+bank-recovered-scan: $(RECOVERED)/scan/louver_bank.v
+	$(SCAN_CHECK) --top louver_bank --netlist $< --chains 4 --clocks core_clk --work $(RECOVERED)/scan/work

@@ -34,7 +34,7 @@ signoff-eco1: signoff-top eco1-layout top-merges
 # The released top's own checks of 1.1 stand for it, and make released-check shows that it still
 # rebuilds as then. Flat timing and the rest take the top after ECO 1.
 signoff-own: top-final eco1-layout
-	$(MAKE) --no-print-directory scan-check equiv released-check eco1-checks
+	$(MAKE) --no-print-directory scan-check bank-recovered-scan equiv released-check release-1.2-check eco1-checks
 	$(MAKE) --no-print-directory -C tests xprop
 	$(MAKE) --no-print-directory -C tests SOURCES=build/eco1/src xprop
 	@$(MAKE) --no-print-directory handoff-sdc-signoff || { \
