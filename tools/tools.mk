@@ -29,9 +29,11 @@ synthesize = mkdir -p $(4) && \
 
 # Layout: the flow's own make, run on the router
 # The flow's synthesis step only copies SYNTH_NETLIST_FILES into place. Its do- steps run
-# unconditionally, since the Makefile decides by content when a stage is out of date.
+# unconditionally, since the Makefile decides by content when a stage is out of date. They run one
+# at a time (-j1), since the flow's Makefile doesn't order the do- steps of one call, and a parallel
+# build would otherwise start fill before detailed routing has written its database.
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+FLOW_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(PNR) NUM_CORES=$(THREADS)
 FLOW_FLOORPLAN_STEPS := do-yosys do-1_synth do-floorplan
 FLOW_PLACE_STEPS := do-place
