@@ -131,7 +131,7 @@ MERGED := $(BUILD)/merged
 
 # $(call top_merge,NAME,RESULTS FOLDER)
 define top_merge
-$(MERGED)/$(1).sha256: FORCE
+$(MERGED)/$(1).sha256: $(2)/6_final.def $(RECOVERED_FINAL)/louver_bank.gds FORCE
 	$$(call digest,$(2)/6_final.def $(RECOVERED_FINAL)/louver_bank.gds,merge)
 
 $(MERGED)/$(1)/louver_src.gds: $(MERGED)/$(1).sha256 $(2)/6_final.def $(RECOVERED_FINAL)/louver_bank.gds

@@ -10,9 +10,9 @@ proc parasitics {} {
     if {[info exists ::env(STAGE_EXTRACT)] && $::env(STAGE_EXTRACT)} {
         extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
         # The timer sees the extraction only once it is read back as SPEF.
-        write_spef $::env(STAGE_DB).spef
-        read_spef $::env(STAGE_DB).spef
-        file delete $::env(STAGE_DB).spef
+        write_spef $::env(STAGE_DB).[pid].spef
+        read_spef $::env(STAGE_DB).[pid].spef
+        file delete $::env(STAGE_DB).[pid].spef
     } else {
         estimate_parasitics -placement
     }
