@@ -26,7 +26,7 @@ signoff-top: signoff-bank top-final top-merges bump-sources
 	signoff run signoff/louver_src.toml --out $(SIGNOFF_OUT)/louver_src
 
 # ECO 1 is judged on its own layout of the released top, whose grid and bumps it keeps.
-signoff-eco1: signoff-top eco1-layout top-merges
+signoff-eco1: signoff-top eco1-sources eco1-synth eco1-layout top-merges
 	signoff run signoff/louver_src_eco1.toml --out $(SIGNOFF_OUT)/louver_src_eco1
 
 # The resolved partition SDCs are timed on the parasitics of the partition's run last, and a miss

@@ -12,8 +12,8 @@ placed eight times around the top level `louver_src`, 96 SRAMs in all.
 
 ## Targets and results
 
-This table gives the figures of releases 1.0 and 1.1, and the section on release 1.2 gives those of
-the top after ECO 1. Figures come from the layouts of commit 98754f9, which rebuilds those of commit 26c8719 unchanged
+This table gives the figures of releases 1.0 and 1.1, the section on release 1.2 gives those of
+the top after ECO 1, and the section on release 1.3 those of the partition after power recovery. Figures come from the layouts of commit 98754f9, which rebuilds those of commit 26c8719 unchanged
 (the commits between change the flow only in a comment), and from the runs named in the last column,
 which `runs/` records. Setup is at the slow corner (SS, 0.63 V, 100 C) and hold at the fast one, with
 extracted parasitics and 5% derates. SRAM timing and power rest on the macros' typical-only abstract
@@ -42,7 +42,11 @@ views, so every figure that involves them is an estimate.
 
 ## Status
 
-Both levels give **SIGNOFF PASS** in whole runs of the sign-off command on their routed GDS, with the
+Release 1.3 is **not signed off**. Its partition, the released one after power recovery, passes
+every check of its whole sign-off run but the release's power goal of 88.0 mW, which is out of reach
+by implementation (97.724 mW, run 011), so its verdict is SIGNOFF OPEN. The tops' whole sign-off runs with it on their released layouts
+were not completed (see the section on release 1.3), so neither top is signed off in 1.3. Up to release
+1.2 both levels give **SIGNOFF PASS** in whole runs of the sign-off command on their routed GDS, with the
 goals fixed at RTL freeze: the bank partition at the specified 62% in its new outline (run 008) and
 the top in its frozen outline (run 009). The top after functional ECO 1 (release 1.2) gives
 **SIGNOFF PASS** in its own configuration's whole run and **SIGNOFF PASS** in its `--release` run
@@ -79,9 +83,11 @@ after a core reset can't be told from no clear at the ports, since the register 
 Known weaknesses: two mutants survive the sign-off testbench, and neither can be shown at the ports
 with a legal input (an operation code that the register never accepts, and a swap of the bin sets
 that needs a threshold of 0); a third (the partition's `bank_empty`) is hidden at the ports by the
-link credits and is caught by the own test `bank_empty`. Hold margins are thin (bank +8.2 ps, top
-+12.8 ps, flat +10.6 ps). The IR drop leaves little margin at both levels (bank 0.95% of its 1%, top
-1.96% of its 2%), on SRAM power that adds the specified estimates to the macros' own Liberty power.
+link credits and is caught by the own test `bank_empty`. Hold margins are thin (release 1.3: bank
++8.3 ps, top +12.8 ps, flat +9.2 ps), and release 1.3's power recovery spent setup margin in the
+partition (+25.3 ps against +34.7 ps, flat +19.2 ps against +29.7 ps). The IR drop leaves little
+margin at both levels (bank 0.90% of its 1%, top 1.96% of its 2% in release 1.2, not measured again on 1.3's partition), on SRAM power that adds the
+specified estimates to the macros' own Liberty power.
 The top's DRC ran on a fifth of its windows, as sign-off draws them. Metastability of the reset synchronizers is not simulated, and
 the two response flops of the AHB-Lite slave have no reset, so `ahb_hresp` is unknown until the
 second fabric clock edge after power-up.
@@ -141,6 +147,60 @@ In 1.2 the closed items are those of 1.1 and every row above. Open, listed in `s
 the two items of 1.1, `tests-rearm_fabric` and `flow-handoff-sdc-signoff`; neither is a sign-off
 check, so no release bar rests on them.
 
+### Release 1.3: power recovery in the partition
+
+Release 1.3 asked for the partition's sign-off power at 88.0 mW or less, 10% under release 1.2, by
+implementation alone, with the top after ECO 1 re-signed on its released layout. It is **not met**,
+and the partition is **not signed off**: its power goal stays open in `signoff/pending`. The twelve
+SRAMs take 94.13 mW of the partition's 97.84 mW, 66.13 mW of it the Liberty energy of their clock
+pins on every edge and 28.0 mW the specified estimates, so no change to the other 3.71 mW can reach
+88.0 mW. Gating the SRAM clocks with their own enables would bring the partition to about 39 mW, but
+it changes what drives the SRAM clock pins, which sign-off's RTL check compares with the RTL, so it
+waits for an RTL change. Run 011 records the breakdown, three trials judged by `make
+bank-quick-power`, and why the first was not used: clock gates chosen by synthesis from the
+workload's activity gained 0.06 mW and lengthened the partition's tree by 24 ps, past its latency
+budget.
+
+The release partition is the released one after `make bank-recovered`, a scripted stage on its
+routed database: smaller SRAM clock buffers and smaller or higher-threshold logic cells where slack
+allows, with only the changed cells legalized and their nets routed again. Pins, pin order and
+outline are those of release 1.2 (sign-off's frozen check). The tops keep their routed layouts;
+`make top-merges` merges each with the new partition's GDS, and the hand-off carries it.
+
+| Power | Release 1.2 | Release 1.3 | Runs |
+|---|---|---|---|
+| Partition | 97.837 mW | 97.724 mW (-0.12%) | runs 008 and 011 |
+| SRAMs with their estimates | 94.132 mW | 94.132 mW | `make power-breakdown` on both runs |
+| Flops | 1.394 mW | 1.388 mW | same |
+| Other logic | 1.304 mW | 1.267 mW | same |
+| Clock tree | 0.956 mW | 0.887 mW | same |
+| Top after ECO 1 | 821.318 mW | not measured: its whole run on 1.3's partition was not completed | run 010 |
+
+| Target | Goal | Measured | Run |
+|---|---|---|---|
+| Partition power | at most 88.0 mW | 97.724 mW, **missed** (listed) | run 011 |
+| Partition interface | pins, pin order and outline of 1.2 | unchanged | run 011, frozen check |
+| Partition timing | setup and hold met | +25.3 ps / +8.3 ps (1.2: +34.7 / +8.2 ps) | run 011 |
+| Static IR drop | 1% in the partition, 2% at the top | partition VDD 0.90%, VSS 0.64% (1.2: 0.95%, 0.64%); top not measured again (1.2: 1.96%, 1.85%) | run 011 |
+| Latency budget | each instance within 15 ps of 140 ps slow and 83 ps fast | 0.0 to +4.7 ps and -1.2 to +1.6 ps off; all 42 targets met | `make clock-budget` |
+| Insertion delay, skew | at most 650 ps; 60 ps in a partition, 120 ps across | latest sink 371.3 ps; 16.4 ps, 26.1 ps | `make clock-budget`, run 011 |
+| Flat timing | met in both modes | +19.2 ps setup, +9.2 ps hold (1.2: +29.7 / +10.6 ps) | `make flat-timing` |
+| Hold buffers, SLVT | under 7%, at most 28% | bank 2.22%, 5.63% (1.2: 2.2%, 10.0%); top 3.72%, 2.26% | `make level-shares` |
+| Equivalence, coverage, mutants | as released | sign-off's equiv and rtl pass; 99.4% lines, 99.3% branches, mutants 93.3% | run 011 |
+| Hand-off | renewed from the new partition | partition GDS, LEF, Liberty, SPEF and resolved SDCs, the top's views within 0.78 ps of flat timing, manifest | `make handoff`, `make handoff-check`, `make handoff-model-check` |
+| Partition sign-off | SIGNOFF PASS | **SIGNOFF OPEN** whole, power goal open; `--release` SIGNOFF FAIL, 29 passed, the power goal failed | run 011 |
+| Top after ECO 1 | SIGNOFF PASS | **not signed off**: the whole run ran without the ECO's patched sources and synthesis built and failed on those missing files; its slack check gave +67.0 / +12.8 ps. No `--release` run | run 011 |
+| Released top | SIGNOFF PASS | **not signed off**: its whole run was stopped before it ended | run 011 |
+| Release 1.2 | still rebuilt as released | the top after ECO 1 equal to 1.2's manifest | `make release-1.2-check` |
+
+In 1.3 the closed items are every row above but the power target, the partition's verdicts that rest
+on it, and the tops' sign-off. Open, listed in `signoff/pending`: the partition's power goal, with
+its best figure and cause, and the own test `tests-rearm_fabric`. Open and not listed, since no run
+judged them: the whole runs of `signoff/louver_src.toml` and `signoff/louver_src_eco1.toml` on 1.3's
+partition, the ECO's `--release` run, and the tops' power and IR drop with it. `make signoff` now
+builds the ECO's patched sources and synthesis before its run. The resolved partition SDCs now agree with the partition's
+sign-off run within 1 ps in all 12 cases, so `flow-handoff-sdc-signoff` left the list.
+
 ## Building and testing
 
 The test command is `bash .ci/run`, which runs `make ci`. It needs the installed sign-off command
@@ -171,8 +231,13 @@ each step are listed in [tools/README.rst](tools/README.rst).
 | `make eco1-layout`, `make eco1-picture` | the ECO on a copy of the released top's final database, with its final report, DEF and GDS in `build/eco1/final/`, and the picture of its cells in `doc/images/` |
 | `make eco1-equiv`, `make eco1-scan`, `make eco1-clock-budget` | the ECO's netlist against the patched RTL, the shift of every chain on its routed netlist, and its clock budget table against release 1.1's within 1 ps (with `make eco1-clock-budget-selftest`) |
 | `make released-check`, `make released-selftest` | the released top rebuilt and compared with the manifest of release 1.1, and the check failing on a changed DEF |
+| `make release-1.2-check`, `make release-1.2-selftest` | the top after ECO 1 rebuilt and compared with the manifest of release 1.2, and the check failing on a changed DEF |
+| `make stale-selftest` | a hand-off copy kept after a touch of its input and remade after a change of its content |
+| `make bank-recovered`, `make top-merges` | release 1.3's partition: power recovery on a copy of the released partition's routed database, with its final report, DEF, GDS, abstract and clock reports in `build/louver_bank_recovered/`; and each top's routed DEF merged with its GDS in `build/merged/` |
+| `make power-breakdown POWER_RUN=FOLDER`, `make power-breakdown-selftest` | a partition sign-off run's power by class and unit, the flops' clock gating and the SRAM clock gating estimate, and the check failing on a cut table |
+| `make workload-dump`, `make bank-power` | the trial of release 1.3 that was not used: the workload's dump, and the partition synthesized with clock gates chosen from it and laid out again in `build/louver_bank_power/` |
 | `make ci` | everything CI runs, ending with `N passed, N failed` |
-| `make signoff` | every level rebuilt to GDS, the ECO included, the partition's, the top's and the ECO's whole sign-off runs in that order, and the own checks (outside CI; about three hours on this machine's 15 cores, with the layout steps at 4 threads: 15 for the layouts and the ECO, 7 for the bank's run, about 70 each for the top's and the ECO's and 15 for the own checks) |
+| `make signoff` | every level rebuilt to GDS, the ECO, the recovered partition and the tops' merges with it included, the partition's, the top's and the ECO's whole sign-off runs in that order, and the own checks (outside CI; about three hours on this machine's 15 cores, with the layout steps at 4 threads: 15 for the layouts and the ECO, 7 for the bank's run, about 70 each for the top's and the ECO's and 15 for the own checks) |
 | `signoff run signoff/louver_bank.toml` | the partition's sign-off alone; then the same for `louver_src` and `louver_src_eco1` |
 
 `build/` holds every result and is rebuilt from the committed files. Stages rerun when the content of
