@@ -101,6 +101,7 @@ A release is named by its commit. Its layouts are rebuilt from the committed fil
 | 1.0 | bac5acd | Both levels signed off in the frozen outline, with the hand-off views | Whole and `--release` runs of both levels on the layouts of commit 26c8719: runs 008 (bank) and 009 (top) |
 | 1.1 | 89c7b0e | Abstract and timing views of `louver_src` with their check against flat timing, the partition's SDC resolved for every mode and corner, corrected flat reports, and the interface's rules that the testbench had taken from the plan | The runs of 1.0 (runs 008 and 009, on the layouts of commit 26c8719), since no file that sign-off reads has changed |
 | 1.2 | ded7c08 | Functional ECO 1: a write clears `SUPERSTEPS`. 38 cells added to the released top's routed database, 84 nets rerouted, nothing else moved; the hand-off carries the top after the ECO | Whole and `--release` runs of `signoff/louver_src_eco1.toml` on the ECO's layout (run 010), with the partition's run 008, repeated on the rebuilt partition with the same figures |
+| 1.3 (not signed off) | ed06cfe | Power recovery in the partition by implementation: SRAM clock buffers, downsizing and threshold swaps on its routed database, the interface frozen; the hand-off renewed from it. The power goal of 88.0 mW is missed (97.724 mW) | The partition's whole run, SIGNOFF OPEN, and `--release` run, SIGNOFF FAIL on the goal (run 011); the tops' runs on it were not completed |
 
 Release 1.1 changes no RTL, constraint, testbench or layout script. The input checksums that the
 sign-off command recorded in runs 008 and 009 were compared with the files of the 1.1 commit: every
