@@ -39,9 +39,10 @@ The tree step reads the partition's clock latency budget from its constraints, 1
 corner and 83 ps at the fast one, and puts buffers at the tree's root while each brings the tree
 nearer to it. The routed bank has one such root buffer (*Bank: the outline at the specified 62% and
 the partition's clock latency budget*, section The clock latency budget). In the flat run the mean
-inside latency of every instance lies 2.2 to 8.3 ps above the budget at the slow corner and 1.2 to
-5.3 ps above it at the fast one, and the skew inside an instance is 15.9 ps and 11.6 ps (*Clock
-budget*).
+inside latency of the two east partitions lies within 0.1 ps of the budget at the slow corner and
+1.2 ps below it at the fast one, and that of the other six lies 3.6 to 4.7 ps above it at the slow
+corner and 1.0 to 1.6 ps above it at the fast one. The skew inside an instance is 15.8 ps and
+11.6 ps (*Clock budget*).
 
 .. list-table::
    :header-rows: 1
@@ -65,8 +66,8 @@ budget*).
      - tree at 30 ps skew and 60 ps slew without timing-driven skew, root buffers added while they
        bring its latency nearer the budget
    * - SRAM clock pins
-     - one BUFx12 for each of the 20 pins (four bin SRAMs, two pins on each of eight destination
-       SRAMs)
+     - one buffer for each of the 20 pins (four bin SRAMs, two pins on each of eight destination
+       SRAMs), BUFx12 as the tree step places it and BUFx6f after power recovery
      - its input is a sink of the partition tree
    * - Clock gates
      - ICG with its test enable on ``scan_en``
@@ -75,14 +76,15 @@ budget*).
 Runs
 ----
 
-The figures below come from three generated reports, each kept with the run records under its title.
-All three rest on the same routed layouts, those of commit 98754f9, which rebuilds the layouts of
-commit 26c8719 unchanged. Each report's first line names its databases under ``build/`` and the
-commit of the layouts, the last one that changed what the layout stages read. Every arrival in
-*Clock budget* is the midpoint of the early and late arrivals. Whenever the layouts are rebuilt, the
-reports, not this page, hold the current figures.
-The SRAMs have typical timing views only, derated by 10% at every corner, so the slack of any path
-into or out of an SRAM is an estimate.
+The figures below are those of release 1.3's layouts, the top after ECO 1 and the partition after
+power recovery. They come from three generated reports, each kept with the run records under its
+title, and all three were regenerated on those layouts by ``make flat-paths``, ``make
+clock-analysis`` and ``make clock-budget``. Each report's first line names its databases under
+``build/`` and the commit of the layouts, the last one that changed what the layout stages read
+(10cf046). Every arrival in *Clock budget* is the midpoint of the early and late arrivals. Whenever
+the layouts are rebuilt, the reports, not this page, hold the current figures. The SRAMs
+have typical timing views only, derated by 10% at every corner, so the slack of any path into or out
+of an SRAM is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -111,62 +113,61 @@ Skew in the apply loop
 
 The apply loop (destination read, operation unit, forwarding mux and masked write) and the bin read
 that feeds it hang on one balanced tree with their SRAMs. In the partition alone at the slow corner
-the loop's registers arrive between 153.2 and 163.4 ps, and the SRAM clock pins, each behind its own
-buffer, somewhat later, the destination SRAMs between 160.5 and 168.7 ps and the bin SRAMs between
-163.3 and 169.1 ps (*Apply loop clocks*, register groups, partition alone). The nominal skew between
-the two ends of any loop path stays within 14.5 ps, except at the FP32 adder's clock gate, and the
+the loop's registers arrive between 149.0 and 159.2 ps, and the SRAM clock pins, each behind its own
+buffer, somewhat later, the destination SRAMs between 157.8 and 165.2 ps and the bin SRAMs between
+160.6 and 165.3 ps (*Apply loop clocks*, register groups, partition alone). The nominal skew between
+the two ends of any loop path stays within 14.9 ps, except at the FP32 adder's clock gate, and the
 largest is on the paths from the bin read control into the bin SRAMs (*Apply loop clocks*, loop
 paths). The loop therefore gets no help from skew.
 
-Its worst setup path is in the second half of the FP32 adder, from ``u_fp_add.s_near_diff[4]`` into
-``a5b_result[12]``, which keeps +29.7 ps in every flat instance at a skew of -18.0 ps (*Flat paths*,
-``func``, slow). In the partition alone the same path keeps +28.4 ps at a skew of -17.8 ps as timed
-but only -2.1 ps nominal, so the derates, not the tree, take 15.7 ps of it (*Apply loop clocks*,
-worst loop paths of the partition alone). The forwarding loop from the write register through the
-forwarding mux and the operation unit back to A5 and the first half of the adder follow within
-1.2 ps there, with +28.8 and +29.6 ps.
+Its worst setup path is in the second half of the FP32 adder, from ``u_fp_add.s_mant_large[5]`` into
+``a5b_result[21]``, which keeps +19.3 ps in every flat instance at a skew of -18.4 ps (*Flat paths*,
+``func``, slow). In the partition alone the same path keeps +18.4 ps at a skew of -18.1 ps as timed
+but only -2.4 ps nominal, so the derates, not the tree, take 15.7 ps of it (*Apply loop clocks*,
+worst loop paths of the partition alone). The forwarding loop through the forwarding mux and the
+operation unit back to A5, whose worst path there starts at A5's own result register, and the first
+half of the adder follow within 0.7 ps, with +18.5 and +19.1 ps.
 
 Hold is where the loop pays, and it pays mostly the derates. At the fast corner the worst hold path
-of each loop segment sees 1.3 to 17.3 ps of skew as timed but only -3.2 to +8.6 ps of nominal skew,
+of each loop segment sees 1.3 to 14.8 ps of skew as timed but only -2.0 to +6.5 ps of nominal skew,
 because the 5% early and late derates act on the part of the clock path that launch and capture
 don't share. The larger nominal figures are on paths into an SRAM, whose clock pin arrives after the
-registers that feed it. The least hold margin of the loop is 26.1 ps, on the read issue into a
-destination SRAM (an estimate), and 27.0 ps between registers, from one write history register into
+registers that feed it. The least hold margin of the loop is 27.9 ps, on the read issue into a
+destination SRAM (an estimate), and 28.8 ps between registers, from one write history register into
 the next (*Apply loop clocks*, partition alone, fast). Hold buffers lie only on paths into the
 destination SRAMs, 25 on the worst hold paths of all the loop's endpoints, of which 24 are on the
 masked write and one on the read issue (*Apply loop clocks*, loop paths). They rest on the SRAMs'
-typical views, so that count is an estimate too. The worst flat instance is within 1.8 ps of the
+typical views, so that count is an estimate too. The worst flat instance is within 1.9 ps of the
 partition alone in each segment's hold.
 
 The FP32 adder's clock gate is clocked about 49 ps ahead of the registers it gates (*Apply loop
 clocks*, register groups, slow). That offset costs its enable path setup, but the first half of the
-adder, enable included, still keeps +29.6 ps in the partition alone, and its worst path there is a
-data path at +1.2 ps of nominal skew, not the enable (*Apply loop clocks*, worst loop paths of the
+adder, enable included, still keeps +19.1 ps in the partition alone, and its worst path there is a
+data path at +1.3 ps of nominal skew, not the enable (*Apply loop clocks*, worst loop paths of the
 partition alone).
 
 Skew across the partition boundary
 ----------------------------------
 
-The top's flops are delayed to meet the partitions' sinks and land 5.2 ps after their mean at the
-slow corner and 1.6 ps before it at the fast one (*Clock budget*, Targets). That offset is small
-against the spread within either level, so the skew of a boundary path depends mostly on which two
-registers it joins. At the slow corner the nominal skew runs from -14.7 to +14.7 ps into the
-partitions and from -12.9 to +14.3 ps out of them (*Apply loop clocks*, partition boundaries). In
+The top's flops are delayed to meet the partitions' sinks and land 8.8 ps after their mean at the
+slow corner and 2.1 ps after it at the fast one (*Clock budget*, Targets). That offset is
+small against the spread within either level, so the skew of a boundary path depends mostly on which
+two registers it joins. At the slow corner the nominal skew runs from -18.5 to +10.6 ps into the
+partitions and from -8.5 to +18.1 ps out of them (*Apply loop clocks*, partition boundaries). In
 either direction a positive skew helps setup and costs hold. Every partition port is registered on
 both sides, and no path runs from one partition to another (*Flat paths*).
 
-The east column is where this matters. The eight partition clock pins arrive between 210.6 and
-215.5 ps, the east pair's last (*Clock budget*), and the east column's short drops reach its two
-partitions (``u_bank6`` and ``u_bank7``) with a slew of 16.6 and 16.4 ps against 31.2 to 36.3 ps
-elsewhere (*Apply loop clocks*, partition boundaries, slow). Their first buffers switch sooner, and
-their trees are about 5 ps shorter (inside latency 142.3 and 142.2 ps against 146.8 to 148.3 ps),
-so their sinks land among the others' at 357.7 and 357.8 ps against 357.3 to 361.0 ps (*Clock
-budget*). What sets the pair apart is the spine registers at the far end of their outbound paths.
-At the fast corner these arrive on average 2.8 and 3.8 ps after the partition registers that launch
-the paths, while those of the other six partitions arrive 6.5 to 9.4 ps before theirs (session file
-clocks_flat_fast.sum beside the flat run). The east pair's outbound paths therefore reach +5.9 ps of
-nominal skew at the fast corner against at most +2.7 ps for the others, and keep the least
-functional hold margin of any boundary.
+The east column is where this matters. The eight partition clock pins arrive between 210.0 and 215.1
+ps, the east pair's last (*Clock budget*), and the east column's short drops reach its two partitions (``u_bank6``
+and ``u_bank7``) with a slew of 15.5 and 15.3 ps against 29.3 to 33.9 ps elsewhere (*Apply loop
+clocks*, partition boundaries, slow). Their first buffers switch sooner, and their trees are about 4
+ps shorter (inside latency 140.0 ps in both against 143.6 to 144.7 ps in the others), so their
+sinks land among the others' at 355.0 ps in both against 353.6 to 356.6 ps (*Clock budget*). What sets the pair apart is the spine
+registers at the far end of their outbound paths. At the fast corner these arrive on average 5.7 and
+6.7 ps after the partition registers that launch the paths, while those of the other six partitions
+arrive 2.4 to 4.8 ps before theirs (session file clocks_flat_fast.sum beside the flat run). The east
+pair's outbound paths therefore reach +8.8 ps of nominal skew at the fast corner against at most
++6.7 ps for the others, and keep the least functional hold margin of any boundary.
 
 .. list-table:: Boundary paths of the east pair against the others (*Apply loop clocks*, flat run)
    :header-rows: 1
@@ -175,45 +176,45 @@ functional hold margin of any boundary.
      - ``u_bank6``, ``u_bank7``
      - Other six partitions
    * - Clock pin slew, slow
-     - 16.6, 16.4 ps
-     - 31.2 to 36.3 ps
+     - 15.5, 15.3 ps
+     - 29.3 to 33.9 ps
    * - Nominal skew out of the partition, slow
-     - -4.7 to +11.1 ps
-     - -12.9 to +14.3 ps
+     - -2.0 to +13.9 ps
+     - -8.5 to +18.1 ps
    * - Nominal skew out of the partition, fast
-     - -7.5 to +5.9 ps
-     - -12.7 to +2.7 ps
+     - -4.7 to +8.8 ps
+     - -8.2 to +6.7 ps
    * - Hold out of the partition, fast
-     - +37.5, +42.1 ps
-     - +49.0 to +61.8 ps
+     - +34.3, +39.2 ps
+     - +44.8 to +60.7 ps
    * - Setup into the partition, slow
-     - +169.6, +238.3 ps
-     - +161.2 to +354.9 ps
+     - +165.6, +234.2 ps
+     - +156.3 to +350.5 ps
 
 Nothing on the outbound paths needed a hold buffer. The worst of them runs from ``u_bank6``'s drain
 lane register ``u_lane.lane_rdata[7]`` into the spine register ``u_spine_pipe.back_rdata[0][199]``
-and keeps +37.5 ps (session file clocks_flat_fast.sum). The worst partition-to-top hold path of the
+and keeps +34.3 ps (session file clocks_flat_fast.sum). The worst partition-to-top hold path of the
 flat run is a scan path, from the FP32 adder of ``u_bank2`` into the scan input of the configuration
-register ``u_cfg_regs.threshold[0]``, with +34.2 ps (*Flat paths*, ``func``, fast). The inbound
+register ``u_cfg_regs.threshold[0]``, with +30.1 ps (*Flat paths*, ``func``, fast). The inbound
 paths pass 118 hold buffers in each instance, all of them inside the partition, which its own repair
 put in. Setup into the partitions is not set by the east pair, since ``u_bank5`` keeps the least
-(+161.2 ps, the worst top-to-partition path of *Flat paths*) and ``u_bank6`` +169.6 ps.
+(+156.3 ps, the worst top-to-partition path of *Flat paths*) and ``u_bank6`` +165.6 ps.
 
 Where skew meets setup and hold
 -------------------------------
 
 No path borrows skew for setup by design, and none of the worst setup paths gets any. On the worst
-setup path of every class the skew as timed is negative, from -18.0 ps in the partitions to -44.5 ps
+setup path of every class the skew as timed is negative, from -18.4 ps in the partitions to -41.7 ps
 at the top's ingress ports (*Flat paths*, ``func``, slow). The outbound paths that see a positive
-nominal skew, up to 14.3 ps at the slow corner, keep at least 274.4 ps of setup slack and don't need
+nominal skew, up to 18.1 ps at the slow corner, keep at least 276.1 ps of setup slack and don't need
 it, and at the fast corner that skew costs them hold, most of all at the east pair. Inside the
 partition the only large skew is the FP32 clock gate's, which its enable path can afford. Everywhere
 else the hold margin goes mainly to the derates on the unshared clock paths, 0.6 to 9.4 ps on the
 worst hold path of each loop segment at the fast corner, and on the paths into an SRAM also to its
-later clock, up to 8.6 ps nominal (*Apply loop clocks*, worst loop paths of the partition alone).
+later clock, up to 6.5 ps nominal (*Apply loop clocks*, worst loop paths of the partition alone).
 
 The smallest hold margins of the flat run are on scan paths, not on the loop or the boundary: a scan
-path in the apply pipeline from ``a4_select[0]`` into the scan input of ``a5_result[4]`` (+10.6 ps,
+path in the apply pipeline from ``a4_select[0]`` into the scan input of ``a5_result[4]`` (+9.2 ps,
 the same in all eight instances) and one between two registers of a third-stage butterfly switch at
 the top (+13.4 ps) (*Flat paths*, fast). The top's worst hold path does not start at a scan input,
 since each scan input has a delay cell ahead of its chain's first flop. The session reports

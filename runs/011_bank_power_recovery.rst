@@ -278,7 +278,7 @@ on release 1.3's partition.
      - not measured
    * - Flat timing, setup and hold (ps)
      - +29.7, +10.6
-     - +19.2, +9.2
+     - +19.3, +9.2
    * - Clock budget: bank instances off 140 ps (slow) and 83 ps (fast)
      - +2.2 to +8.3, +1.2 to +5.3
      - +0.0 to +4.7, -1.2 to +1.6
@@ -295,8 +295,16 @@ gives SIGNOFF FAIL with 29 checks passed and the power goal failed, as a release
 open item; the tops' ``--release`` runs were not made, since they can't pass while the partition is
 open. ``make release-1.2-check`` shows that the top after ECO 1 still rebuilds as released in 1.2.
 
-Not checked: the flat paths and the apply loop's clock analysis (*Flat paths*, *Apply loop clocks*)
-stay release 1.1's record, and were not regenerated on release 1.3's partition. No new clock gate
-was added to the release partition, so its scan chains are the released ones; ``make
+The flat paths and the apply loop's clock analysis (*Flat paths*, *Apply loop clocks*) were
+regenerated on the top after ECO 1 and the recovered partition with ``make flat-paths
+clock-analysis``. Every class keeps the worst path of release 1.1 but the partitions' setup, which
+moves within the FP32 adder's second half, from ``s_near_diff[4]`` into ``a5b_result[12]`` to
+``s_mant_large[5]`` into ``a5b_result[21]``, at +19.3 ps (1.1: +29.7 ps) with a skew of -18.4 ps
+(1.1: -18.0 ps) in every instance and both modes. The partitions' worst hold path is still the scan
+path into ``a5_result[4]``, at +9.2 ps (1.1: +10.6 ps). The SRAM clock pins, behind their smaller
+buffers, arrive 2.6 to 3.9 ps earlier in the partition alone at the slow corner and 4.1 to 5.1 ps
+at the fast one, and 0.8 to 5.9 ps earlier in the flat instances.
+
+No new clock gate was added to the release partition, so its scan chains are the released ones. ``make
 bank-recovered-scan`` shifts through all four on the routed netlist (368 cycles). The existing clock
 gates' enable checks are part of sign-off's slack check at every corner, which passes.

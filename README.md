@@ -85,7 +85,7 @@ with a legal input (an operation code that the register never accepts, and a swa
 that needs a threshold of 0); a third (the partition's `bank_empty`) is hidden at the ports by the
 link credits and is caught by the own test `bank_empty`. Hold margins are thin (release 1.3: bank
 +8.3 ps, top +12.8 ps, flat +9.2 ps), and release 1.3's power recovery spent setup margin in the
-partition (+25.3 ps against +34.7 ps, flat +19.2 ps against +29.7 ps). The IR drop leaves little
+partition (+25.3 ps against +34.7 ps, flat +19.3 ps against +29.7 ps). The IR drop leaves little
 margin at both levels (bank 0.90% of its 1%, top 1.96% of its 2% in release 1.2, not measured again on 1.3's partition), on SRAM power that adds the
 specified estimates to the macros' own Liberty power.
 The top's DRC ran on a fifth of its windows, as sign-off draws them. Metastability of the reset synchronizers is not simulated, and
@@ -185,7 +185,7 @@ outline are those of release 1.2 (sign-off's frozen check). The tops keep their 
 | Static IR drop | 1% in the partition, 2% at the top | partition VDD 0.90%, VSS 0.64% (1.2: 0.95%, 0.64%); top not measured again (1.2: 1.96%, 1.85%) | run 011 |
 | Latency budget | each instance within 15 ps of 140 ps slow and 83 ps fast | 0.0 to +4.7 ps and -1.2 to +1.6 ps off; all 42 targets met | `make clock-budget` |
 | Insertion delay, skew | at most 650 ps; 60 ps in a partition, 120 ps across | latest sink 371.3 ps; 16.4 ps, 26.1 ps | `make clock-budget`, run 011 |
-| Flat timing | met in both modes | +19.2 ps setup, +9.2 ps hold (1.2: +29.7 / +10.6 ps) | `make flat-timing` |
+| Flat timing | met in both modes | +19.3 ps setup, +9.2 ps hold (1.2: +29.7 / +10.6 ps) | `make flat-timing` |
 | Hold buffers, SLVT | under 7%, at most 28% | bank 2.22%, 5.63% (1.2: 2.2%, 10.0%); top 3.72%, 2.26% | `make level-shares` |
 | Equivalence, coverage, mutants | as released | sign-off's equiv and rtl pass; 99.4% lines, 99.3% branches, mutants 93.3% | run 011 |
 | Hand-off | renewed from the new partition | partition GDS, LEF, Liberty, SPEF and resolved SDCs, the top's views within 0.78 ps of flat timing, manifest | `make handoff`, `make handoff-check`, `make handoff-model-check` |
