@@ -250,13 +250,26 @@ eight copies with the partition's own run.
 The first whole run of the top after ECO 1 failed ``levels`` with "no run of its own has judged this
 GDS", while two more runs of the partition's configuration stood under ``build/signoff`` (the power
 run of the released layout and the ``--release`` run), and without the partitions' power it counted
-38.6 mW for the top and failed ``record`` too. Its other 30 checks passed. Both tops now name the
-partition's report in their configurations. A second whole run of the top after ECO 1, on a rebuilt
-build folder, ran without the ECO's patched sources and synthesis built, and failed every check that
-reads them (design, bench, coverage, mutants, gatesim, size, equiv, rtl) and those that follow from
-them; its slack check, which reads the layout and the recovered partition's views, passed with the
-figures below. The released top's whole run was stopped before it ended. Neither top is signed off
-on release 1.3's partition.
+38.6 mW for the top and failed ``record`` too. Both tops now name the partition's report in their
+configurations. A second run, on a rebuilt build folder, ran before the ECO's patched sources and
+synthesis were built and failed every check that reads them. ``make signoff`` now builds them ahead
+of the ECO's run.
+
+The last runs were made in a build folder rebuilt from commit 082a4b3, one at a time and each with
+``--record``: the partition's whole run (SIGNOFF OPEN on the power goal alone, the same figures as
+above), then ``signoff/louver_src_eco1.toml``, then ``signoff/louver_src.toml``. Both tops pass
+every check but ``levels``, which is open because the partition's own report is OPEN::
+
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail louver_bank: build/signoff/louver_bank/report.json says OPEN [open: listed at the block's level]
+    SIGNOFF OPEN louver_src_eco1 (not signed off): 30 passed; open: levels; not applicable: antenna, rebuilt, record
+    SIGNOFF OPEN louver_src (not signed off): 28 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top after ECO 1 passes ``frozen`` (pins, pin order, outline, clock tree and placement against
+the released top), ``slack`` (42 items), ``ir``, ``drc``, ``lvs``, ``routing`` and ``faults``. Each top's power
+counts each of its eight partitions at the 97.72 mW of the partition's run, so it falls by eight
+times the partition's saving. The top's IR drop is the same as in 1.2 to the two decimals recorded
+there, since the partition's power hardly moves and the top's grid and bumps are the same.
 
 .. list-table::
    :header-rows: 1
@@ -266,16 +279,22 @@ on release 1.3's partition.
      - Release 1.3
    * - Top after ECO 1, power (mW)
      - 821.318 (run 010)
-     - not measured
+     - 820.412 (-0.11%)
    * - Top after ECO 1, setup and hold (ps)
      - +67.0, +12.8
-     - +67.0, +12.8 (slack check of the failed run)
+     - +67.0, +12.8
    * - Top after ECO 1, static IR drop, VDD and VSS
      - 1.96%, 1.85%
-     - not measured
+     - 1.96%, 1.85% (1.956%, 1.845%)
    * - Released top, power (mW)
      - 821.318 (run 009)
-     - not measured
+     - 820.412
+   * - Released top, setup and hold (ps)
+     - +68.0, +12.8
+     - +68.0, +12.8
+   * - Released top, static IR drop, VDD and VSS
+     - 1.96%, 1.85%
+     - 1.96%, 1.85%
    * - Flat timing, setup and hold (ps)
      - +29.7, +10.6
      - +19.3, +9.2
@@ -289,11 +308,11 @@ on release 1.3's partition.
      - 4.9
      - 5.0
 
-Verdicts: none for either top on release 1.3's partition (see above). Both would be open at best
-through ``levels``, since the partition's run is OPEN. The ``--release`` run of the partition
-gives SIGNOFF FAIL with 29 checks passed and the power goal failed, as a release run fails on any
-open item; the tops' ``--release`` runs were not made, since they can't pass while the partition is
-open. ``make release-1.2-check`` shows that the top after ECO 1 still rebuilds as released in 1.2.
+Verdicts: SIGNOFF OPEN for both tops on release 1.3's partition, open only through ``levels``. The
+``--release`` run of the partition gives SIGNOFF FAIL with 29 checks passed and the power goal
+failed, as a release run fails on any open item. The tops' ``--release`` runs were not made, since
+they can't pass while the partition is open. ``make release-1.2-check`` shows that the top after
+ECO 1 still rebuilds as released in 1.2.
 
 The flat paths and the apply loop's clock analysis (*Flat paths*, *Apply loop clocks*) were
 regenerated on the top after ECO 1 and the recovered partition with ``make flat-paths

@@ -22,7 +22,7 @@ louver_src,exceptions,11
 louver_src,hold_slack_ns,0.012838
 louver_src,max_delays_ns,12.5
 louver_src,period_ns,0.8333
-louver_src,power_mw,821.318
+louver_src,power_mw,820.412
 louver_src,setup_slack_ns,0.067998
 louver_src,synth_cells,41216
 louver_src,timed_endpoints,59642
@@ -36,7 +36,7 @@ louver_src_eco1,exceptions,11
 louver_src_eco1,hold_slack_ns,0.012838
 louver_src_eco1,max_delays_ns,12.5
 louver_src_eco1,period_ns,0.8333
-louver_src_eco1,power_mw,821.318
+louver_src_eco1,power_mw,820.412
 louver_src_eco1,setup_slack_ns,0.067039
 louver_src_eco1,synth_cells,42648
 louver_src_eco1,timed_endpoints,59642

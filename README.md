@@ -44,9 +44,10 @@ views, so every figure that involves them is an estimate.
 
 Release 1.3 is **not signed off**. Its partition, the released one after power recovery, passes
 every check of its whole sign-off run but the release's power goal of 88.0 mW, which is out of reach
-by implementation (97.724 mW, run 011), so its verdict is SIGNOFF OPEN. The tops' whole sign-off runs with it on their released layouts
-were not completed (see the section on release 1.3), so neither top is signed off in 1.3. Up to release
-1.2 both levels give **SIGNOFF PASS** in whole runs of the sign-off command on their routed GDS, with the
+by implementation (97.724 mW, run 011), so its verdict is SIGNOFF OPEN. Both tops, re-signed on
+their released layouts with it, pass every check of their whole runs but `levels`, which stays open
+while the partition is, so they too are SIGNOFF OPEN and not signed off in 1.3. Up to release 1.2
+both levels give **SIGNOFF PASS** in whole runs of the sign-off command on their routed GDS, with the
 goals fixed at RTL freeze: the bank partition at the specified 62% in its new outline (run 008) and
 the top in its frozen outline (run 009). The top after functional ECO 1 (release 1.2) gives
 **SIGNOFF PASS** in its own configuration's whole run and **SIGNOFF PASS** in its `--release` run
@@ -83,11 +84,15 @@ after a core reset can't be told from no clear at the ports, since the register 
 Known weaknesses: two mutants survive the sign-off testbench, and neither can be shown at the ports
 with a legal input (an operation code that the register never accepts, and a swap of the bin sets
 that needs a threshold of 0); a third (the partition's `bank_empty`) is hidden at the ports by the
-link credits and is caught by the own test `bank_empty`. Hold margins are thin (release 1.3: bank
+link credits and is caught by the own test `bank_empty`. The tops' draw leaves one survivor, a
+destination SRAM that reads with every apply read. Its extra reads change the SRAM's output only
+where nothing uses it. The own test `dest_reads` counts each partition's reads at the macro pins
+and fails on that fault made in every partition (*Louver-SRC testbench*, Known limits); the
+mutant's single partition was not run through it. Hold margins are thin (release 1.3: bank
 +8.3 ps, top +12.8 ps, flat +9.2 ps), and release 1.3's power recovery spent setup margin in the
 partition (+25.3 ps against +34.7 ps, flat +19.3 ps against +29.7 ps). The IR drop leaves little
-margin at both levels (bank 0.90% of its 1%, top 1.96% of its 2% in release 1.2, not measured again on 1.3's partition), on SRAM power that adds the
-specified estimates to the macros' own Liberty power.
+margin at both levels (release 1.3: bank 0.90% of its 1%, top 1.96% of its 2%), on SRAM power that
+adds the specified estimates to the macros' own Liberty power.
 The top's DRC ran on a fifth of its windows, as sign-off draws them. Metastability of the reset synchronizers is not simulated, and
 the two response flops of the AHB-Lite slave have no reset, so `ahb_hresp` is unknown until the
 second fabric clock edge after power-up.
@@ -101,7 +106,7 @@ A release is named by its commit. Its layouts are rebuilt from the committed fil
 | 1.0 | bac5acd | Both levels signed off in the frozen outline, with the hand-off views | Whole and `--release` runs of both levels on the layouts of commit 26c8719: runs 008 (bank) and 009 (top) |
 | 1.1 | 89c7b0e | Abstract and timing views of `louver_src` with their check against flat timing, the partition's SDC resolved for every mode and corner, corrected flat reports, and the interface's rules that the testbench had taken from the plan | The runs of 1.0 (runs 008 and 009, on the layouts of commit 26c8719), since no file that sign-off reads has changed |
 | 1.2 | ded7c08 | Functional ECO 1: a write clears `SUPERSTEPS`. 38 cells added to the released top's routed database, 84 nets rerouted, nothing else moved; the hand-off carries the top after the ECO | Whole and `--release` runs of `signoff/louver_src_eco1.toml` on the ECO's layout (run 010), with the partition's run 008, repeated on the rebuilt partition with the same figures |
-| 1.3 (not signed off) | ed06cfe | Power recovery in the partition by implementation: SRAM clock buffers, downsizing and threshold swaps on its routed database, the interface frozen; the hand-off renewed from it. The power goal of 88.0 mW is missed (97.724 mW) | The partition's whole run, SIGNOFF OPEN, and `--release` run, SIGNOFF FAIL on the goal (run 011); the tops' runs on it were not completed |
+| 1.3 (not signed off) | ed06cfe | Power recovery in the partition by implementation: SRAM clock buffers, downsizing and threshold swaps on its routed database, the interface frozen; the hand-off renewed from it. The power goal of 88.0 mW is missed (97.724 mW) | The partition's whole run, SIGNOFF OPEN, and `--release` run, SIGNOFF FAIL on the goal; both tops' whole runs, SIGNOFF OPEN through `levels` alone (run 011) |
 
 Release 1.1 changes no RTL, constraint, testbench or layout script. The input checksums that the
 sign-off command recorded in runs 008 and 009 were compared with the files of the 1.1 commit: every
@@ -175,14 +180,15 @@ outline are those of release 1.2 (sign-off's frozen check). The tops keep their 
 | Flops | 1.394 mW | 1.388 mW | same |
 | Other logic | 1.304 mW | 1.267 mW | same |
 | Clock tree | 0.956 mW | 0.887 mW | same |
-| Top after ECO 1 | 821.318 mW | not measured: its whole run on 1.3's partition was not completed | run 010 |
+| Top after ECO 1 | 821.318 mW | 820.412 mW (-0.11%) | runs 010 and 011 |
+| Released top | 821.318 mW | 820.412 mW (-0.11%) | runs 009 and 011 |
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
 | Partition power | at most 88.0 mW | 97.724 mW, **missed** (listed) | run 011 |
 | Partition interface | pins, pin order and outline of 1.2 | unchanged | run 011, frozen check |
 | Partition timing | setup and hold met | +25.3 ps / +8.3 ps (1.2: +34.7 / +8.2 ps) | run 011 |
-| Static IR drop | 1% in the partition, 2% at the top | partition VDD 0.90%, VSS 0.64% (1.2: 0.95%, 0.64%); top not measured again (1.2: 1.96%, 1.85%) | run 011 |
+| Static IR drop | 1% in the partition, 2% at the top | partition VDD 0.90%, VSS 0.64% (1.2: 0.95%, 0.64%); top after ECO 1 and released top 1.96%, 1.85% (1.2: 1.96%, 1.85%) | run 011 |
 | Latency budget | each instance within 15 ps of 140 ps slow and 83 ps fast | 0.0 to +4.7 ps and -1.2 to +1.6 ps off; all 42 targets met | `make clock-budget` |
 | Insertion delay, skew | at most 650 ps; 60 ps in a partition, 120 ps across | latest sink 371.3 ps; 16.4 ps, 26.1 ps | `make clock-budget`, run 011 |
 | Flat timing | met in both modes | +19.3 ps setup, +9.2 ps hold (1.2: +29.7 / +10.6 ps) | `make flat-timing` |
@@ -190,16 +196,15 @@ outline are those of release 1.2 (sign-off's frozen check). The tops keep their 
 | Equivalence, coverage, mutants | as released | sign-off's equiv and rtl pass; 99.4% lines, 99.3% branches, mutants 93.3% | run 011 |
 | Hand-off | renewed from the new partition | partition GDS, LEF, Liberty, SPEF and resolved SDCs, the top's views within 0.78 ps of flat timing, manifest | `make handoff`, `make handoff-check`, `make handoff-model-check` |
 | Partition sign-off | SIGNOFF PASS | **SIGNOFF OPEN** whole, power goal open; `--release` SIGNOFF FAIL, 29 passed, the power goal failed | run 011 |
-| Top after ECO 1 | SIGNOFF PASS | **not signed off**: the whole run ran without the ECO's patched sources and synthesis built and failed on those missing files; its slack check gave +67.0 / +12.8 ps. No `--release` run | run 011 |
-| Released top | SIGNOFF PASS | **not signed off**: its whole run was stopped before it ended | run 011 |
+| Top after ECO 1 | SIGNOFF PASS | **SIGNOFF OPEN** whole, 30 passed, open only on `levels` (the partition's run is OPEN); +67.0 / +12.8 ps, frozen against the released top. No `--release` run, which can't pass while the partition is open | run 011 |
+| Released top | SIGNOFF PASS | **SIGNOFF OPEN** whole, 28 passed, open only on `levels`; +68.0 / +12.8 ps | run 011 |
 | Release 1.2 | still rebuilt as released | the top after ECO 1 equal to 1.2's manifest | `make release-1.2-check` |
 
-In 1.3 the closed items are every row above but the power target, the partition's verdicts that rest
-on it, and the tops' sign-off. Open, listed in `signoff/pending`: the partition's power goal, with
-its best figure and cause, and the own test `tests-rearm_fabric`. Open and not listed, since no run
-judged them: the whole runs of `signoff/louver_src.toml` and `signoff/louver_src_eco1.toml` on 1.3's
-partition, the ECO's `--release` run, and the tops' power and IR drop with it. `make signoff` now
-builds the ECO's patched sources and synthesis before its run. The resolved partition SDCs now agree with the partition's
+In 1.3 the closed items are every row above but the power target and the verdicts that rest on it,
+the partition's and, through `levels`, both tops'. Open, listed in `signoff/pending`: the
+partition's power goal, with its best figure and cause, and the own test `tests-rearm_fabric`. Not
+run: the `--release` runs of both tops, which fail on any open item. `make signoff` builds the ECO's
+patched sources and synthesis before its run. The resolved partition SDCs now agree with the partition's
 sign-off run within 1 ps in all 12 cases, so `flow-handoff-sdc-signoff` left the list.
 
 ## Building and testing
