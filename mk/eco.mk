@@ -154,9 +154,10 @@ eco1-picture: $(ECO1_IMAGE)
 
 # Clock budget against release 1.1
 # The ECO keeps the clock tree, so every figure of the clock budget table stays within 1 ps of the
-# table of 1.1 (runs/clock_budget.rst, made on the released top).
+# table of 1.1 (runs/release_1.1_clock_budget.rst, made on the released top and kept as it was, since
+# runs/clock_budget.rst follows the current layouts).
 .PHONY: eco1-clock-budget eco1-clock-budget-selftest
-ECO1_BUDGET_COMPARE = python3 flow/eco/compare_tables.py --reference runs/clock_budget.rst --tolerance 1.0
+ECO1_BUDGET_COMPARE = python3 flow/eco/compare_tables.py --reference runs/release_1.1_clock_budget.rst --tolerance 1.0
 
 # It is made with the released partition, since release 1.3's partition moves the arrivals a few ps.
 ECO1_BUDGET_FLAT := $(ECO1)/flat_released
