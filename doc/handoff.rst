@@ -113,12 +113,13 @@ models have a typical view only. Sign-off adds them to the power that the SRAMs'
 for their clock pins, so a partition counted 97.8 mW in its own sign-off run (*Bank: the outline at
 the specified 62% and the partition's clock latency budget*), and 97.7 mW from release 1.3 (*Bank:
 power recovery for release 1.3*), where nearly all of the SRAMs' Liberty power is their clock pins'
-energy on every edge. The top counts each partition at that figure and
-821.3 mW in all, 782.7 mW of it in the partitions (*Top: the frozen outline with the shorter
-partitions, and the scan inputs' hold*). Static IR drop is shared between the levels, 1% inside a
-partition and 2% at the top. The runs gave 0.95% (VDD) and 0.64% (VSS) in the partition and 1.96%
-(VDD) and 1.85% (VSS) at the top, so the chip's grid must keep its own drop to the bumps small. The SRAM power behind all of these figures is
-on the high side of the specified estimate.
+energy on every edge. The top counts each partition at that figure, 821.3 mW in all and 782.7 mW
+of it in the partitions up to release 1.2 (*Top: the frozen outline with the shorter partitions,
+and the scan inputs' hold*), and 820.4 mW and 781.8 mW from release 1.3. Static IR drop is shared
+between the levels, 1% inside a partition and 2% at the top. Release 1.3's runs gave 0.90% (VDD)
+and 0.64% (VSS) in the partition and 1.96% (VDD) and 1.85% (VSS) at the top, so the chip's grid must
+keep its own drop to the bumps small. The SRAM power behind all of these figures is on the high
+side of the specified estimate.
 
 Clock
 -----
@@ -126,8 +127,8 @@ Clock
 ``core_clk`` enters on the north edge, runs down the middle channel to the spine and reaches the
 eight partition clock pins through an H-tree along the spine (*Louver-SRC implementation plan*,
 section Clocks). The arrival at each partition's clock pin and at its flops and SRAM clock pins is in
-*Clock budget*. In the flat run behind this hand-off the eight pins see 210.6 to 215.5 ps at the slow
-corner and 128.4 to 131.5 ps at the fast one, and the latest sink of both levels 371.3 ps at the slow
+*Clock budget*. In the flat run behind this hand-off the eight pins see 210.0 to 215.1 ps at the slow
+corner and 127.7 to 131.1 ps at the fast one, and the latest sink of both levels 371.3 ps at the slow
 corner, against the specified 650 ps. Each of these arrivals is the midpoint of the early and late
 arrivals, as every figure of *Clock budget* is. ``fabric_clk`` reaches only the AHB-Lite slave and its
 side of the handshake.
