@@ -29,11 +29,13 @@ out. After the tree is built, buffers go in ahead of each column's flop tree unt
 meets the partitions' sinks, as far behind the partition clock pins as the slow clock latency budget
 in the partition's constraints (140 ps). ``fabric_clk`` gets a small tree of its own from its pin.
 
-Inside a partition the tree starts at the clock pin on the port edge. Every SRAM clock pin stays a
-sink of that tree behind a clock buffer of its own at the macro edge, so an SRAM is balanced with
-the flops instead of loading a register leaf (design-review case R5). Clock gates sit inside the
-tree ahead of the registers that they gate: one for the FP32 adder's stage register and one for each
-of the eight entries of the partition's input buffer.
+Inside a partition the tree starts at the clock pin on the port edge. Every SRAM clock pin has a
+driver of its own at the macro edge, and the driver's clock input is a sink of that tree, so an SRAM
+is balanced with the flops instead of loading a register leaf (design-review case R5). Up to
+release 1.3 the driver is a clock buffer. In partition revision B it is the pin's clock gate, which
+takes the buffer's place with the same delay (section Partition revision B). The other clock gates
+sit inside the tree ahead of the registers that they gate: one for the FP32 adder's stage register
+and one for each of the eight entries of the partition's input buffer.
 
 The tree step reads the partition's clock latency budget from its constraints, 140 ps at the slow
 corner and 83 ps at the fast one, and puts buffers at the tree's root while each brings the tree
@@ -66,11 +68,13 @@ corner and 1.0 to 1.6 ps above it at the fast one. The skew inside an instance i
      - tree at 30 ps skew and 60 ps slew without timing-driven skew, root buffers added while they
        bring its latency nearer the budget
    * - SRAM clock pins
-     - one buffer for each of the 20 pins (four bin SRAMs, two pins on each of eight destination
-       SRAMs), BUFx12 as the tree step places it and BUFx6f after power recovery
-     - its input is a sink of the partition tree
-   * - Clock gates
-     - ICG with its test enable on ``scan_en``
+     - one driver for each of the 20 pins (four bin SRAMs, two pins on each of eight destination
+       SRAMs). Up to release 1.3 a buffer, BUFx12 as the tree step places it and BUFx6f after power
+       recovery. In revision B the pin's clock gate, ICGx4 (SLVT), with its test enable on
+       ``scan_en``
+     - its clock input is a sink of the partition tree, and nothing stands between it and the pin
+   * - Register clock gates
+     - ICGx1 with its test enable on ``scan_en``
      - ahead of the tree's lower levels, so a gate is clocked earlier than its registers
 
 Runs
@@ -82,7 +86,8 @@ title, and all three were regenerated on those layouts by ``make flat-paths``, `
 clock-analysis`` and ``make clock-budget``. Each report's first line names its databases under
 ``build/`` and the commit of the layouts, the last one that changed what the layout stages read
 (10cf046). Every arrival in *Clock budget* is the midpoint of the early and late arrivals. Whenever
-the layouts are rebuilt, the reports, not this page, hold the current figures. The SRAMs
+the layouts are rebuilt, the reports, not this page, hold the current figures. Revision B's figures
+so far come from its clock tree before routing (section Partition revision B). The SRAMs
 have typical timing views only, derated by 10% at every corner, so the slack of any path into or out
 of an SRAM is an estimate.
 
@@ -220,3 +225,69 @@ the top (+13.4 ps) (*Flat paths*, fast). The top's worst hold path does not star
 since each scan input has a delay cell ahead of its chain's first flop. The session reports
 paths_MODE_CORNER.rpt beside the flat run print every path of *Flat paths* in full with both clock
 paths, and ``make analysis-selftest`` shows each of the two report checks failing on a bad input.
+
+Partition revision B
+--------------------
+
+In partition revision B each of the 20 SRAM clock pins is driven by a clock gate of its own, on the
+enable of its SRAM port, with ``scan_en`` as its test enable (*Louver-SRC implementation plan*,
+section Partition revision B). The gate takes the place of the buffer that stood at the pin in the
+released partition. It is an ICGx4 at the lowest threshold, sized for the pin's 25 fF, and it drives
+the pin directly.
+
+Each gate is placed just outside its SRAM's macro edge at the clock pin, where the released buffer
+stood. The tree builder takes the gates' clock pins as its sinks among the flops in one skew group,
+as it took the released buffers' inputs, and adds no buffer between a gate and its SRAM pin. The
+flow's clock tree hook checks that each gate's output net holds only the gate and the SRAM pin, and
+takes out any buffer that it finds there.
+
+Note that the tree balances the gates' clock pins, not the SRAM clock pins as the fix of
+design-review case B1 first had it. What keeps the SRAM pins in place is the gate's delay, which
+matches that of the buffer it replaces. Driving 25 fF from a 40 ps input slew, the kit's Liberty
+gives these delays:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Driver at the SRAM clock pin
+     - Fast corner
+     - Slow corner
+   * - ICGx4 (SLVT), revision B
+     - 26.7 ps
+     - 47.9 ps
+   * - BUFx12, released partition
+     - 26.2 ps
+     - 43.9 ps
+
+So the SRAM pins land where the released tree put them. The clock tree database of the revision B
+partition, with placement parasitics and before routing, gives the figures below. The release 1.3
+figures are those of its routed partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3, routed
+     - Revision B, clock tree before routing
+   * - SRAM clock pins after the flops' mean arrival, slow and fast
+     - +5.9 ps, +2.8 ps
+     - +8.7 ps, +10.0 ps
+   * - Skew with the SRAM pins counted, slow and fast (limit 60 ps)
+     - 16.4 ps at sign-off
+     - 18.5 ps, 17.8 ps
+   * - Hold at the fast corner into destination ``ren_in``, destination ``wmask_in`` and bin
+       ``ce_in``
+     - 27.9, 30.0, 36.3 ps
+     - 23.6, 34.9, 21.4 ps
+   * - Setup at the slow corner into the enable pins of the ``rclk``, ``wclk`` and bin ``clk`` gates
+     - no gates
+     - 178.0, 239.2, 181.4 ps
+
+A gate checks its enable at its own clock pin, one gate delay ahead of the SRAM pin, and adds the
+ICG's setup. The enable paths keep at least 178.0 ps even so, and no enable decode had to move a
+cycle earlier. The macros' own enable, address, data and mask pins are still timed at the SRAM
+clock pins, which is why the fast-corner hold into them is in the table.
+
+The partition's clock latency budget stays 140 ps at the slow corner and 83 ps at the fast one, each
+instance within 15 ps, as in release 1.2, so the top keeps its clock tree. The routed figures of
+revision B will come from the partition's sign-off run and from *Clock budget*.

@@ -4,9 +4,10 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in it and who were given
 only the requirements and the plan. They worked concrete cases through it and reported the faults
 they could show. A second reading of the plan and the requirements added the cases S1 to S4, and a
-reading of the landed design added S5, and functional ECO 1 added E1. The table keeps each finding, its fix and the test or run
-that covers it. Test names refer to the runs of the top-level testbench (``+test=NAME``) and to the
-project's own tests in ``tests/``.
+reading of the landed design added S5, and functional ECO 1 added E1. The review of partition
+revision B, which gates the SRAM clocks, added B1 and B2. The
+table keeps each finding, its fix and the test or run that covers it. Test names refer to the runs
+of the top-level testbench (``+test=NAME``) and to the project's own tests in ``tests/``.
 
 .. list-table::
    :header-rows: 1
@@ -156,3 +157,41 @@ project's own tests in ``tests/``.
        timing, and own test ``supersteps_clear_release`` on the patched copy, which confirms at the
        register that the sweep meets the release in the same cycle and that it fails on a copy where
        the clear wins.
+   * - B1
+     - Each gate's clock pin taken as the tree's sink, with an ICGx1 driving the 25 fF SRAM clock pin
+       in place of the released buffer: the SRAM pins land later by the gate's delay less the
+       buffer's, tens of ps. The SRAM pins already set the partition's 16.4 ps skew (bin SRAM 3 at
+       165.3 ps against 149.0 ps), and release 1.3 keeps only 27.9 ps (``ren_in``), 30.0 ps
+       (``wmask_in``) and 36.3 ps (``ce_in``) of fast-corner hold into the macros. Hold fails once the
+       shift passes about 28 ps, and skew passes 60 ps near 44 ps.
+     - serious
+     - Each SRAM clock pin has a gate of its own, an ICGx4 (SLVT) in the wrapper ``sram_clock_gate``,
+       sized for the pin and placed where the released buffer stood. Its delay into the pin matches
+       the buffer's (47.9 against 43.9 ps slow, 26.7 against 26.2 ps fast). The gate's clock pin is
+       the tree's sink, as the buffer's input was, so the SRAM pins stay where the released tree put
+       them. This replaces the first fix, which made the SRAM pins the balanced sinks. The tree adds
+       no buffer between gate and pin, which the flow's clock tree hook checks. Enable setup is
+       timed at the gate's clock pin.
+     - The revision B clock tree database before routing: SRAM pins +8.7 ps (slow) and +10.0 ps
+       (fast) after the flops' mean, skew 18.5 and 17.8 ps with the SRAM pins counted, fast-corner
+       hold 23.6 ps into ``ren_in``, 34.9 ps into ``wmask_in`` and 21.4 ps into ``ce_in``, slow-corner
+       setup at least 178.0 ps into the gates' enable pins. Then the partition's sign-off run and the
+       clock budget table.
+   * - B2
+     - A mutant that forces a gate's enable high (``.enable(1'b1)``), or ties its test enable low,
+       gives identical ports in the functional mode. Sign-off's mutants use only the locked
+       testbench, and no chain passes through an SRAM, so the scan shift check, the four-state check
+       and an edge count test outside that run leave it alive.
+     - moderate
+     - Edge checks in the SRAM wrappers as assertions that every simulation carries. A gated SRAM
+       clock edge in a cycle without its enable or ``scan_en`` fails at that edge, and a cycle with
+       either high but no gated edge fails at the end of the core clock's rising edge. The scan shift
+       simulation counts the SRAM clock edges in every partition.
+     - Sign-off's mutants on the new RTL. The assertions must be seen to fail once on a gate whose
+       enable is forced high, and the shift simulation once with the test enable tied low. Any
+       survivor is listed with its reason.
+
+The same reading found that in release 1.3 the tightest SRAM enable path is on the write
+side (79.4 ps), and that the paths through ``drain_hold`` keep 195 ps and more. As built, the
+gates' enable pins keep at least 178.0 ps of setup at the slow corner before routing, so no enable
+decode moved a cycle earlier.

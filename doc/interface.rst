@@ -450,7 +450,7 @@ Scan
 
 Chain ``k`` below 32 passes through a share of the spine's core flops and then chain ``k mod 4`` of
 bank ``k div 4``. Chains are stitched after synthesis, so in the RTL ``scan_out`` is driven low and
-``scan_in`` is unread.
+``scan_in`` is unread. While ``scan_en`` is high, every SRAM clock runs in every cycle.
 
 Partition ports
 ---------------

@@ -42,7 +42,8 @@ function as specified and correct the planned size of a bank to about 6,000 cell
 ceiling to twice that. The top comes out
 a fifth over its plan, mostly in the butterfly's split queues (12 switches with four 2-entry queues of
 65 bits each) and the ingress buffers. Both stay inside the locked ceilings. The cell reports are
-``build/LEVEL/cells.rpt`` (``make bank-synth``, ``make top-synth``).
+``build/LEVEL/cells.rpt`` (``make bank-synth``, ``make top-synth``). Partition revision B adds 20
+clock gates to the bank, one for each SRAM clock pin (section Partition revision B).
 
 Outlines
 --------
@@ -185,10 +186,13 @@ the tree with the budget and adds buffers at its root while they bring it nearer
 by placement parasitics, which put this tree at 152 ps against 128 ps once routed, so it lengthens
 only a tree that is short even by that estimate. The top balances its own flops to each partition
 pin plus the budget. Inside a partition
-every SRAM clock pin (25 fF, two of them on a destination register file) stays a sink of the tree
-behind its own clock buffer at the pin, balanced with the flops (R5). At the top a trunk runs from the
-north clock pin down the middle channel, and an H-tree along the spine taps a quarter and an eighth of
-the row's width from the trunk's foot, so the four columns see equal wire (R10). ``make clock-budget``
+every SRAM clock pin (25 fF, two of them on a destination register file) has a driver of its own at
+the pin, and the driver's clock input is a sink of the tree, balanced with the flops (R5). Up to
+release 1.3 that driver is a clock buffer. In partition revision B it is the pin's clock gate, with
+the same delay, so the SRAM pins land where they did (section Partition revision B). At the top a
+trunk runs from the north clock pin down the middle channel, and an H-tree along the spine taps a
+quarter and an eighth of the row's width from the trunk's foot, so the four columns see equal wire
+(R10). ``make clock-budget``
 reads the budget from the partition's constraints and judges each instance against it. Its generated
 table is kept with the run records as *Clock budget*.
 
@@ -208,7 +212,9 @@ we count 2.0 mW for each 256x64 bin SRAM and 2.5 mW for each 128x64 register fil
 typical view only. Sign-off adds them to the power that the SRAMs' Liberty views give for their clock
 pins (about 6.5 mW for a register file and 3.4 mW for a bin SRAM at 1.2 GHz), so a bank's SRAMs count
 94 mW and the whole bank 97.8 mW in its own run (run 008), and the top carries 0.78 W for the eight. The drop
-figures are therefore on the high side of the specified estimate.
+figures are therefore on the high side of the specified estimate. Partition revision B gates the SRAM
+clocks with their enables, which takes most of the clock pins' power away (section Partition
+revision B).
 
 Scan
 ----
@@ -216,7 +222,8 @@ Scan
 Each partition has four chains. At the top, chain ``k`` below 32 passes through a share of the top's
 core flops and then chain ``k mod 4`` of bank ``k div 4``. Chain 32 holds the fabric flops, so the
 domains never share a chain and no lockup latch is needed. Clock gates take their test enable from
-``scan_en``. Flops are swapped for scan flops after the floorplan and stitched by location after
+``scan_en``. That includes the SRAM clock gates of partition revision B, so every SRAM clock runs in
+shift mode. Flops are swapped for scan flops after the floorplan and stitched by location after
 global placement.
 
 RTL freeze
@@ -243,6 +250,104 @@ start utilization, and the limits hold it to at most 9,400 um2.
      - 102.276 x 98.280 at the northeast corner, from (409.158, 295.110)
 
 After the freeze an RTL change needs a reason from a report, a review or a failing test, written in
-its commit message, and coverage runs in CI. One change has been made since: commit b506678 answers
+its commit message, and coverage runs in CI. Two changes have been made since. Commit b506678 answers
 address phases taken while the AHB-Lite slave is held in reset from the synchronized reset alone
-(review case S5).
+(review case S5). Partition revision B gates the SRAM clocks to cut the partition's power, on the
+report *Bank: power recovery for release 1.3* (section Partition revision B).
+
+Partition revision B
+--------------------
+
+Revision B of the bank partition, for release 1.4, gates each SRAM clock pin with the enable of its
+SRAM port. In release 1.3 the partition takes 97.724 mW on the testbench's ``workload`` run at the
+typical corner, and 66.1 mW of that is the Liberty energy of the 20 SRAM clock pins, which a macro
+draws on every clock edge whether it is enabled or not. In the same run a destination SRAM's read
+and write enables are high in about 7% of the cycles and a bin SRAM's enable in 17 to 19% (*Bank:
+power recovery for release 1.3*, section Why 88.0 mW is out of reach in layout). Sign-off compares
+what drives every macro input with the RTL, so the gates are part of the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM clock pin
+     - Gate
+     - Enable
+     - Test enable
+   * - Bin SRAM ``clk`` (4)
+     - one ``sram_clock_gate`` in ``bin_sram``
+     - the macro's own ``enable`` (read or write)
+     - ``scan_en``
+   * - Destination SRAM ``rclk`` (8)
+     - one ``sram_clock_gate`` in ``dest_sram``
+     - ``read_enable``
+     - ``scan_en``
+   * - Destination SRAM ``wclk`` (8)
+     - one ``sram_clock_gate`` in ``dest_sram``
+     - ``write_enable``
+     - ``scan_en``
+
+``sram_clock_gate`` is a wrapper of its own around ``ICGx4_ASAP7_75t_SL``, the ICG at four times the
+unit drive and the lowest threshold. It is sized for the macro's 25 fF clock pin and drives the pin
+directly, with no buffer after it. ``clock_gate`` keeps the unit-drive ICGx1 for the gates of the
+registers and stays as released. Besides the new wrapper, only ``bin_sram``, ``dest_sram`` and the
+path that brings ``scan_en`` to them (``bin_manager``, ``apply_pipeline`` and ``louver_bank``)
+change. The released versions of those five files stay in ``rtl/revision_a/``, and the released
+partition still builds from them.
+
+Function, cycle timing and the 8-edge ingress latency do not change. The macro inputs other than the
+clocks are driven as before. A macro sees a clock edge only in the cycles in which it was enabled,
+and holds its read data otherwise, as it already did without the gate. In shift mode ``scan_en``
+holds every SRAM clock running, as before.
+
+Clock tree and timing
+~~~~~~~~~~~~~~~~~~~~~
+
+Each gate is placed just outside its SRAM's macro edge at the clock pin, where the released buffer
+stood. The tree builder takes the gates' clock pins as its sinks among the flops in one skew group,
+as it took the released buffers' inputs, and adds no buffer between a gate and its SRAM pin. The
+flow's clock tree hook checks that each gate's output net holds only the gate and the SRAM pin, and
+takes out any buffer that it finds there.
+
+Note that the balanced sink is the gate's clock pin, not the SRAM clock pin as the fix of review case
+B1 first had it. This works because the gate's delay into the pin equals that of the buffer it
+replaces, so the SRAM pins stay where the released tree put them. The clock tree of revision B,
+read before routing, bears this out. Its SRAM pins, skew, hold into the SRAM pins and setup into the
+gates' enable pins are in *Clocking*, section Partition revision B. The enable paths keep enough
+setup at the gates' clock pins, so no enable decode had to move a cycle earlier and no timing
+exception is used.
+
+The partition's outline, pins, pin order, port budgets and clock latency budget (140 ps at the slow
+corner and 83 ps at the fast one, each of the eight instances within 15 ps) stay those of release
+1.2. The top therefore keeps its routed layout and clock tree, and sign-off runs on it again with
+the new partition.
+
+Power
+~~~~~
+
+The partition's target for revision B is 45.0 mW or less on the testbench's ``workload`` run at the
+typical corner, as sign-off measures it. From the workload's enable activity we estimate about
+39 mW, and about 350 mW for the top against 820.4 mW in release 1.3. The static IR drop of both
+levels falls with the power. Revision B's power has not been measured yet.
+
+Verification
+~~~~~~~~~~~~
+
+A gate whose enable is stuck high, or whose test enable is tied low, changes nothing at the ports in
+the functional mode, so the testbench alone cannot see it (review case B2). Revision B is therefore
+checked by these runs:
+
+- the locked testbench and reference model, unchanged, on the new RTL;
+- coverage and sign-off's mutants, taken again on the new RTL;
+- the edge checks in the SRAM wrappers, which must be seen to fail once on a gate whose enable is
+  forced high;
+- the scan shift simulation, which counts the SRAM clock edges in every partition and must be seen
+  to fail once with the test enable tied low;
+- the four-state check, which must show every SRAM clock pin known after reset.
+
+The edge checks are assertions that every simulation of the RTL carries. An edge of a gated SRAM
+clock in a cycle without its enable or ``scan_en`` fails at that edge, in a concurrent assertion
+clocked on the gated clock. A cycle with the enable or ``scan_en`` high but no gated edge fails at
+the end of the core clock's rising edge, in a final deferred assertion. A first form, one property
+clocked on the core clock's falling edge with ``$past``, failed the testbench's ``core_reset`` run at
+a falling edge that the simulator did not report to the property, so the checks use rising edges
+only.
