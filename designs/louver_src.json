@@ -3,6 +3,7 @@
   "files": [
     "rtl/louver_pkg.sv",
     "rtl/clock_gate.sv",
+    "rtl/sram_clock_gate.sv",
     "rtl/bin_sram.sv",
     "rtl/dest_sram.sv",
     "rtl/bank_ingress.sv",

@@ -3,6 +3,7 @@
   "files": [
     "build/eco1/src/rtl/louver_pkg.sv",
     "build/eco1/src/rtl/clock_gate.sv",
+    "build/eco1/src/rtl/sram_clock_gate.sv",
     "build/eco1/src/rtl/bin_sram.sv",
     "build/eco1/src/rtl/dest_sram.sv",
     "build/eco1/src/rtl/bank_ingress.sv",

@@ -268,6 +268,7 @@ module apply_pipeline
 
     dest_sram u_sram (
       .clk(clk),
+      .scan_en(scan_en),
       .read_enable(read_here),
       .read_address(read_address),
       .read_data(dest_read_data[s]),

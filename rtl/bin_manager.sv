@@ -11,6 +11,7 @@ module bin_manager
 (
   input  logic clk,
   input  logic reset_n,
+  input  logic scan_en,
   input  logic [6:0] cfg_threshold,
   input  logic cfg_flush,
   input  logic file_valid,
@@ -183,6 +184,7 @@ module bin_manager
 
     bin_sram u_sram (
       .clk(clk),
+      .scan_en(scan_en),
       .enable(write_here || read_here),
       .write_enable(write_here),
       .address(write_here ? filed_address : read_address),

@@ -129,6 +129,7 @@ module louver_bank
   bin_manager u_bins (
     .clk(core_clk),
     .reset_n(reset_n),
+    .scan_en(scan_en),
     .cfg_threshold(threshold),
     .cfg_flush(flush),
     .file_valid(file_valid),
