@@ -37,7 +37,16 @@ RTL_PACKAGE := rtl/louver_pkg.sv
 SRC_RTL := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
 SPINE_MODULES := louver_src ingress_port butterfly_switch spine_pipe ld_port ahb_slave cfg_regs \
 	cdc_handshake reset_sync
-BANK_RTL := $(filter-out $(SPINE_MODULES:%=rtl/%.sv),$(SRC_RTL))
+# The bank partition in two revisions. Revision B, in rtl/, gates each SRAM clock pin with the SRAM's
+# enable. Revision A is the partition as released up to release 1.3, whose abstract the top's layout
+# was built from; its five files that revision B changed stay in rtl/revision_a/, and it leaves
+# out the SRAM gate's wrapper. BANK_REVISION picks the one that $(BANK) is built from.
+BANK_RTL_B := $(filter-out $(SPINE_MODULES:%=rtl/%.sv),$(SRC_RTL))
+REVISION_A_FILES := $(sort $(wildcard rtl/revision_a/*.sv))
+BANK_RTL_A := $(foreach file,$(filter-out rtl/sram_clock_gate.sv,$(BANK_RTL_B)), \
+	$(or $(filter rtl/revision_a/$(notdir $(file)),$(REVISION_A_FILES)),$(file)))
+BANK_REVISION ?= A
+BANK_RTL = $(BANK_RTL_$(BANK_REVISION))
 
 BANK_SDC := constraints/louver_bank.sdc
 SRC_SDC := constraints/louver_src.sdc
@@ -79,7 +88,7 @@ endef
 BANK := $(BUILD)/louver_bank
 BANK_NETLIST := $(BANK)/synth/louver_bank.v
 BANK_RESULTS := $(BANK)/orfs/results/asap7/louver_bank/base
-BANK_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(ROOT)/flow/louver_bank/config.mk WORK_HOME=$(BANK)/orfs \
+BANK_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(ROOT)/flow/louver_bank/config.mk WORK_HOME=$(BANK)/orfs $(BANK_FLOW_HOOKS_$(BANK_REVISION)) \
 	LOUVER_ROOT=$(ROOT) SYNTH_NETLIST_FILES=$(BANK_NETLIST) DONT_USE_CELLS='$(DONT_USE_FLOW)'
 
 $(BANK)/synth/inputs.sha256: FORCE
@@ -98,7 +107,12 @@ $(BANK)/cells.rpt: $(BANK_NETLIST) flow/common/count_cells.py
 
 bank-synth: $(BANK_NETLIST) $(BANK)/cells.rpt
 
-BANK_FLOW_SCRIPTS = $(filter-out %/abstract.tcl,$(wildcard flow/louver_bank/*.tcl flow/louver_bank/*.mk))
+BANK_FLOW_SCRIPTS = $(filter-out %/abstract.tcl,$(wildcard flow/louver_bank/*.tcl flow/louver_bank/*.mk)) \
+	$(BANK_FLOW_SCRIPTS_$(BANK_REVISION))
+# Revision B's clock tree hooks place the SRAM gates at their pins in place of revision A's buffers.
+BANK_FLOW_SCRIPTS_B = $(wildcard flow/louver_bank/revision_b/*.tcl)
+BANK_FLOW_HOOKS_B = PRE_CTS_TCL=$(ROOT)/flow/louver_bank/revision_b/pre_cts.tcl \
+	POST_CTS_TCL=$(ROOT)/flow/louver_bank/revision_b/post_cts.tcl
 
 $(BANK)/floorplan.sha256: $(BANK_NETLIST) FORCE
 	$(call digest,$(BANK_NETLIST) $(BANK_SDC) tools/tools.mk $(FLOW_SCRIPTS) $(BANK_FLOW_SCRIPTS), \

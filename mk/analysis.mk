@@ -8,7 +8,7 @@
 # This file is read before the other includes, so targets and prerequisites use its own names. The
 # flat views are made by their own rules, from each level's final database.
 ANALYSIS := $(BUILD)/flat
-ANALYSIS_BANK_DB ?= $(RECOVERED_RESULTS)/6_final.odb
+ANALYSIS_BANK_DB ?= $(BANK_B_RESULTS)/6_final.odb
 ANALYSIS_TOP_DB ?= $(ECO1_RESULTS)/6_final.odb
 ANALYSIS_VIEWS := $(foreach level,louver_bank louver_src,$(ANALYSIS)/$(level).v $(ANALYSIS)/$(level).spef)
 ANALYSIS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \

@@ -39,8 +39,16 @@ $(BANK)/cts.rpt: $(BANK_RESULTS)/4_cts.odb flow/common/stage_report.tcl
 $(BANK)/cts_clock_%.rpt: $(BANK_RESULTS)/4_cts.odb flow/common/clock_report.tcl
 	$(call clock_report,$<,$*,0)
 
+# Setup and hold into the SRAM pins and into the enables of the SRAM clock gates, on the tree's
+# database before routing
+$(BANK)/cts_sram_%.rpt: $(BANK_RESULTS)/4_cts.odb flow/common/sram_pin_slack.tcl
+	FLOW_HOME=$(FLOW_HOME) STAGE_DB=$< DESIGN_SDC=$(ROOT)/$(BANK_SDC) CORNER_LIBS='$(BANK_LIBS_$*)' \
+		STAGE_EXTRACT=0 $(PNR_RUN) flow/common/sram_pin_slack.tcl > $@.log 2>&1 || (tail -20 $@.log; false)
+	mv $@.log $@
+	grep -E '^sram' $@
+
 bank-cts: $(BANK_RESULTS)/4_cts.odb $(BANK)/cts.rpt $(BANK)/cts_clock_slow.rpt $(BANK)/cts_clock_fast.rpt \
-	$(BANK)/cts_clock_typical.rpt
+	$(BANK)/cts_clock_typical.rpt $(BANK)/cts_sram_slow.rpt $(BANK)/cts_sram_fast.rpt
 
 # Global routing with its repair
 # The flow stops here when global routing overflows.

@@ -124,22 +124,22 @@ $(RECOVERED_FINAL)/clock_%.rpt: $(RECOVERED_RESULTS)/6_final.odb flow/common/clo
 	mkdir -p $(@D)
 	$(call clock_report,$<,$*,1)
 
-# The top's GDS with the partition of release 1.3
+# The top's GDS with the partition of release 1.4
 # Both the released top and the top after ECO 1 keep their routed layouts; only the merge takes the
-# new partition's GDS in place of the released one.
+# revision B partition's GDS in place of the released one.
 MERGED := $(BUILD)/merged
 
 # $(call top_merge,NAME,RESULTS FOLDER)
 define top_merge
-$(MERGED)/$(1).sha256: $(2)/6_final.def $(RECOVERED_FINAL)/louver_bank.gds FORCE
-	$$(call digest,$(2)/6_final.def $(RECOVERED_FINAL)/louver_bank.gds,merge)
+$(MERGED)/$(1).sha256: $(2)/6_final.def $(BANK_B_FINAL)/louver_bank.gds FORCE
+	$$(call digest,$(2)/6_final.def $(BANK_B_FINAL)/louver_bank.gds,merge)
 
-$(MERGED)/$(1)/louver_src.gds: $(MERGED)/$(1).sha256 $(2)/6_final.def $(RECOVERED_FINAL)/louver_bank.gds
+$(MERGED)/$(1)/louver_src.gds: $(MERGED)/$(1).sha256 $(2)/6_final.def $(BANK_B_FINAL)/louver_bank.gds
 	rm -rf $(MERGED)/$(1)/orfs
 	mkdir -p $(MERGED)/$(1)/orfs/results/asap7/louver_src/base $(MERGED)/$(1)/orfs/logs/asap7/louver_src/base \
 		$(MERGED)/$(1)/orfs/reports/asap7/louver_src/base
 	cp $(2)/6_final.def $(MERGED)/$(1)/orfs/results/asap7/louver_src/base/
-	$$(TOP_BACKEND_FLOW) WORK_HOME=$(MERGED)/$(1)/orfs BANK_GDS=$(RECOVERED_FINAL)/louver_bank.gds do-gds
+	$$(TOP_BACKEND_FLOW) WORK_HOME=$(MERGED)/$(1)/orfs BANK_GDS=$(BANK_B_FINAL)/louver_bank.gds do-gds
 	cp $(MERGED)/$(1)/orfs/results/asap7/louver_src/base/6_final.gds $$@
 endef
 $(eval $(call top_merge,top,$(TOP_RESULTS)))

@@ -73,7 +73,7 @@ ci:
 	done
 
 	@# Layout at full size, the bank before the top, which reads the bank's abstract
-	@$(CI_SHELL); for target in bank-place bank-route bank-final bank-abstract top-synth top-place scan-check top-cts top-grt top-route top-final bump-sources-check bump-sources-selftest equiv equiv-selftest released-check released-selftest release-1.2-check release-1.2-selftest stale-selftest eco1-synth eco1-layout bank-recovered bank-recovered-scan top-merges bank-quick-power-selftest eco1-derive eco1-derive-selftest eco1-equiv eco1-scan handoff-check handoff-selftest handoff-sdc-check handoff-sdc-selftest handoff-model-check handoff-model-selftest eco1-clock-budget eco1-clock-budget-selftest; do \
+	@$(CI_SHELL); for target in bank-place bank-route bank-final bank-abstract bank-b-place bank-b-cts bank-b-route bank-b-final bank-b-abstract bank-b-scan top-synth top-place scan-check scan-check-b scan-check-b-spoiled top-cts top-grt top-route top-final bump-sources-check bump-sources-selftest equiv equiv-selftest released-check released-selftest release-1.2-check release-1.2-selftest stale-selftest eco1-synth eco1-layout top-merges bank-quick-power-selftest eco1-derive eco1-derive-selftest eco1-equiv eco1-scan handoff-check handoff-selftest handoff-sdc-check handoff-sdc-selftest handoff-model-check handoff-model-selftest eco1-clock-budget eco1-clock-budget-selftest; do \
 		flow_step $$target; \
 	done
 
@@ -81,7 +81,7 @@ ci:
 	@$(CI_SHELL); step signoff-eco1-frozen 'signoff run signoff/louver_src_eco1.toml --only frozen --out build/ci/eco1_frozen && signoff_verdict'
 
 	@# Constraints and taps on the placed designs
-	@$(CI_SHELL); step signoff-bank-early 'signoff run signoff/louver_bank.toml --early build/louver_bank/placed.def --out build/ci/bank_early && signoff_verdict'
+	@$(CI_SHELL); step signoff-bank-early 'signoff run signoff/louver_bank.toml --early build/louver_bank_b/placed.def --out build/ci/bank_early && signoff_verdict'
 	@$(CI_SHELL); step signoff-top-early 'signoff run signoff/louver_src.toml --early build/louver_src/placed.def --out build/ci/top_early && signoff_verdict'
 
 	@# Floorplan and scan targets, one CI step for each item
@@ -117,7 +117,7 @@ FLOORPLAN_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	$(MEMORIES:%=$(PLATFORM_DIR)/lef/%.lef)
 FLOORPLAN_TECH := --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
-FLOORPLAN_BANK_DEF ?= $(BANK)/placed.def
+FLOORPLAN_BANK_DEF ?= $(BANK_B)/placed.def
 FLOORPLAN_TOP_DEF ?= $(TOP)/placed.def
 FLOORPLAN_SETTINGS ?=
 
@@ -125,9 +125,9 @@ FLOORPLAN_SETTINGS ?=
 
 FLOORPLAN_BANK_CONFIG ?= $(ROOT)/flow/louver_bank/config.mk
 
-check-floorplan-bank: $(BANK)/cells.rpt
+check-floorplan-bank: $(BANK_B)/cells.rpt
 	$(FLOORPLAN_CHECK) --level louver_bank --def $(FLOORPLAN_BANK_DEF) $(FLOORPLAN_TECH) \
-		--lef $(FLOORPLAN_LEFS) --config $(FLOORPLAN_BANK_CONFIG) --synth-report $(BANK)/cells.rpt \
+		--lef $(FLOORPLAN_LEFS) --config $(FLOORPLAN_BANK_CONFIG) --synth-report $(BANK_B)/cells.rpt \
 		--config-vars $(FLOORPLAN_SETTINGS)
 
 check-floorplan-top:

@@ -8,7 +8,7 @@ BANK_SIGNOFF_RUN := 011
 BANK_SIGNOFF := $(BUILD)/signoff/louver_bank
 BANK_SIGNOFF_REPORT := $(BANK_SIGNOFF)/report.json
 BANK_SIGNOFF_PARASITICS := $(BANK_SIGNOFF)/parasitics
-BANK_SIGNOFF_LAYOUT := $(RECOVERED_FINAL)/louver_bank.def
+BANK_SIGNOFF_LAYOUT := $(BANK_B_FINAL)/louver_bank.def
 BANK_SLACK_EXCERPT := runs/louver_bank_slack.rst
 SDC_SLACKS := python3 flow/handoff/sdc_slacks.py
 SDC_TOLERANCE := 1.0
@@ -23,13 +23,13 @@ bank-slack-excerpt:
 # in the same session where one is given
 # $(call sdc_slack,MODE,CORNER,RESOLVED SDC,SPEF,OWN SDC OR NOTHING,OUTPUT STEM)
 sdc_slack = mkdir -p $(dir $(6)) && rm -f $(6).slack && \
-	{ STAGE_LEFS='$(FLAT_LEFS)' CORNER_LIBS='$(BANK_LIBS_$(2))' STAGE_DEF=$(RECOVERED_FINAL)/louver_bank.def STAGE_SPEF=$(4) \
+	{ STAGE_LEFS='$(FLAT_LEFS)' CORNER_LIBS='$(BANK_LIBS_$(2))' STAGE_DEF=$(BANK_B_FINAL)/louver_bank.def STAGE_SPEF=$(4) \
 	VIEW_SDC=$(3) DESIGN_SDC=$(5) SIGNOFF_MODE=$(1) SLACK_CORNER=$(2) SLACK_FIGURES=$(6).slack \
 	$(HANDOFF_STA_RUN) flow/handoff/sdc_slack.tcl > $(6).log 2>&1 || { tail -20 $(6).log; false; }; }
 
 sdc_mode = $(word 1,$(subst _, ,$(1)))
 sdc_corner = $(word 2,$(subst _, ,$(1)))
-SDC_SLACK_INPUTS := $(RECOVERED_FINAL)/louver_bank.def flow/handoff/sdc_slack.tcl
+SDC_SLACK_INPUTS := $(BANK_B_FINAL)/louver_bank.def flow/handoff/sdc_slack.tcl
 
 # $(call sdc_compare,SESSION FIGURES,MORE OPTIONS)
 sdc_compare = $(SDC_SLACKS) compare --tolerance $(SDC_TOLERANCE) $(2) $(1)

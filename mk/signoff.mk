@@ -15,9 +15,9 @@ $(error sign-off: signoff/*.toml read $(ROOT)/build, and BUILD is $(BUILD))
 endif
 endif
 
-# The partition of release 1.3 is the released one after power recovery. Its power goal stays open
-# in signoff/pending, so its verdict is OPEN at best, and so are the tops'.
-signoff-bank: bank-final bank-recovered
+# The partition of release 1.4 is revision B, built from rtl/ (mk/bank_b.mk). The released
+# partition, revision A, is built too, since the frozen check compares the new one with it.
+signoff-bank: bank-final bank-b
 	signoff run signoff/louver_bank.toml --out $(SIGNOFF_OUT)/louver_bank
 
 # The top's IR-drop run feeds each bump at points on the routed grid, so they are taken again from
@@ -34,7 +34,7 @@ signoff-eco1: signoff-top eco1-sources eco1-synth eco1-layout top-merges
 # The released top's own checks of 1.1 stand for it, and make released-check shows that it still
 # rebuilds as then. Flat timing and the rest take the top after ECO 1.
 signoff-own: top-final eco1-layout
-	$(MAKE) --no-print-directory scan-check bank-recovered-scan equiv released-check release-1.2-check eco1-checks
+	$(MAKE) --no-print-directory scan-check scan-check-b bank-b-scan equiv released-check release-1.2-check eco1-checks
 	$(MAKE) --no-print-directory -C tests xprop
 	$(MAKE) --no-print-directory -C tests SOURCES=build/eco1/src xprop
 	@$(MAKE) --no-print-directory handoff-sdc-signoff || { \

@@ -2,25 +2,27 @@
 include = "signoff/louver_bank.limits.toml"
 design = "designs/louver_bank.json"
 
-# Release 1.3: the released partition after power recovery on its routed database. With
-# -D layout=louver_bank a run reads the released partition of release 1.2.
+# Release 1.4: partition revision B, each SRAM clock pin behind a gate on the SRAM's enable, built
+# from rtl/ by the partition's own flow. With -D layout=louver_bank a run reads the layout of the
+# released partition (revision A), whose RTL is no longer the one in rtl/.
 [vars]
-layout = "louver_bank_recovered"
+layout = "louver_bank_b"
 
 [files]
-synth = "build/louver_bank/synth/louver_bank.v"
+synth = "build/louver_bank_b/synth/louver_bank.v"
 def = "build/$layout/final/louver_bank.def"
 gds = "build/$layout/final/louver_bank.gds"
 
-# The top keeps its routed layout, so the partition's interface stays that of release 1.2.
+# The top keeps its routed layout, so the partition's interface stays that of release 1.2, whose
+# partition the released build rebuilds in build/louver_bank.
 [frozen]
 start = "build/louver_bank/final/louver_bank.def"
 keep = ["pins", "pin_order", "outline"]
 
-# Release 1.3's power target, ten percent under release 1.2's 97.84 mW
+# Release 1.4's power target with the SRAM clocks gated (the plan's section on partition revision B)
 [[goal]]
 figure = "power_mw"
-max = 88.0
+max = 45.0
 
 # Partition port budget: every port is registered on both sides, and the top keeps 0.40 ns of each
 # cycle for its hop from the spine register to the pin

@@ -32,10 +32,10 @@ model = ["sim/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "louver_bank"
-lef = "build/louver_bank_recovered/abstract/louver_bank.lef"
-gds = "build/louver_bank_recovered/final/louver_bank.gds"
+lef = "build/louver_bank_b/abstract/louver_bank.lef"
+gds = "build/louver_bank_b/final/louver_bank.gds"
 report = "build/signoff/louver_bank/report.json"
-lib = { slow = "build/louver_bank_recovered/abstract/louver_bank_slow.lib", typical = "build/louver_bank_recovered/abstract/louver_bank_typical.lib", fast = "build/louver_bank_recovered/abstract/louver_bank_fast.lib" }
+lib = { slow = "build/louver_bank_b/abstract/louver_bank_slow.lib", typical = "build/louver_bank_b/abstract/louver_bank_typical.lib", fast = "build/louver_bank_b/abstract/louver_bank_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, "*u_bank*/scan_in*" = 0 }
