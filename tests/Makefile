@@ -45,6 +45,7 @@ PROBE_FAULTS := read_pin bank_empty
 
 .PHONY: all bench bench_random latency apply_rate dest_reads bank_empty nb4 xprop reset_release rearm rearm_core rearm_fabric \
 	settle_core selfcheck clean $(addprefix fault_,$(FAULTS)) $(addprefix probe_fault_,$(PROBE_FAULTS)) \
+	edge_check_selftest dest_reads_one_bank \
 	supersteps_clear_release supersteps_clear_fault supersteps_clear_released supersteps_clear_selfcheck
 
 all: bench latency apply_rate dest_reads bank_empty nb4 xprop reset_release selfcheck rearm_fabric
@@ -112,6 +113,32 @@ $(BUILD)/dest_reads_bad/sim: $(RTL) $(BENCH) louver_probe_tb.sv
 	$(VERILATE) $(VFLAGS) --top-module louver_probe_tb $(subst $(SOURCES)/rtl/,$(BUILD)/dest_reads_bad/rtl/,$(RTL)) $(BENCH) \
 	  $(CURDIR)/louver_probe_tb.sv --Mdir $(BUILD)/dest_reads_bad -o sim > $(BUILD)/dest_reads_bad/build.log 2>&1
 
+# The probe on a copy in which only bank 3's destination SRAM 5 reads with every apply read. Bank 3
+# takes renamed copies of the partition and its apply pipeline, and only those carry the fault.
+$(BUILD)/dest_reads_one_bank/sim: $(RTL) $(BENCH) louver_probe_tb.sv
+	@rm -rf $(BUILD)/dest_reads_one_bank && mkdir -p $(BUILD)/dest_reads_one_bank/rtl
+	@cp $(SOURCES)/rtl/*.sv $(BUILD)/dest_reads_one_bank/rtl/
+	@cd $(BUILD)/dest_reads_one_bank/rtl \
+	  && sed -e 's/^module apply_pipeline\b/module apply_pipeline_bank3/' -e "$(DEST_READ_EDIT)" apply_pipeline.sv > apply_pipeline_bank3.sv \
+	  && sed -e 's/^module louver_bank\b/module louver_bank_bank3/' -e 's/^  apply_pipeline u_apply (/  apply_pipeline_bank3 u_apply (/' \
+	    louver_bank.sv > louver_bank_bank3.sv \
+	  && sed -i 's/^  louver_bank u_bank3 (/  louver_bank_bank3 u_bank3 (/' louver_src.sv
+	@cd $(BUILD)/dest_reads_one_bank/rtl \
+	  && grep -q '^module apply_pipeline_bank3' apply_pipeline_bank3.sv && grep -q 's == 5))' apply_pipeline_bank3.sv \
+	  && grep -q '^module louver_bank_bank3' louver_bank_bank3.sv && grep -q '^  apply_pipeline_bank3 u_apply (' louver_bank_bank3.sv \
+	  && grep -q '^  louver_bank_bank3 u_bank3 (' louver_src.sv && ! grep -q 's == 5))' apply_pipeline.sv \
+	  || { echo "FAIL  dest_reads_one_bank: the fault could not be confined to bank 3"; exit 1; }
+	$(VERILATE) $(VFLAGS) --top-module louver_probe_tb $(subst $(SOURCES)/rtl/,$(BUILD)/dest_reads_one_bank/rtl/,$(RTL)) \
+	  $(BUILD)/dest_reads_one_bank/rtl/apply_pipeline_bank3.sv $(BUILD)/dest_reads_one_bank/rtl/louver_bank_bank3.sv $(BENCH) \
+	  $(CURDIR)/louver_probe_tb.sv --Mdir $(BUILD)/dest_reads_one_bank -o sim > $(BUILD)/dest_reads_one_bank/build.log 2>&1
+
+dest_reads_one_bank: $(BUILD)/dest_reads_one_bank/sim
+	$(call expect_fail,$< +test=workload,$(BUILD)/dest_reads_one_bank/run.log,dest_reads on one bank,BENCH PASS)
+	@grep -q '^ERROR: bank 3 ' $(BUILD)/dest_reads_one_bank/run.log \
+	  || { echo "FAIL  dest_reads_one_bank failed, but not on bank 3"; exit 1; }
+	@! grep -q '^ERROR: bank [0-24-7] ' $(BUILD)/dest_reads_one_bank/run.log \
+	  || { echo "FAIL  dest_reads_one_bank blames a bank without the fault"; exit 1; }
+
 # The probe on copies with one fault each: destination SRAMs whose read enable is tied high at
 # the macro pin, and a partition whose empty flag ignores an update in its pin register
 PROBE_FAULT_FILE_read_pin := dest_sram.sv
@@ -167,6 +194,30 @@ $(addprefix fault_,$(FAULTS)): fault_%: $(BUILD)/fault_%/sim
 	@grep -q '^ERROR: .*$(FAULT_ERROR_$*)' $(BUILD)/fault_$*/run.log \
 	  || { echo "FAIL  fault_$* failed, but not with '$(FAULT_ERROR_$*)'"; exit 1; }
 
+# SRAM clock edge checks of the wrappers, on a copy whose destination SRAM read gate is always
+# enabled. The run must stop on the wrapper's assertion, and the same run on the source must pass.
+EDGE_CHECK_EDIT := s/\.enable(read_enable),/.enable(1'b1),/
+EDGE_CHECK_RUN := int_ops
+EDGE_CHECK_ERROR := destination SRAM read clock edge in a cycle without its enable or the test enable
+
+$(BUILD)/edge_check/sim: $(RTL) $(BENCH)
+	@rm -rf $(BUILD)/edge_check && mkdir -p $(BUILD)/edge_check/rtl
+	@cp $(SOURCES)/rtl/*.sv $(BUILD)/edge_check/rtl/
+	@sed -i "$(EDGE_CHECK_EDIT)" $(BUILD)/edge_check/rtl/dest_sram.sv
+	@[ "$$(grep -c "\.enable(1'b1)," $(BUILD)/edge_check/rtl/dest_sram.sv)" = 1 ] \
+	  && grep -q '^  sram_clock_gate u_read_clock_gate' $(BUILD)/edge_check/rtl/dest_sram.sv \
+	  || { echo "FAIL  edge_check_selftest: the read gate's enable was not found in the destination SRAM wrapper"; exit 1; }
+	$(VERILATE) $(VFLAGS) --top-module louver_tb $(subst $(SOURCES)/rtl/,$(BUILD)/edge_check/rtl/,$(RTL)) $(BENCH) \
+	  --Mdir $(BUILD)/edge_check -o sim > $(BUILD)/edge_check/build.log 2>&1
+
+edge_check_selftest: $(BUILD)/edge_check/sim $(BUILD)/bench/sim
+	$(call expect_pass,$(BUILD)/bench/sim +test=$(EDGE_CHECK_RUN) +period_ns=0.8333,$(BUILD)/edge_check/source.log,edge check on the source)
+	@! grep -q 'SRAM .*clock edge' $(BUILD)/edge_check/source.log \
+	  || { echo "FAIL  edge check on the source: an edge check fired"; exit 1; }
+	$(call expect_fail,$< +test=$(EDGE_CHECK_RUN) +period_ns=0.8333,$(BUILD)/edge_check/run.log,edge check,BENCH PASS)
+	@grep -q '$(EDGE_CHECK_ERROR)' $(BUILD)/edge_check/run.log \
+	  || { tail -n 5 $(BUILD)/edge_check/run.log; echo "FAIL  edge check failed, but not with the wrapper's assertion"; exit 1; }
+
 # The testbench on a four-bank block
 $(BUILD)/nb4/sim: $(RTL) $(BENCH) louver_src_nb4.sv
 	@mkdir -p $(BUILD)/nb4
@@ -190,6 +241,17 @@ xprop: $(BUILD)/xprop/files.f
 	@if [ -z '$(value four_state_sim)' ]; then echo "FAIL  xprop: no four-state simulator (four_state_sim) in the tools include"; exit 1; fi
 	@cd $(BUILD)/xprop && $(call four_state_sim,$<,louver_xprop_tb,) > xprop.log 2>&1; \
 	  grep -q '^XPROP PASS' xprop.log && echo "pass  xprop" || { tail -n 8 xprop.log; echo "FAIL  xprop"; exit 1; }
+
+# The same on a copy whose destination SRAM read gate takes an unknown enable
+XPROP_CLOCK_EDIT := s/\.enable(read_enable),/.enable(1'bx),/
+
+$(BUILD)/xprop_clock_bad/files.f: $(RTL) louver_xprop_tb.sv
+	@rm -rf $(BUILD)/xprop_clock_bad && mkdir -p $(BUILD)/xprop_clock_bad/rtl
+	@cp $(SOURCES)/rtl/*.sv $(BUILD)/xprop_clock_bad/rtl/
+	@sed -i "$(XPROP_CLOCK_EDIT)" $(BUILD)/xprop_clock_bad/rtl/dest_sram.sv
+	@[ "$$(grep -c "\.enable(1'bx)," $(BUILD)/xprop_clock_bad/rtl/dest_sram.sv)" = 1 ] \
+	  || { echo "FAIL  xprop: the read gate's enable was not found in the destination SRAM wrapper"; exit 1; }
+	@printf '%s\n' $(subst $(SOURCES)/rtl/,$(BUILD)/xprop_clock_bad/rtl/,$(RTL)) $(CURDIR)/louver_xprop_tb.sv > $@
 
 # Fabric reset released at many phases of fabric_clk, in four states, with register
 # transfers from the cycle of the release
@@ -254,8 +316,9 @@ settle_core: $(BUILD)/settle_core/sim
 	  || { echo "FAIL  settle_core failed, but not on a write answered ERROR"; exit 1; }
 
 # Each check above fails once on a bad input
-selfcheck: $(BUILD)/probe/sim $(BUILD)/nb4/sim $(BUILD)/xprop/files.f $(BUILD)/dest_reads_bad/sim $(BUILD)/reset_release_bad/files.f \
-	  rearm_core settle_core $(addprefix fault_,$(FAULTS)) $(addprefix probe_fault_,$(PROBE_FAULTS))
+selfcheck: $(BUILD)/probe/sim $(BUILD)/nb4/sim $(BUILD)/xprop/files.f $(BUILD)/xprop_clock_bad/files.f $(BUILD)/dest_reads_bad/sim \
+	  $(BUILD)/reset_release_bad/files.f \
+	  rearm_core settle_core edge_check_selftest dest_reads_one_bank $(addprefix fault_,$(FAULTS)) $(addprefix probe_fault_,$(PROBE_FAULTS))
 	$(call expect_fail,$(BUILD)/probe/sim +test=latency +latency_bound=3,$(BUILD)/probe/latency_bad.log,latency,BENCH PASS)
 	$(call expect_fail,$(BUILD)/probe/sim +test=single_bank +rate_bound=1.01,$(BUILD)/probe/apply_rate_bad.log,apply_rate,BENCH PASS)
 	$(call expect_fail,$(BUILD)/nb4/sim +banks=8 +test=load_drain,$(BUILD)/nb4/load_drain_bad.log,nb4,BENCH PASS)
@@ -268,6 +331,10 @@ selfcheck: $(BUILD)/probe/sim $(BUILD)/nb4/sim $(BUILD)/xprop/files.f $(BUILD)/d
 	  if grep -q '^XPROP PASS' xprop_short.log; then echo "FAIL  xprop passed with the fabric reset held one edge short"; exit 1; \
 	  elif grep -q 'after 1 fabric edges in reset' xprop_short.log; then echo "pass  xprop fails with the fabric reset held one edge short"; \
 	  else tail -n 5 xprop_short.log; echo "FAIL  xprop failed, but not on the response after the short reset"; exit 1; fi
+	@cd $(BUILD)/xprop_clock_bad && $(call four_state_sim,$(BUILD)/xprop_clock_bad/files.f,louver_xprop_tb,) > run.log 2>&1; \
+	  if grep -q '^XPROP PASS' run.log; then echo "FAIL  xprop passed with an SRAM clock gate's enable unknown"; exit 1; \
+	  elif grep -q 'unknown SRAM clock pin in bank' run.log; then echo "pass  xprop fails with an SRAM clock gate's enable unknown"; \
+	  else tail -n 5 run.log; echo "FAIL  xprop failed, but not on an SRAM clock pin"; exit 1; fi
 	$(call expect_fail,cd $(BUILD)/reset_release_bad && $(call four_state_sim,$(BUILD)/reset_release_bad/files.f,louver_reset_tb,),$(BUILD)/reset_release_bad/run.log,reset_release,BENCH PASS)
 	@grep -q 'taken in reset: OKAY' $(BUILD)/reset_release_bad/run.log && grep -q 'answered OKAY at edge .* was lost' $(BUILD)/reset_release_bad/run.log \
 	  || { echo "FAIL  reset_release failed, but not on a write taken in reset, answered OKAY and lost"; exit 1; }

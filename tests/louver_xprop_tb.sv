@@ -1,4 +1,4 @@
-// Four-state check that no control output is unknown after reset
+// Four-state check that no control output or SRAM clock pin is unknown after reset
 `timescale 1ns/1ps
 
 module louver_xprop_tb;
@@ -30,6 +30,8 @@ module louver_xprop_tb;
   int fabric_reset_edges;
   int errors;
   int checked;
+  int sram_clock_checks;
+  int sram_clock_errors;
 
   louver_src dut (
     .core_clk(core_clk),
@@ -82,6 +84,57 @@ module louver_xprop_tb;
     end
   end
 
+  // SRAM clock pins of every partition at the macros: four bin SRAM clocks, then eight
+  // destination read clocks and eight write clocks
+  wire [19:0] sram_clocks [8];
+
+  for (genvar k = 0; k < 4; k++) begin : g_bin_clocks
+    assign sram_clocks[0][k] = dut.u_bank0.u_bins.g_sram[k].u_sram.u_macro.clk;
+    assign sram_clocks[1][k] = dut.u_bank1.u_bins.g_sram[k].u_sram.u_macro.clk;
+    assign sram_clocks[2][k] = dut.u_bank2.u_bins.g_sram[k].u_sram.u_macro.clk;
+    assign sram_clocks[3][k] = dut.u_bank3.u_bins.g_sram[k].u_sram.u_macro.clk;
+    assign sram_clocks[4][k] = dut.g_bank4.u_bank4.u_bins.g_sram[k].u_sram.u_macro.clk;
+    assign sram_clocks[5][k] = dut.g_bank5.u_bank5.u_bins.g_sram[k].u_sram.u_macro.clk;
+    assign sram_clocks[6][k] = dut.g_bank6.u_bank6.u_bins.g_sram[k].u_sram.u_macro.clk;
+    assign sram_clocks[7][k] = dut.g_bank7.u_bank7.u_bins.g_sram[k].u_sram.u_macro.clk;
+  end
+
+  for (genvar s = 0; s < 8; s++) begin : g_dest_clocks
+    assign sram_clocks[0][4 + s] = dut.u_bank0.u_apply.g_dest[s].u_sram.u_macro.rclk;
+    assign sram_clocks[1][4 + s] = dut.u_bank1.u_apply.g_dest[s].u_sram.u_macro.rclk;
+    assign sram_clocks[2][4 + s] = dut.u_bank2.u_apply.g_dest[s].u_sram.u_macro.rclk;
+    assign sram_clocks[3][4 + s] = dut.u_bank3.u_apply.g_dest[s].u_sram.u_macro.rclk;
+    assign sram_clocks[4][4 + s] = dut.g_bank4.u_bank4.u_apply.g_dest[s].u_sram.u_macro.rclk;
+    assign sram_clocks[5][4 + s] = dut.g_bank5.u_bank5.u_apply.g_dest[s].u_sram.u_macro.rclk;
+    assign sram_clocks[6][4 + s] = dut.g_bank6.u_bank6.u_apply.g_dest[s].u_sram.u_macro.rclk;
+    assign sram_clocks[7][4 + s] = dut.g_bank7.u_bank7.u_apply.g_dest[s].u_sram.u_macro.rclk;
+    assign sram_clocks[0][12 + s] = dut.u_bank0.u_apply.g_dest[s].u_sram.u_macro.wclk;
+    assign sram_clocks[1][12 + s] = dut.u_bank1.u_apply.g_dest[s].u_sram.u_macro.wclk;
+    assign sram_clocks[2][12 + s] = dut.u_bank2.u_apply.g_dest[s].u_sram.u_macro.wclk;
+    assign sram_clocks[3][12 + s] = dut.u_bank3.u_apply.g_dest[s].u_sram.u_macro.wclk;
+    assign sram_clocks[4][12 + s] = dut.g_bank4.u_bank4.u_apply.g_dest[s].u_sram.u_macro.wclk;
+    assign sram_clocks[5][12 + s] = dut.g_bank5.u_bank5.u_apply.g_dest[s].u_sram.u_macro.wclk;
+    assign sram_clocks[6][12 + s] = dut.g_bank6.u_bank6.u_apply.g_dest[s].u_sram.u_macro.wclk;
+    assign sram_clocks[7][12 + s] = dut.g_bank7.u_bank7.u_apply.g_dest[s].u_sram.u_macro.wclk;
+  end
+
+  // The gated clocks follow core_clk only in its high phase, so both phases of every cycle are
+  // sampled, halfway through each.
+  always @(core_clk) begin
+    #0.2;
+    if (checking) begin
+      sram_clock_checks++;
+      for (int b = 0; b < 8; b++)
+        if ($isunknown(sram_clocks[b])) begin
+          errors++;
+          sram_clock_errors++;
+          if (sram_clock_errors < 10)
+            $display("ERROR: %0.3f ns: unknown SRAM clock pin in bank %0d: bin clk %b, read clk %b, write clk %b",
+                     $realtime, b, sram_clocks[b][3:0], sram_clocks[b][11:4], sram_clocks[b][19:12]);
+        end
+    end
+  end
+
   // Slave outputs on every fabric edge once the fabric reset has been held for its minimum
   bit fabric_checking;
 
@@ -118,6 +171,8 @@ module louver_xprop_tb;
   initial begin
     errors = 0;
     checked = 0;
+    sram_clock_checks = 0;
+    sram_clock_errors = 0;
     checking = 1'b0;
     skip_reset = $test$plusargs("skip_reset");
     if (!$value$plusargs("fabric_reset_edges=%d", fabric_reset_edges))
@@ -172,10 +227,11 @@ module louver_xprop_tb;
     access(1'b1, 8'h00, 32'd2);
     repeat (40) @(posedge core_clk);
 
-    if (errors == 0 && checked > 100)
-      $display("XPROP PASS (%0d cycles checked)", checked);
+    if (errors == 0 && checked > 100 && sram_clock_checks > 200)
+      $display("XPROP PASS (%0d cycles checked, SRAM clock pins in %0d half cycles)", checked, sram_clock_checks);
     else
-      $error("XPROP FAIL (%0d cycles with an unknown control output)", errors);
+      $error("XPROP FAIL (%0d unknown samples of control outputs and SRAM clock pins, SRAM clock pins sampled in %0d half cycles)",
+             errors, sram_clock_checks);
     $finish;
   end
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Scan shift check of a placed netlist; it failed as it should on a cut chain link and on a flop with its shift enable tied low
+# Scan shift check of a placed netlist, counting the rising edges at every SRAM clock pin
 import argparse
 import random
 import re
@@ -172,8 +172,10 @@ def cell_models(platform, folder):
 
 
 def black_boxes(liberties, folder, outputs_of):
-    """Port-only modules for the SRAMs, from their Liberty: in shift their outputs play no part."""
+    """Modules for the SRAMs from their Liberty: ports, and a count of the rising edges and unknown
+    values at each clock pin while the testbench shifts. In shift their outputs play no part."""
     text = ""
+    clocks_of = {}
     for liberty in liberties:
         if not liberty.is_file():
             raise CheckError(f"missing Liberty file {liberty}")
@@ -186,8 +188,12 @@ def black_boxes(liberties, folder, outputs_of):
         name = cell.group(1)
         ports = []
         outputs = []
+        clocks = []
         for kind, port, rest in re.findall(r"\b(pin|bus)\s*\(\s*\"?(\w+)\"?\s*\)\s*\{(?=(.{0,2000}))", source, re.S):
             direction = re.search(r"direction\s*:\s*\"?(\w+)", rest)
+            own = re.split(r"\b(?:pin|bus)\s*\(", rest, maxsplit=1)[0]
+            if kind == "pin" and re.search(r"\bclock\s*:\s*true\b", own):
+                clocks.append(port)
             if not direction:
                 raise CheckError(f"{liberty}: no direction for {port}")
             vector = ""
@@ -201,11 +207,23 @@ def black_boxes(liberties, folder, outputs_of):
             ports.append(f"  {direction.group(1)}{vector} {port}")
             if direction.group(1) == "output":
                 outputs.extend(bits)
-        text += f"module {name} (\n" + ",\n".join(ports) + "\n);\nendmodule\n"
+        if not clocks:
+            raise CheckError(f"{liberty}: no clock pin in {name}")
+        counters = []
+        for clock in clocks:
+            counters += [f"  integer rising_{clock} = 0;", f"  integer unknown_{clock} = 0;",
+                         f"  always @(posedge {clock}) if (scan_shift_tb.counting && {clock} === 1'b1) "
+                         f"rising_{clock} = rising_{clock} + 1;",
+                         f"  always @({clock}) if (scan_shift_tb.counting && {clock} !== 1'b0 && {clock} !== 1'b1) "
+                         f"unknown_{clock} = unknown_{clock} + 1;",
+                         f"  always @(scan_shift_tb.report) $display(\"SRAM clock {clock} rising %0d unknown %0d at %m\", "
+                         f"rising_{clock}, unknown_{clock});"]
+        text += f"module {name} (\n" + ",\n".join(ports) + "\n);\n" + "\n".join(counters) + "\nendmodule\n"
         outputs_of[name] = outputs
+        clocks_of[name] = clocks
     target = folder / "black_boxes.v"
     target.write_text(text)
-    return target
+    return target, clocks_of
 
 
 def chain_ends(netlist, inner, what):
@@ -224,23 +242,99 @@ def chain_ends(netlist, inner, what):
     return chains
 
 
-def mutate(path, target, mode, netlist):
-    """A bad copy of the netlist: one link cut, or one flop that never shifts."""
-    flops = sorted(name for name, (master, pins) in netlist.cells.items()
-                   if master.startswith("SDF") and pins.get("SI"))
-    if not flops:
-        raise CheckError("no scan flop to spoil")
-    victim = flops[len(flops) // 2]
-    master, pins = netlist.cells[victim]
-    pin = "SI" if mode == "cut" else "SE"
+def source_of(netlist, net, what):
+    """What drives a net, through buffers: (kind, name, master, pin, inversions), kind being a port,
+    a constant or a cell."""
+    inversions = 0
+    seen = set()
+    while True:
+        if re.fullmatch(r"1'b[01]", net):
+            return "constant", net, None, None, inversions
+        if net in seen:
+            raise CheckError(f"{what}: loop at {net}")
+        seen.add(net)
+        source = netlist.driver.get(net)
+        if source is None:
+            raise CheckError(f"{what}: {net} has no driver")
+        if source[0] == "port":
+            return "port", source[1], None, None, inversions
+        if source[0] == "assign":
+            net = source[1]
+            continue
+        _, instance, pin = source
+        master, pins = netlist.cells[instance]
+        if re.match(r"(BUF|HB|CKBUF)", master) and pin == "Y":
+            net = pins.get("A", "")
+        elif re.match(r"(INV|CKINV)", master) and pin == "Y":
+            inversions += 1
+            net = pins.get("A", "")
+        elif master.startswith("TIELO"):
+            return "constant", "1'b0", None, None, inversions
+        elif master.startswith("TIEHI"):
+            return "constant", "1'b1", None, None, inversions
+        else:
+            return "cell", instance, master, pin, inversions
+        if not net:
+            raise CheckError(f"{what}: {instance} ({master}) has no input")
+
+
+def sram_clock_pins(netlist, clocks_of):
+    """Each SRAM clock pin of a netlist: (instance, pin, gate, test enable, fault). The gate is the
+    clock gate that drives the pin, and the test enable what drives that gate's SE pin."""
+    found = []
+    for instance, (master, pins) in sorted(netlist.cells.items()):
+        for clock in clocks_of.get(master, []):
+            net = pins.get(clock)
+            if not net:
+                found.append((instance, clock, None, None, "unconnected"))
+                continue
+            try:
+                kind, name, driver, pin, inversions = source_of(netlist, net, f"{instance} pin {clock}")
+            except CheckError as error:
+                found.append((instance, clock, None, None, str(error)))
+                continue
+            if kind != "cell" or not driver.startswith("ICG") or pin != "GCLK" or inversions % 2:
+                found.append((instance, clock, None, None, f"driven by {name}" + (f" ({driver} pin {pin})" if driver else "")))
+                continue
+            enable = netlist.cells[name][1].get("SE", "")
+            try:
+                kind, source, driver, pin, inversions = source_of(netlist, enable, f"{name} pin SE")
+                test_enable = source if kind != "cell" else f"{source} ({driver} pin {pin})"
+                if inversions % 2:
+                    test_enable = f"inverted {test_enable}"
+            except CheckError as error:
+                test_enable = str(error)
+            found.append((instance, clock, name, test_enable, None))
+    return found
+
+
+def mutate(path, target, mode, netlist, gates=()):
+    """A bad copy of the netlist: one link cut, one flop that never shifts, or SRAM clock gates
+    whose test enable is tied low."""
+    if mode == "test_enable":
+        victims = sorted(set(gates))
+        if not victims:
+            raise CheckError("no SRAM clock gate to spoil")
+        pin = "SE"
+    else:
+        flops = sorted(name for name, (master, pins) in netlist.cells.items()
+                       if master.startswith("SDF") and pins.get("SI"))
+        if not flops:
+            raise CheckError("no scan flop to spoil")
+        victims = [flops[len(flops) // 2]]
+        pin = "SI" if mode == "cut" else "SE"
     text = path.read_text()
-    escaped = re.escape(victim)
-    pattern = re.compile(r"(\\?" + escaped + r"\s*\((?:[^;]*?))\." + pin + r"\s*\(\s*(\\\S+\s*|[^()]*?)\s*\)", re.S)
-    text, count = pattern.subn(lambda m: m.group(1) + "." + pin + "(1'b0)", text, count=1)
-    if count != 1:
-        raise CheckError(f"could not spoil {victim}")
+    for victim in victims:
+        escaped = re.escape(victim)
+        pattern = re.compile(r"(?<![\w.\[\]$])(\\?" + escaped + r"\s*\((?:[^;]*?))\." + pin + r"\s*\(\s*(\\\S+\s*|[^()]*?)\s*\)", re.S)
+        text, count = pattern.subn(lambda m: m.group(1) + "." + pin + "(1'b0)", text, count=1)
+        if count != 1:
+            raise CheckError(f"could not spoil {victim}")
     target.write_text(text)
-    print(f"bad input: {victim} pin {pin} tied low")
+    if len(victims) == 1:
+        print(f"bad input: {victims[0]} pin {pin} tied low")
+    else:
+        print(f"bad input: pin {pin} of {len(victims)} SRAM clock gates tied low, {victims[0]} the first")
 
 
 def testbench(path, top, ports, chains, clocks, seed):
@@ -249,7 +343,7 @@ def testbench(path, top, ports, chains, clocks, seed):
     good = {chain: value for chain, value in chains.items() if value[3] is None}
     cycles = max([value[0] for value in good.values()] + [0]) + 64
     scan_width = max(chains) + 1
-    lines = ["`timescale 1ns/1ps", "module scan_shift_tb;", "  reg clock = 1'b0;",
+    lines = ["`timescale 1ns/1ps", "module scan_shift_tb;", "  reg clock = 1'b0;", "  reg counting = 1'b0;", "  event report;",
              f"  reg [{scan_width - 1}:0] scan_in = '0;", f"  wire [{scan_width - 1}:0] scan_out;",
              f"  integer errors [0:{scan_width - 1}];", "  integer cycle;", "  integer chain;", "  integer failed;"]
     connections = []
@@ -269,7 +363,7 @@ def testbench(path, top, ports, chains, clocks, seed):
         pattern = "".join(random.choice("01") for _ in range(cycles))
         lines.append(f"  localparam logic [{cycles - 1}:0] PATTERN_{chain} = {cycles}'b{pattern[::-1]};")
     lines += ["  initial begin", f"    for (chain = 0; chain < {scan_width}; chain = chain + 1) errors[chain] = 0;",
-              f"    for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin"]
+              "    counting = 1'b1;", f"    for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin"]
     for chain in sorted(good):
         lines.append(f"      scan_in[{chain}] = PATTERN_{chain}[cycle];")
     lines += ["      #1 clock = 1'b1;", "      #1 clock = 1'b0;", "      #1;"]
@@ -277,7 +371,7 @@ def testbench(path, top, ports, chains, clocks, seed):
         flip = "~" if inversions % 2 else ""
         lines.append(f"      if (cycle >= {length - 1} && scan_out[{chain}] !== {flip}PATTERN_{chain}[cycle - {length - 1}])"
                      f" errors[{chain}] = errors[{chain}] + 1;")
-    lines += ["    end", "    failed = 0;"]
+    lines += ["    end", "    counting = 1'b0;", "    -> report;", "    #1;", "    failed = 0;"]
     for chain, (length, inversions, start, error) in sorted(good.items()):
         checked = cycles - length + 1
         lines.append(f"    $display(\"SHIFT chain {chain} length {length} checked {checked} errors %0d\", errors[{chain}]);")
@@ -286,6 +380,66 @@ def testbench(path, top, ports, chains, clocks, seed):
               "endmodule"]
     path.write_text("\n".join(lines) + "\n")
     return cycles
+
+
+def sram_structure(pins, args):
+    """What drives the SRAM clock pins: a note where no pin is gated, a fault where a gate is
+    required and missing or its test enable is not scan_en."""
+    gated = [pin for pin in pins if pin[2]]
+    on_scan_en = [pin for pin in gated if pin[3] == "scan_en"]
+    print(f"SRAM clock pins: {len(pins)}, {len(gated)} driven by a clock gate, {len(on_scan_en)} of them with "
+          f"scan_en as test enable")
+    faults = 0
+    if args.sram_gates:
+        for instance, clock, gate, test_enable, fault in pins:
+            if not gate:
+                message = f"no clock gate, {fault}"
+            elif test_enable != "scan_en":
+                message = f"gate {gate} takes its test enable from {test_enable}"
+            else:
+                continue
+            faults += 1
+            if faults <= 4:
+                print(f"SRAM clock {instance} pin {clock}: {message} FAIL")
+        if faults > 4:
+            print(f"SRAM clock pins: {faults - 4} more without a gate on scan_en FAIL")
+    elif not gated:
+        print("note: no SRAM clock pin is driven by a clock gate, as in a partition without SRAM clock gating "
+              "(revision A), so the edge count shows only that the shift clock reaches every SRAM clock pin")
+    return faults > 0
+
+
+def sram_edges(output, groups, cycles):
+    """The rising edges at every SRAM clock pin in shift, one for each shift cycle, and no unknown value."""
+    reports = {}
+    for clock, rising, unknown, path in re.findall(r"^SRAM clock (\w+) rising (\d+) unknown (\d+) at (.+)$", output, re.M):
+        path = re.sub(r"[\\\s]", "", path)
+        reports[(path, clock)] = (int(rising), int(unknown))
+    faults = False
+    shown = 0
+    for name, (prefix, pins) in groups.items():
+        good = 0
+        for instance, clock, _, _, _ in pins:
+            path = re.sub(r"[\\\s]", "", "scan_shift_tb.dut." + prefix + instance)
+            if (path, clock) not in reports:
+                message = "no report from the simulation"
+            else:
+                rising, unknown = reports[(path, clock)]
+                if rising == cycles and unknown == 0:
+                    good += 1
+                    continue
+                message = f"{rising} rising edges in {cycles} shift cycles, {unknown} unknown values"
+            faults = True
+            if shown < 20:
+                print(f"SRAM clock {path} pin {clock}: {message} FAIL")
+            shown += 1
+        verdict = "pass" if good == len(pins) else "FAIL"
+        print(f"SRAM clocks of {name}: {len(pins)} pins, {good} rising on each of {cycles} shift cycles {verdict}")
+    expected = sum(len(pins) for _, pins in groups.values())
+    if len(reports) != expected:
+        print(f"SRAM clock reports: {len(reports)} from the simulation for {expected} pins FAIL")
+        faults = True
+    return faults
 
 
 def main():
@@ -301,7 +455,9 @@ def main():
     parser.add_argument("--work", required=True, type=Path, help="folder for the testbench and the run")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--spoil", choices=["cut", "enable"], help="check a bad copy of the netlist instead")
+    parser.add_argument("--spoil", choices=["cut", "enable", "test_enable"], help="check a bad copy of the netlist instead")
+    parser.add_argument("--sram-gates", action="store_true",
+                        help="every SRAM clock pin must be driven by a clock gate whose test enable is scan_en")
     args = parser.parse_args()
 
     args.work.mkdir(parents=True, exist_ok=True)
@@ -309,12 +465,19 @@ def main():
         if not path.is_file():
             raise CheckError(f"missing netlist {path}")
     models, outputs_of = cell_models(args.platform, args.work)
-    files = models + [black_boxes(args.black_box, args.work, outputs_of)]
+    black_box_file, clocks_of = black_boxes(args.black_box, args.work, outputs_of)
+    files = models + [black_box_file]
 
     # Chains of the partition, traced once and entered where the top uses it
     inner = {}
     if args.partition:
-        partition = Netlist(args.partition, "louver_bank", outputs_of)
+        partition_path = args.partition
+        partition = Netlist(partition_path, "louver_bank", outputs_of)
+        if args.spoil == "test_enable":
+            partition_path = args.work / f"louver_bank_{args.spoil}.v"
+            gates = [gate for _, _, gate, _, _ in sram_clock_pins(partition, clocks_of) if gate]
+            mutate(args.partition, partition_path, args.spoil, partition, gates)
+            partition = Netlist(partition_path, "louver_bank", outputs_of)
         lanes = {}
         for lane, (length, inversions, start, error) in chain_ends(partition, {}, "louver_bank").items():
             if error:
@@ -323,15 +486,30 @@ def main():
             print(f"louver_bank chain {lane} length {length} inversions {inversions} from {start}")
         inner["louver_bank"] = lanes
         outputs_of["louver_bank"] = port_bits(partition.ports, "output")
-        files.append(args.partition)
+        files.append(partition_path)
 
     netlist_path = args.netlist
     netlist = Netlist(netlist_path, args.top, outputs_of)
-    if args.spoil:
+    if args.spoil and not (args.spoil == "test_enable" and args.partition):
         netlist_path = args.work / f"{args.top}_{args.spoil}.v"
-        mutate(args.netlist, netlist_path, args.spoil, netlist)
+        gates = [gate for _, _, gate, _, _ in sram_clock_pins(netlist, clocks_of) if gate]
+        mutate(args.netlist, netlist_path, args.spoil, netlist, gates)
         netlist = Netlist(netlist_path, args.top, outputs_of)
     files.append(netlist_path)
+
+    # SRAM clock pins, each partition's counted in every instance of it
+    groups = {}
+    own_pins = sram_clock_pins(netlist, clocks_of)
+    if own_pins:
+        groups[args.top] = ("", own_pins)
+    if args.partition:
+        partition_pins = sram_clock_pins(partition, clocks_of)
+        for instance, (master, _) in sorted(netlist.cells.items()):
+            if master == "louver_bank":
+                groups[instance] = (instance + ".", partition_pins)
+    if not any(pins for _, pins in groups.values()):
+        raise CheckError("no SRAM clock pin in the netlists")
+    sram_faults = sram_structure(own_pins + (partition_pins if args.partition else []), args)
 
     # Tap and other cells without pins, as empty modules
     physical = netlist.physical | (partition.physical if args.partition else set())
@@ -368,6 +546,8 @@ def main():
         raise CheckError(f"the simulation ran past {args.timeout} s")
     log.write_text(run.stdout)
 
+    sram_faults |= sram_edges(run.stdout, groups, cycles)
+
     results = {int(chain): (int(length), int(checked), int(errors)) for chain, length, checked, errors in
                re.findall(r"^SHIFT chain (\d+) length (\d+) checked (\d+) errors (\d+)$", run.stdout, re.M)}
     verdicts = re.findall(r"^SHIFT (PASS|FAIL)$", run.stdout, re.M)
@@ -385,10 +565,10 @@ def main():
     if run.returncode != 0 or len(verdicts) != 1:
         print(run.stdout[-3000:])
         raise CheckError(f"the simulation ended with status {run.returncode} and {len(verdicts)} verdicts (log {log})")
-    if broken or verdicts[0] != "PASS":
+    if broken or sram_faults or verdicts[0] != "PASS":
         print(f"scan check FAIL ({cycles} shift cycles, log {log})")
         return 1
-    print(f"scan check PASS: {args.chains} chains, {cycles} shift cycles")
+    print(f"scan check PASS: {args.chains} chains, {cycles} shift cycles, every SRAM clock pin rising on each")
     return 0
 
 
