@@ -179,6 +179,20 @@ RECOVERED_LIB_SLOW := $(RECOVERED)/abstract/louver_bank_slow.lib
 RECOVERED_LIB_FAST := $(RECOVERED)/abstract/louver_bank_fast.lib
 RECOVERED_LIB_TYPICAL := $(RECOVERED)/abstract/louver_bank_typical.lib
 
+# Partition revision B of release 1.4 (mk/bank_b.mk), which sign-off, the tops' GDS merges, flat
+# timing and the hand-off read
+BANK_B := $(BUILD)/louver_bank_b
+BANK_B_RESULTS := $(BANK_B)/orfs/results/asap7/louver_bank/base
+BANK_B_REPORTS := $(BANK_B)/orfs/reports/asap7/louver_bank/base
+BANK_B_FINAL := $(BANK_B)/final
+BANK_B_LEF := $(BANK_B)/abstract/louver_bank.lef
+BANK_B_LIB_SLOW := $(BANK_B)/abstract/louver_bank_slow.lib
+BANK_B_LIB_FAST := $(BANK_B)/abstract/louver_bank_fast.lib
+BANK_B_LIB_TYPICAL := $(BANK_B)/abstract/louver_bank_typical.lib
+BANK_B_VIEWS := $(BANK_B_FINAL)/louver_bank.def $(BANK_B_FINAL)/louver_bank.gds $(BANK_B_LEF) \
+	$(BANK_B_LIB_SLOW) $(BANK_B_LIB_FAST) $(BANK_B_LIB_TYPICAL)
+
+
 # Top level
 # The bank is a black box given by its abstract. The top's config.mk reads the abstract through
 # ADDITIONAL_LEFS += $(BANK_LEF), ADDITIONAL_LIBS += $(BANK_LIB_SLOW),

@@ -7,18 +7,12 @@
 .PHONY: bank-b-synth bank-b-place bank-b-cts bank-b-grt bank-b-route bank-b-final bank-b-abstract \
 	bank-b-picture bank-b
 
-BANK_B := $(BUILD)/louver_bank_b
-BANK_B_RESULTS := $(BANK_B)/orfs/results/asap7/louver_bank/base
-BANK_B_REPORTS := $(BANK_B)/orfs/reports/asap7/louver_bank/base
-BANK_B_FINAL := $(BANK_B)/final
-BANK_B_LEF := $(BANK_B)/abstract/louver_bank.lef
-BANK_B_LIB_SLOW := $(BANK_B)/abstract/louver_bank_slow.lib
-BANK_B_LIB_FAST := $(BANK_B)/abstract/louver_bank_fast.lib
-BANK_B_LIB_TYPICAL := $(BANK_B)/abstract/louver_bank_typical.lib
-BANK_B_VIEWS := $(BANK_B_FINAL)/louver_bank.def $(BANK_B_FINAL)/louver_bank.gds $(BANK_B_LEF) \
-	$(BANK_B_LIB_SLOW) $(BANK_B_LIB_FAST) $(BANK_B_LIB_TYPICAL)
+# BANK_B and its results, final views and abstract are named in the Makefile.
 
-BANK_B_MAKE = $(MAKE) --no-print-directory BANK=$(BANK_B) BANK_REVISION=B \
+# Its stages run at eight threads whatever THREADS the outer make has, since a layout repeats exactly
+# only at a fixed thread count and the signed-off layout was built at eight.
+BANK_B_THREADS := 8
+BANK_B_MAKE = $(MAKE) --no-print-directory BANK=$(BANK_B) BANK_REVISION=B THREADS=$(BANK_B_THREADS) \
 	BANK_IMAGE=$(ROOT)/doc/images/louver_bank_b.png
 
 # The inner make reads this file too, where these are its own targets.

@@ -4,7 +4,7 @@
 
 # The sign-off run's figures are committed as a table in runs/, since its report stays in the
 # build folder where it ran. bank-slack-excerpt writes that table again from the report.
-BANK_SIGNOFF_RUN := 011
+BANK_SIGNOFF_RUN := 012
 BANK_SIGNOFF := $(BUILD)/signoff/louver_bank
 BANK_SIGNOFF_REPORT := $(BANK_SIGNOFF)/report.json
 BANK_SIGNOFF_PARASITICS := $(BANK_SIGNOFF)/parasitics
