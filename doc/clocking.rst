@@ -33,7 +33,7 @@ Inside a partition the tree starts at the clock pin on the port edge. Every SRAM
 driver of its own at the macro edge, and the driver's clock input is a sink of that tree, so an SRAM
 is balanced with the flops instead of loading a register leaf (design-review case R5). Up to
 release 1.3 the driver is a clock buffer. In partition revision B it is the pin's clock gate, which
-takes the buffer's place with the same delay (section Partition revision B). The other clock gates
+takes the buffer's place (section Partition revision B). The other clock gates
 sit inside the tree ahead of the registers that they gate: one for the FP32 adder's stage register
 and one for each of the eight entries of the partition's input buffer.
 
@@ -70,8 +70,8 @@ corner and 1.0 to 1.6 ps above it at the fast one. The skew inside an instance i
    * - SRAM clock pins
      - one driver for each of the 20 pins (four bin SRAMs, two pins on each of eight destination
        SRAMs). Up to release 1.3 a buffer, BUFx12 as the tree step places it and BUFx6f after power
-       recovery. In revision B the pin's clock gate, ICGx4 (SLVT), with its test enable on
-       ``scan_en``
+       recovery. In revision B the pin's clock gate, ICGx4 (SLVT) in the RTL and ICGx8DC (SLVT)
+       after the layout's repair, with its test enable on ``scan_en``
      - its clock input is a sink of the partition tree, and nothing stands between it and the pin
    * - Register clock gates
      - ICGx1 with its test enable on ``scan_en``
@@ -232,8 +232,11 @@ Partition revision B
 In partition revision B each of the 20 SRAM clock pins is driven by a clock gate of its own, on the
 enable of its SRAM port, with ``scan_en`` as its test enable (*Louver-SRC implementation plan*,
 section Partition revision B). The gate takes the place of the buffer that stood at the pin in the
-released partition. It is an ICGx4 at the lowest threshold, sized for the pin's 25 fF, and it drives
-the pin directly.
+released partition and drives the pin directly. The RTL instantiates an ICGx4 at the lowest
+threshold, sized for the pin's 25 fF. The layout flow's timing repair, which runs before the tree and
+resizes any cell that it is not told to keep, took all 20 to ICGx8DC at the same threshold, the
+same function with a 5.6 fF clock pin (sign-off's RTL and equivalence checks pass on it). The
+figures below are those of that layout.
 
 Each gate is placed just outside its SRAM's macro edge at the clock pin, where the released buffer
 stood. The tree builder takes the gates' clock pins as its sinks among the flops in one skew group,
@@ -242,9 +245,9 @@ flow's clock tree hook checks that each gate's output net holds only the gate an
 takes out any buffer that it finds there.
 
 Note that the tree balances the gates' clock pins, not the SRAM clock pins as the fix of
-design-review case B1 first had it. What keeps the SRAM pins in place is the gate's delay, which
-matches that of the buffer it replaces. Driving 25 fF from a 40 ps input slew, the kit's Liberty
-gives these delays:
+design-review case B1 first had it. What keeps the SRAM pins near the flops is that the gate is no
+slower than the buffer it replaces. Driving 25 fF from a 40 ps input slew, the kit's Liberty gives
+these delays:
 
 .. list-table::
    :header-rows: 1
@@ -252,16 +255,20 @@ gives these delays:
    * - Driver at the SRAM clock pin
      - Fast corner
      - Slow corner
-   * - ICGx4 (SLVT), revision B
+   * - ICGx4 (SLVT), revision B's RTL
      - 26.7 ps
      - 47.9 ps
+   * - ICGx8DC (SLVT), revision B's layout
+     - 16.6 ps
+     - 29.0 ps
    * - BUFx12, released partition
      - 26.2 ps
      - 43.9 ps
 
-So the SRAM pins land where the released tree put them. The clock tree database of the revision B
-partition, with placement parasitics and before routing, gives the figures below. The release 1.3
-figures are those of its routed partition.
+The clock tree database of the revision B partition, with placement parasitics and before routing
+(``make bank-b-cts``: ``cts_clock_*.rpt`` and ``cts_sram_*.rpt``), and its routed database with
+extracted parasitics (the final clock reports, and ``flow/common/sram_pin_slack.tcl`` on the final
+database), give the figures below. The release 1.3 figures are those of its routed partition.
 
 .. list-table::
    :header-rows: 1
@@ -269,25 +276,36 @@ figures are those of its routed partition.
    * - Figure
      - Release 1.3, routed
      - Revision B, clock tree before routing
+     - Revision B, routed
    * - SRAM clock pins after the flops' mean arrival, slow and fast
-     - +5.9 ps, +2.8 ps
+     - +6.9 ps, +1.6 ps
      - +8.7 ps, +10.0 ps
+     - +5.5 ps, +6.9 ps
    * - Skew with the SRAM pins counted, slow and fast (limit 60 ps)
-     - 16.4 ps at sign-off
+     - 16.4 ps, 12.0 ps
      - 18.5 ps, 17.8 ps
+     - 16.7 ps, 15.9 ps
    * - Hold at the fast corner into destination ``ren_in``, destination ``wmask_in`` and bin
        ``ce_in``
-     - 27.9, 30.0, 36.3 ps
+     - 27.9, 30.0, 36.3 ps (sign-off run 011)
      - 23.6, 34.9, 21.4 ps
+     - 33.0, 42.3, 35.9 ps
+   * - Least hold at the fast corner into any SRAM pin
+     -
+     - 21.4 ps (bin ``ce_in``)
+     - 11.3 ps (bin ``wd_in``)
    * - Setup at the slow corner into the enable pins of the ``rclk``, ``wclk`` and bin ``clk`` gates
      - no gates
      - 178.0, 239.2, 181.4 ps
+     -
 
 A gate checks its enable at its own clock pin, one gate delay ahead of the SRAM pin, and adds the
 ICG's setup. The enable paths keep at least 178.0 ps even so, and no enable decode had to move a
 cycle earlier. The macros' own enable, address, data and mask pins are still timed at the SRAM
-clock pins, which is why the fast-corner hold into them is in the table.
+clock pins, which is why the fast-corner hold into them is in the table. The partition's sign-off
+run gives its worst hold as +6.1 ps and its worst setup as +30.1 ps (run 012).
 
 The partition's clock latency budget stays 140 ps at the slow corner and 83 ps at the fast one, each
-instance within 15 ps, as in release 1.2, so the top keeps its clock tree. The routed figures of
-revision B will come from the partition's sign-off run and from *Clock budget*.
+instance within 15 ps, as in release 1.2, so the top keeps its clock tree. In *Clock budget* on
+revision B the eight instances lie +6.2 to +12.4 ps off it at the slow corner and +1.8 to +6.0 ps at
+the fast one.

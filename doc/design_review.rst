@@ -166,17 +166,18 @@ of the top-level testbench (``+test=NAME``) and to the project's own tests in ``
        shift passes about 28 ps, and skew passes 60 ps near 44 ps.
      - serious
      - Each SRAM clock pin has a gate of its own, an ICGx4 (SLVT) in the wrapper ``sram_clock_gate``,
-       sized for the pin and placed where the released buffer stood. Its delay into the pin matches
-       the buffer's (47.9 against 43.9 ps slow, 26.7 against 26.2 ps fast). The gate's clock pin is
-       the tree's sink, as the buffer's input was, so the SRAM pins stay where the released tree put
-       them. This replaces the first fix, which made the SRAM pins the balanced sinks. The tree adds
+       sized for the pin and placed where the released buffer stood; the layout's repair took it to
+       ICGx8DC (SLVT). Either is as fast into the pin as the buffer (slow corner 47.9 and 29.0 ps
+       against 43.9 ps). The gate's clock pin is the tree's sink, as the buffer's input was, so the
+       SRAM pins stay near where the released tree put them. This replaces the first fix, which made the SRAM pins the balanced sinks. The tree adds
        no buffer between gate and pin, which the flow's clock tree hook checks. Enable setup is
        timed at the gate's clock pin.
      - The revision B clock tree database before routing: SRAM pins +8.7 ps (slow) and +10.0 ps
        (fast) after the flops' mean, skew 18.5 and 17.8 ps with the SRAM pins counted, fast-corner
        hold 23.6 ps into ``ren_in``, 34.9 ps into ``wmask_in`` and 21.4 ps into ``ce_in``, slow-corner
-       setup at least 178.0 ps into the gates' enable pins. Then the partition's sign-off run and the
-       clock budget table.
+       setup at least 178.0 ps into the gates' enable pins. Routed: +5.5 and +6.9 ps, skew 16.7 and
+       15.9 ps, hold 33.0, 42.3 and 35.9 ps. Sign-off run 012 (hold +6.1 ps) and the clock budget
+       table (all 42 targets met).
    * - B2
      - A mutant that forces a gate's enable high (``.enable(1'b1)``), or ties its test enable low,
        gives identical ports in the functional mode. Sign-off's mutants use only the locked

@@ -110,16 +110,14 @@ mesh.
 The specified SRAM power counts 2.0 mW for each 256x64 bin SRAM and 2.5 mW for each 128x64
 destination SRAM, 28 mW for a partition's four and eight. These are estimates, because the SRAM
 models have a typical view only. Sign-off adds them to the power that the SRAMs' Liberty views give
-for their clock pins, so a partition counted 97.8 mW in its own sign-off run (*Bank: the outline at
-the specified 62% and the partition's clock latency budget*), and 97.7 mW from release 1.3 (*Bank:
-power recovery for release 1.3*), where nearly all of the SRAMs' Liberty power is their clock pins'
-energy on every edge. The top counts each partition at that figure, 821.3 mW in all and 782.7 mW
-of it in the partitions up to release 1.2 (*Top: the frozen outline with the shorter partitions,
-and the scan inputs' hold*), and 820.4 mW and 781.8 mW from release 1.3. Static IR drop is shared
-between the levels, 1% inside a partition and 2% at the top. Release 1.3's runs gave 0.90% (VDD)
-and 0.64% (VSS) in the partition and 1.96% (VDD) and 1.85% (VSS) at the top, so the chip's grid must
-keep its own drop to the bumps small. The SRAM power behind all of these figures is on the high
-side of the specified estimate.
+for their clock pins. Up to release 1.3 every SRAM clock pin took every edge, so a partition counted
+97.7 mW (*Bank: power recovery for release 1.3*). From release 1.4 the partition is revision B, in
+which each SRAM clock pin is gated with its SRAM's enable, and it counts 39.442 mW in its own sign-off
+run (*Bank: partition revision B, SRAM clock gating*). The top counts each partition at that figure:
+TOP_POWER_SENTENCE Static IR drop is shared between the levels, 1% inside a partition and 2% at the
+top. Release 1.4's runs gave 0.24% (VDD) and 0.27% (VSS) in the partition and TOP_IR_SENTENCE at the
+top, so the chip's grid must keep its own drop to the bumps small. The SRAM power behind all of these
+figures is on the high side of the specified estimate.
 
 Clock
 -----
@@ -127,8 +125,8 @@ Clock
 ``core_clk`` enters on the north edge, runs down the middle channel to the spine and reaches the
 eight partition clock pins through an H-tree along the spine (*Louver-SRC implementation plan*,
 section Clocks). The arrival at each partition's clock pin and at its flops and SRAM clock pins is in
-*Clock budget*. In the flat run behind this hand-off the eight pins see 210.0 to 215.1 ps at the slow
-corner and 127.7 to 131.1 ps at the fast one, and the latest sink of both levels 371.3 ps at the slow
+*Clock budget*. In the flat run behind this hand-off the eight pins see 210.7 to 215.6 ps at the slow
+corner and 128.5 to 131.6 ps at the fast one, and the latest sink of both levels 375.6 ps at the slow
 corner, against the specified 650 ps. Each of these arrivals is the midpoint of the early and late
 arrivals, as every figure of *Clock budget* is. ``fabric_clk`` reaches only the AHB-Lite slave and its
 side of the handshake.
@@ -318,6 +316,12 @@ it judges. What remains is listed here.
   kit's technology LEF has no OVERLAP layer, and its timing views leave out what *Timing views of the
   top* lists. The top's DEF, netlist, parasitics and resolved SDCs stay in the hand-off for flat
   timing.
+- The tops in this hand-off were routed against the released partition's abstract, and some of their
+  wires and vias reach up to about 0.4 um inside the partition outline at its pins, where that
+  partition had no metal. Partition revision B has wires in 24 of those places, so sign-off's
+  layout-versus-schematic check of both tops finds 24 shorts between top nets, and it stays open in
+  ``signoff/pending``. A top built against revision B's abstract would not have them; the tops
+  here have not been routed again.
 - ``make handoff-sdc-check`` times each resolved partition SDC beside the partition's own
   constraints, in one session for each mode and corner on the extraction that the SDCs were resolved
   on, and all 12 worst setup and hold slacks agree exactly. ``make handoff-sdc-signoff`` times them

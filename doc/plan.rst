@@ -188,8 +188,8 @@ only a tree that is short even by that estimate. The top balances its own flops 
 pin plus the budget. Inside a partition
 every SRAM clock pin (25 fF, two of them on a destination register file) has a driver of its own at
 the pin, and the driver's clock input is a sink of the tree, balanced with the flops (R5). Up to
-release 1.3 that driver is a clock buffer. In partition revision B it is the pin's clock gate, with
-the same delay, so the SRAM pins land where they did (section Partition revision B). At the top a
+release 1.3 that driver is a clock buffer. In partition revision B it is the pin's clock gate, which
+keeps the SRAM pins near the flops (section Partition revision B). At the top a
 trunk runs from the north clock pin down the middle channel, and an H-tree along the spine taps a
 quarter and an eighth of the row's width from the trunk's foot, so the four columns see equal wire
 (R10). ``make clock-budget``
@@ -289,7 +289,9 @@ what drives every macro input with the RTL, so the gates are part of the RTL.
 ``sram_clock_gate`` is a wrapper of its own around ``ICGx4_ASAP7_75t_SL``, the ICG at four times the
 unit drive and the lowest threshold. It is sized for the macro's 25 fF clock pin and drives the pin
 directly, with no buffer after it. ``clock_gate`` keeps the unit-drive ICGx1 for the gates of the
-registers and stays as released. Besides the new wrapper, only ``bin_sram``, ``dest_sram`` and the
+registers and stays as released. The layout flow's timing repair before the tree resized all 20 to
+ICGx8DC at the same threshold, the same function with a 5.6 fF clock pin, which sign-off's RTL and
+equivalence checks accept; the layout's figures are with that cell. Besides the new wrapper, only ``bin_sram``, ``dest_sram`` and the
 path that brings ``scan_en`` to them (``bin_manager``, ``apply_pipeline`` and ``louver_bank``)
 change. The released versions of those five files stay in ``rtl/revision_a/``, and the released
 partition still builds from them.
@@ -309,9 +311,10 @@ flow's clock tree hook checks that each gate's output net holds only the gate an
 takes out any buffer that it finds there.
 
 Note that the balanced sink is the gate's clock pin, not the SRAM clock pin as the fix of review case
-B1 first had it. This works because the gate's delay into the pin equals that of the buffer it
-replaces, so the SRAM pins stay where the released tree put them. The clock tree of revision B,
-read before routing, bears this out. Its SRAM pins, skew, hold into the SRAM pins and setup into the
+B1 first had it. This works because the gate is no slower into the pin than the buffer it
+replaces (ICGx8DC 29.0 ps against BUFx12 43.9 ps at the slow corner into 25 fF), so the SRAM pins
+stay within about 10 ps of the flops' mean, as the released tree put them. The clock tree of
+revision B, read before routing, bears this out. Its SRAM pins, skew, hold into the SRAM pins and setup into the
 gates' enable pins are in *Clocking*, section Partition revision B. The enable paths keep enough
 setup at the gates' clock pins, so no enable decode had to move a cycle earlier and no timing
 exception is used.
@@ -319,7 +322,12 @@ exception is used.
 The partition's outline, pins, pin order, port budgets and clock latency budget (140 ps at the slow
 corner and 83 ps at the fast one, each of the eight instances within 15 ps) stay those of release
 1.2. The top therefore keeps its routed layout and clock tree, and sign-off runs on it again with
-the new partition.
+the new partition. Pins, pin order and outline are not the whole of what the tops rely on, though:
+they were routed against the released partition's abstract, whose obstructions follow that
+partition's own wires, and some top wires and vias reach up to about 0.4 um inside the outline at
+the pins. Revision B's wires meet 24 of them, so both tops' layout-versus-schematic checks are open
+in release 1.4 (*Bank: partition revision B, SRAM clock gating*, section Failures met on the way).
+The fix is to route the tops again from their kept placement against revision B's abstract.
 
 Power
 ~~~~~
@@ -327,7 +335,7 @@ Power
 The partition's target for revision B is 45.0 mW or less on the testbench's ``workload`` run at the
 typical corner, as sign-off measures it. From the workload's enable activity we estimate about
 39 mW, and about 350 mW for the top against 820.4 mW in release 1.3. The static IR drop of both
-levels falls with the power. Revision B's power has not been measured yet.
+levels falls with the power. Sign-off run 012 measures 39.442 mW for the partition.
 
 Verification
 ~~~~~~~~~~~~
