@@ -326,9 +326,10 @@ it judges. What remains is listed here.
   constraints, in one session for each mode and corner on the extraction that the SDCs were resolved
   on, and all 12 worst setup and hold slacks agree exactly. ``make handoff-sdc-signoff`` times them
   on the parasitics of the partition's sign-off run against that run's figures (*Partition slack in
-  sign-off run 011*). On release 1.3's partition eleven agree exactly, and hold in scan shift mode at
-  the fast corner is +7.55 ps against sign-off's +8.32 ps, within the check's 1 ps (on release 1.2's
-  partition it was 1.13 ps off, and the check stayed open then). In shift mode the sign-off
+  sign-off run 012*). On revision B ten agree exactly, and hold in scan shift mode is +13.95 ps
+  against sign-off's +13.77 ps at the typical corner and +5.35 ps against +6.12 ps at the fast one,
+  both within the check's 1 ps (on release 1.3's partition eleven agreed, and on release 1.2's hold
+  in shift at the fast corner was 1.13 ps off, and the check stayed open then). In shift mode the sign-off
   command's session names the functional mode's reference register, which is the one that the
   helper picks before ``scan_en``'s case analysis is set, while a session that reads the
   constraints in their order sets it first and the helper then picks another register.
