@@ -1,18 +1,18 @@
 name,figure,value
 louver_bank,bench_bank_updates_per_cycle,0.736
-louver_bank,cell_area_um2,985.127
+louver_bank,cell_area_um2,1055.18
 louver_bank,core_area_um2,9340.53
 louver_bank,die_area_um2,9340.53
 louver_bank,excepted_endpoints,4
 louver_bank,exceptions,4
-louver_bank,hold_slack_ns,0.00832
-louver_bank,max_delays_ns,1.06582
+louver_bank,hold_slack_ns,0.006124
+louver_bank,max_delays_ns,1.07535
 louver_bank,period_ns,0.8333
-louver_bank,power_mw,97.7242
-louver_bank,setup_slack_ns,0.025256
-louver_bank,synth_cells,5659
-louver_bank,timed_endpoints,7682
-louver_bank,wire_length_um,76545.6
+louver_bank,power_mw,39.4416
+louver_bank,setup_slack_ns,0.030146
+louver_bank,synth_cells,5656
+louver_bank,timed_endpoints,7722
+louver_bank,wire_length_um,89427
 louver_src,bench_bank_updates_per_cycle,0.736
 louver_src,cell_area_um2,9040.58
 louver_src,core_area_um2,68339.5
