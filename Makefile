@@ -201,11 +201,22 @@ BANK_B_VIEWS := $(BANK_B_FINAL)/louver_bank.def $(BANK_B_FINAL)/louver_bank.gds 
 TOP := $(BUILD)/louver_src
 TOP_NETLIST := $(TOP)/synth/louver_src.v
 TOP_RESULTS := $(TOP)/orfs/results/asap7/louver_src/base
-# The top after functional ECO 1, made from the released top's final database (mk/eco.mk)
+# The released top, its nets at the partitions routed again against partition revision B's abstract
+# (mk/top_b.mk)
+TOP_B := $(BUILD)/louver_src_b
+TOP_B_RESULTS := $(TOP_B)/orfs/results/asap7/louver_src/base
+TOP_B_FINAL := $(TOP_B)/final
+# The top after functional ECO 1 (mk/eco.mk). ECO1 is release 1.4's, made from that top's final
+# database; ECO1_A is release 1.2's, made from the released top's, which release-1.2-check and the
+# clock budget against release 1.1 read.
 ECO1 := $(BUILD)/eco1
 ECO1_WORK := $(ECO1)/orfs
 ECO1_RESULTS := $(ECO1_WORK)/results/asap7/louver_src/base
 ECO1_FINAL := $(ECO1)/final
+ECO1_A := $(BUILD)/eco1_released
+ECO1_A_WORK := $(ECO1_A)/orfs
+ECO1_A_RESULTS := $(ECO1_A_WORK)/results/asap7/louver_src/base
+ECO1_A_FINAL := $(ECO1_A)/final
 
 TOP_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(ROOT)/flow/louver_src/config.mk WORK_HOME=$(TOP)/orfs \
 	LOUVER_ROOT=$(ROOT) SYNTH_NETLIST_FILES=$(TOP_NETLIST) DONT_USE_CELLS='$(DONT_USE_FLOW)' \

@@ -125,8 +125,8 @@ $(RECOVERED_FINAL)/clock_%.rpt: $(RECOVERED_RESULTS)/6_final.odb flow/common/clo
 	$(call clock_report,$<,$*,1)
 
 # The top's GDS with the partition of release 1.4
-# Both the released top and the top after ECO 1 keep their routed layouts; only the merge takes the
-# revision B partition's GDS in place of the released one.
+# The top at partition revision B and release 1.4's top after ECO 1, each merged with revision B's
+# GDS at the paths that sign-off reads
 MERGED := $(BUILD)/merged
 
 # $(call top_merge,NAME,RESULTS FOLDER)
@@ -142,7 +142,7 @@ $(MERGED)/$(1)/louver_src.gds: $(MERGED)/$(1).sha256 $(2)/6_final.def $(BANK_B_F
 	$$(TOP_BACKEND_FLOW) WORK_HOME=$(MERGED)/$(1)/orfs BANK_GDS=$(BANK_B_FINAL)/louver_bank.gds do-gds
 	cp $(MERGED)/$(1)/orfs/results/asap7/louver_src/base/6_final.gds $$@
 endef
-$(eval $(call top_merge,top,$(TOP_RESULTS)))
+$(eval $(call top_merge,top,$(TOP_B_RESULTS)))
 $(eval $(call top_merge,eco1,$(ECO1_RESULTS)))
 
 top-merges: $(MERGED)/top/louver_src.gds $(MERGED)/eco1/louver_src.gds

@@ -41,46 +41,51 @@ $(ECO1_NETLIST): $(ECO1)/synth/inputs.sha256
 
 eco1-synth: $(ECO1_NETLIST)
 
-# ECO on the released top's routed database
-# The released top is rebuilt by its own rules, and the ECO script changes a copy of its final
-# database. The flow's final report and GDS merge then run on the result as on the released top.
-.PHONY: eco1-layout
-ECO1_REPORTS := $(ECO1_WORK)/reports/asap7/louver_src/base
-ECO1_FLOW = $(TOP_BACKEND_FLOW) WORK_HOME=$(ECO1_WORK)
+# ECO on a top's routed database
+# The ECO script changes a copy of the start top's final database. The flow's final report and GDS
+# merge then run on the result as on the start top. Release 1.4's ECO starts from the top at
+# partition revision B (mk/top_b.mk); release 1.2's, in $(ECO1_A), from the released top.
+.PHONY: eco1-layout eco1-released-layout
 
-$(ECO1)/layout.sha256: $(TOP)/final.sha256 $(TOP_RESULTS)/6_final.odb FORCE
-	$(call digest,$(TOP)/final.sha256 $(TOP_RESULTS)/6_final.odb flow/eco/eco1.tcl flow/louver_src/global_route.tcl,eco1 layout)
+# $(call eco1_layout,FOLDER,START RESULTS,START DIGEST,FLOW,TIMING VIEWS SLOW,TIMING VIEWS FAST)
+define eco1_layout
+$(1)/layout.sha256: $(3) $(2)/6_final.odb FORCE
+	$$(call digest,$(3) $(2)/6_final.odb flow/eco/eco1.tcl flow/louver_src/global_route.tcl,eco1 layout)
 
-$(ECO1_RESULTS)/6_1_fill.odb: $(ECO1)/layout.sha256
-	mkdir -p $(@D) $(ECO1_REPORTS)
-	FLOW_HOME=$(FLOW_HOME) LOUVER_FLOW_DIR=$(ROOT)/flow/louver_src ECO_START_DB=$(TOP_RESULTS)/6_final.odb \
-		ECO_RESULT_DB=$@.new ECO_REPORTS=$(ECO1_REPORTS) \
-		$(PNR_RUN) flow/eco/eco1.tcl > $(ECO1)/eco1.log 2>&1 || (tail -30 $(ECO1)/eco1.log; false)
-	grep -E '^ECO:' $(ECO1)/eco1.log
-	cp $(TOP_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc
-	mv $@.new $@
+$(1)/orfs/results/asap7/louver_src/base/6_1_fill.odb: $(1)/layout.sha256
+	mkdir -p $$(@D) $(1)/orfs/reports/asap7/louver_src/base
+	FLOW_HOME=$$(FLOW_HOME) LOUVER_FLOW_DIR=$$(ROOT)/flow/louver_src ECO_START_DB=$(2)/6_final.odb \
+		ECO_RESULT_DB=$$@.new ECO_REPORTS=$(1)/orfs/reports/asap7/louver_src/base \
+		$$(PNR_RUN) flow/eco/eco1.tcl > $(1)/eco1.log 2>&1 || (tail -30 $(1)/eco1.log; false)
+	grep -E '^ECO:' $(1)/eco1.log
+	cp $(2)/6_final.sdc $(1)/orfs/results/asap7/louver_src/base/6_1_fill.sdc
+	mv $$@.new $$@
 
-$(ECO1_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_final.def $(ECO1_RESULTS)/6_final.gds &: $(ECO1_RESULTS)/6_1_fill.odb
-	$(ECO1_FLOW) do-6_report do-gds
+$(1)/orfs/results/asap7/louver_src/base/6_final.odb $(1)/orfs/results/asap7/louver_src/base/6_final.def \
+		$(1)/orfs/results/asap7/louver_src/base/6_final.gds &: $(1)/orfs/results/asap7/louver_src/base/6_1_fill.odb
+	$$($(4)) WORK_HOME=$(1)/orfs do-6_report do-gds
 
-ECO1_FINAL_DIGESTS := $(ECO1)/final_def.sha256 $(ECO1)/final_gds.sha256
+$(1)/final_def.sha256 $(1)/final_gds.sha256: $(1)/final_%.sha256: $(1)/orfs/results/asap7/louver_src/base/6_final.% FORCE
+	$$(call digest,$(1)/orfs/results/asap7/louver_src/base/6_final.$$*,copy)
 
-$(ECO1_FINAL_DIGESTS): $(ECO1)/final_%.sha256: $(ECO1_RESULTS)/6_final.% FORCE
-	$(call digest,$(ECO1_RESULTS)/6_final.$*,copy)
+$(1)/final/louver_src.def $(1)/final/louver_src.gds: $(1)/final/louver_src.%: $(1)/final_%.sha256
+	mkdir -p $$(@D)
+	cp $(1)/orfs/results/asap7/louver_src/base/6_final.$$* $$@
 
-$(ECO1_FINAL)/louver_src.def $(ECO1_FINAL)/louver_src.gds: $(ECO1_FINAL)/louver_src.%: $(ECO1)/final_%.sha256
-	mkdir -p $(@D)
-	cp $(ECO1_RESULTS)/6_final.$* $@
+$(1)/final/setup.rpt: $(1)/orfs/results/asap7/louver_src/base/6_final.odb
+	mkdir -p $$(@D)
+	STAGE_TREE=1 STAGE_EXTRACT=1 $$(call stage_report,$$<,$$(SRC_SDC),$$($(5)))
 
-$(ECO1_FINAL)/setup.rpt: $(ECO1_RESULTS)/6_final.odb
-	mkdir -p $(@D)
-	STAGE_TREE=1 STAGE_EXTRACT=1 $(call stage_report,$<,$(SRC_SDC),$(TOP_LIBS_slow))
-
-$(ECO1_FINAL)/hold.rpt: $(ECO1_RESULTS)/6_final.odb
-	mkdir -p $(@D)
-	STAGE_TREE=1 STAGE_EXTRACT=1 $(call stage_report,$<,$(SRC_SDC),$(TOP_LIBS_fast))
+$(1)/final/hold.rpt: $(1)/orfs/results/asap7/louver_src/base/6_final.odb
+	mkdir -p $$(@D)
+	STAGE_TREE=1 STAGE_EXTRACT=1 $$(call stage_report,$$<,$$(SRC_SDC),$$($(6)))
+endef
+$(eval $(call eco1_layout,$(ECO1),$(TOP_B_RESULTS),$(TOP_B)/final_def.sha256,TOP_B_FLOW,TOP_B_LIBS_slow,TOP_B_LIBS_fast))
+$(eval $(call eco1_layout,$(ECO1_A),$(TOP_RESULTS),$(TOP)/final.sha256,TOP_BACKEND_FLOW,TOP_LIBS_slow,TOP_LIBS_fast))
 
 eco1-layout: $(ECO1_FINAL)/louver_src.def $(ECO1_FINAL)/louver_src.gds $(ECO1_FINAL)/setup.rpt $(ECO1_FINAL)/hold.rpt
+
+eco1-released-layout: $(ECO1_A_FINAL)/louver_src.def $(ECO1_A_FINAL)/louver_src.gds
 
 # Changed registers and equivalence with the patched RTL
 # The released cfg_regs, synthesized alone, against the patched module names the registers whose
@@ -146,7 +151,7 @@ ECO1_IMAGE := $(ROOT)/doc/images/louver_src_eco1.png
 
 $(ECO1_IMAGE): $(ECO1_FINAL)/louver_src.def flow/eco/eco1_image.tcl
 	mkdir -p $(@D)
-	FLOW_HOME=$(FLOW_HOME) BANK_LEF=$(BANK_LEF) LAYOUT_DEF=$< LAYOUT_IMAGE=$@ IMAGE_WIDTH=800 \
+	FLOW_HOME=$(FLOW_HOME) BANK_LEF=$(BANK_B_LEF) LAYOUT_DEF=$< LAYOUT_IMAGE=$@ IMAGE_WIDTH=800 \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/eco/eco1_image.tcl \
 		> $(ECO1_FINAL)/image.log 2>&1 || (tail -20 $(ECO1_FINAL)/image.log; false)
 
@@ -159,13 +164,14 @@ eco1-picture: $(ECO1_IMAGE)
 .PHONY: eco1-clock-budget eco1-clock-budget-selftest
 ECO1_BUDGET_COMPARE = python3 flow/eco/compare_tables.py --reference runs/release_1.1_clock_budget.rst --tolerance 1.0
 
-# It is made with the released partition, since release 1.3's partition moves the arrivals a few ps.
-ECO1_BUDGET_FLAT := $(ECO1)/flat_released
+# It is made with the released partition and release 1.2's ECO on the released top, since later
+# partitions move the arrivals a few ps, and release 1.4's top is routed again at their pins.
+ECO1_BUDGET_FLAT := $(ECO1_A)/flat_released
 ECO1_BUDGET_TABLE := $(ECO1_BUDGET_FLAT)/clock_budget.rst
 
 $(ECO1_BUDGET_TABLE): FORCE
 	$(MAKE) --no-print-directory FLAT=$(ECO1_BUDGET_FLAT) FLAT_BANK_DB=$(BANK_RESULTS)/6_final.odb \
-		FLAT_BANK_CLOCKS=$(BANK_FINAL) clock-budget
+		FLAT_BANK_CLOCKS=$(BANK_FINAL) FLAT_TOP_DB=$(ECO1_A_RESULTS)/6_final.odb clock-budget
 
 eco1-clock-budget: $(ECO1_BUDGET_TABLE)
 	$(ECO1_BUDGET_COMPARE) --table $(ECO1_BUDGET_TABLE)

@@ -28,7 +28,7 @@ HANDOFF_VIEWS := $(HANDOFF_TEXT) $(HANDOFF_BUILT)
 handoff_stamp = mkdir -p $(@D) && { printf '%s\n' '$(2)'; sed '1{/generated-by:/d}' $(1); } > $@.new && mv $@.new $@
 
 # Every view is rebuilt by the targets that own it, and the folder is then filled from their results.
-# The top's views are those of the released top after ECO 1.
+# The top's views are those of release 1.4's top after ECO 1.
 HANDOFF_TOP_FINAL := $(ECO1_FINAL)
 
 # Each view follows the content of what it is made from through a digest in the work folder, since
@@ -463,15 +463,15 @@ released-check: $(RELEASED)/views/louver_src/louver_src.v
 released-selftest: $(RELEASED)/views/louver_src/louver_src.v
 	$(call released_selftest,$(RELEASED),$(RELEASED_MANIFEST),released-check)
 
-# Release 1.2, the top after ECO 1
+# Release 1.2, the released top after ECO 1
 RELEASE_1_2 := $(BUILD)/release_1.2
 RELEASE_1_2_MANIFEST := runs/release_1.2_manifest.txt
 
-$(RELEASE_1_2)/views.sha256: $(call released_inputs,$(ECO1_RESULTS)/6_final.odb,$(ECO1_FINAL)) FORCE
-	$(call digest,$(call released_inputs,$(ECO1_RESULTS)/6_final.odb,$(ECO1_FINAL)) flow/flat/level_views.tcl,views)
+$(RELEASE_1_2)/views.sha256: $(call released_inputs,$(ECO1_A_RESULTS)/6_final.odb,$(ECO1_A_FINAL)) FORCE
+	$(call digest,$(call released_inputs,$(ECO1_A_RESULTS)/6_final.odb,$(ECO1_A_FINAL)) flow/flat/level_views.tcl,views)
 
 $(RELEASE_1_2)/views/louver_src/louver_src.v: $(RELEASE_1_2)/views.sha256
-	$(call released_views,$(RELEASE_1_2),$(ECO1_RESULTS)/6_final.odb,$(ECO1_FINAL))
+	$(call released_views,$(RELEASE_1_2),$(ECO1_A_RESULTS)/6_final.odb,$(ECO1_A_FINAL))
 
 release-1.2-check: $(RELEASE_1_2)/views/louver_src/louver_src.v
 	$(call released_compare,$(RELEASE_1_2)/views,$(RELEASE_1_2_MANIFEST))

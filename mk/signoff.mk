@@ -22,18 +22,19 @@ signoff-bank: bank-final bank-b
 
 # The top's IR-drop run feeds each bump at points on the routed grid, so they are taken again from
 # the layout that is judged.
-signoff-top: signoff-bank top-final top-merges bump-sources
+signoff-top: signoff-bank top-final top-b top-merges bump-sources
 	signoff run signoff/louver_src.toml --out $(SIGNOFF_OUT)/louver_src
 
-# ECO 1 is judged on its own layout of the released top, whose grid and bumps it keeps.
+# ECO 1 is judged on its own layout of the top at partition revision B, whose grid and bumps it keeps.
 signoff-eco1: signoff-top eco1-sources eco1-synth eco1-layout top-merges
 	signoff run signoff/louver_src_eco1.toml --out $(SIGNOFF_OUT)/louver_src_eco1
 
 # The resolved partition SDCs are timed on the parasitics of the partition's run last, and a miss
 # there that signoff/pending lists is reported as listed, as in CI.
 # The released top's own checks of 1.1 stand for it, and make released-check shows that it still
-# rebuilds as then. Flat timing and the rest take the top after ECO 1.
-signoff-own: top-final eco1-layout
+# rebuilds as then, as release-1.2-check shows for release 1.2's ECO. Flat timing and the rest take
+# release 1.4's top after ECO 1.
+signoff-own: top-final eco1-layout eco1-released-layout
 	$(MAKE) --no-print-directory scan-check scan-check-b bank-b-scan equiv released-check release-1.2-check eco1-checks
 	$(MAKE) --no-print-directory -C tests xprop
 	$(MAKE) --no-print-directory -C tests SOURCES=build/eco1/src xprop

@@ -109,12 +109,12 @@ $(TOP_FINAL)/clock_%.rpt: $(TOP_RESULTS)/6_final.odb flow/louver_src/clock_repor
 top-final: $(TOP_FINAL)/louver_src.def $(TOP_FINAL)/louver_src.gds $(TOP_FINAL)/setup.rpt $(TOP_FINAL)/hold.rpt \
 	$(TOP_FINAL)/clock_slow.rpt $(TOP_FINAL)/clock_fast.rpt $(TOP_FINAL)/clock_typical.rpt
 
-# Picture of the routed top for the README
-$(TOP_IMAGE): $(TOP_FINAL)/louver_src.def flow/louver_src/layout_image.tcl
+# Picture of the routed top for the README: the top at partition revision B (mk/top_b.mk)
+$(TOP_IMAGE): $(TOP_B_FINAL)/louver_src.def flow/louver_src/layout_image.tcl
 	mkdir -p $(@D)
-	FLOW_HOME=$(FLOW_HOME) BANK_LEF=$(BANK_LEF) LAYOUT_DEF=$< LAYOUT_IMAGE=$@ IMAGE_WIDTH=600 \
+	FLOW_HOME=$(FLOW_HOME) BANK_LEF=$(BANK_B_LEF) LAYOUT_DEF=$< LAYOUT_IMAGE=$@ IMAGE_WIDTH=600 \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/louver_src/layout_image.tcl \
-		> $(TOP_FINAL)/image.log 2>&1 || (tail -20 $(TOP_FINAL)/image.log; false)
+		> $(TOP_B_FINAL)/image.log 2>&1 || (tail -20 $(TOP_B_FINAL)/image.log; false)
 
 top-picture: $(TOP_IMAGE)
 
