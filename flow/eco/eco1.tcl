@@ -249,6 +249,20 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1 \
     -output_drc $::env(ECO_REPORTS)/eco1_route_drc.rpt
 global_connect
 
+# The new cells and fill take their supply pins from the start database's global connection rules;
+# a database without them leaves the pins on no net.
+set loose 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr loose
+        }
+    }
+}
+if {$loose > 0} {
+    error "ECO: $loose supply pins are on no net after global_connect"
+}
+
 # Record of the change
 set record [open $::env(ECO_REPORTS)/eco1_cells.txt w]
 puts $record "# cell master x_um y_um"
