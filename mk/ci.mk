@@ -73,7 +73,7 @@ ci:
 	done
 
 	@# Layout at full size, the bank before the top, which reads the bank's abstract
-	@$(CI_SHELL); for target in bank-place bank-route bank-final bank-abstract top-synth top-place scan-check top-cts top-grt top-route top-final bump-sources-check bump-sources-selftest equiv equiv-selftest released-check released-selftest eco1-synth eco1-released-layout release-1.2-check release-1.2-selftest stale-selftest bank-b-place bank-b-cts bank-b-route bank-b-final bank-b-abstract bank-b-scan scan-check-b scan-check-b-spoiled top-b eco1-layout top-merges bank-quick-power-selftest eco1-derive eco1-derive-selftest eco1-equiv eco1-scan handoff-check handoff-selftest handoff-sdc-check handoff-sdc-selftest handoff-model-check handoff-model-selftest eco1-clock-budget eco1-clock-budget-selftest; do \
+	@$(CI_SHELL); for target in bank-place bank-route bank-final bank-abstract top-synth top-place scan-check top-cts top-grt top-route top-final bump-sources-check bump-sources-selftest equiv equiv-selftest released-check released-selftest eco1-synth eco1-released-layout release-1.2-check release-1.2-selftest stale-selftest bank-b-place bank-b-cts bank-b-route bank-b-final bank-b-abstract bank-b-scan scan-check-b scan-check-b-spoiled top-b top-b-selftest eco1-layout top-merges bank-quick-power-selftest eco1-derive eco1-derive-selftest eco1-equiv eco1-scan handoff-check handoff-selftest handoff-sdc-check handoff-sdc-selftest handoff-model-check handoff-model-selftest eco1-clock-budget eco1-clock-budget-selftest; do \
 		flow_step $$target; \
 	done
 

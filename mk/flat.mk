@@ -92,7 +92,7 @@ build_name = $(patsubst $(ROOT)/%,%,$(patsubst $(BUILD)/%,build/%,$(1)))
 LAYOUT_INPUTS = $(SRC_RTL) $(BANK_SDC) $(SRC_SDC) $(SYNTH_INPUTS) $(FLOW_SCRIPTS) $(BANK_FLOW_SCRIPTS) \
 	flow/louver_bank/abstract.tcl flow/common/cts_repair.tcl tools/clock_tree.mk tools/router_settings.tcl \
 	$(wildcard flow/louver_src/*.tcl flow/louver_src/*.mk) flow/power/recovery.tcl mk/bank_power.mk \
-	flow/eco/eco1.tcl mk/eco.mk eco $(BANK_FLOW_SCRIPTS_B) mk/bank_b.mk rtl/revision_a mk/top_b.mk
+	flow/eco/eco1.tcl mk/eco.mk eco $(BANK_FLOW_SCRIPTS_B) mk/bank_b.mk rtl/revision_a mk/top_b.mk flow/top_b/partition_reroute.tcl
 LAYOUT_COMMIT = $$(git -C $(ROOT) log -1 --format=%h -- $(LAYOUT_INPUTS) 2>/dev/null | grep . || echo none)$$(git \
 	-C $(ROOT) diff --quiet HEAD -- $(LAYOUT_INPUTS) 2>/dev/null || printf %s -modified)
 

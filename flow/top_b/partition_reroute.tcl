@@ -19,8 +19,8 @@ foreach memory {fakeram_256x64 fakeregfile_128x64} {
 read_lef $::env(BANK_LEF)
 read_def $::env(START_DEF)
 
-# A DEF holds no global connection rules, so the top's own are set again, for the cells that a
-# later ECO adds.
+# A DEF holds no global connection rules, so the top's own are set again (the router applies them
+# as they are added), for the cells that a later ECO adds.
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 
@@ -109,18 +109,5 @@ foreach net $rerouted {
     puts $record [$net getName]
 }
 close $record
-
-# Every cell's supply pins on their nets, as the DEF gave them
-set loose 0
-foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-            incr loose
-        }
-    }
-}
-if {$loose > 0} {
-    utl::error FLW 193 "partition reroute: $loose supply pins are on no net"
-}
 
 write_db $::env(REROUTE_RESULT_DB)
