@@ -293,8 +293,8 @@ clock-analysis``, both kept with the run records).
 Limitations and open items
 --------------------------
 
-Both levels gave SIGNOFF PASS in their whole sign-off runs, and the flat run met every target that
-it judges. What remains is listed here.
+Both levels gave SIGNOFF PASS in their whole and ``--release`` sign-off runs (partition run 012, top
+after ECO 1 run 013), and the flat run met every target that it judges. What remains is listed here.
 
 - The fabric side's re-arm after its own reset can't be shown at the ports, so one own test stays in
   as a listed miss in the sign-off's pending list.
@@ -302,8 +302,7 @@ it judges. What remains is listed here.
   input: an operation code that the register never accepts, and a swap of the bin sets that needs a
   threshold of 0. A third, in ``bank_empty``, is hidden at the block's ports by the link credits and
   is caught by the own test ``bank_empty`` at the partition's pins.
-- Hold margins are thin: +8.2 ps in the partition's and +12.8 ps in the top's sign-off run, and
-  +10.6 ps in the flat run.
+- Hold margins are thin: +6.1 ps in the partition's sign-off run and +9.1 ps in the flat run.
 - The IR drop leaves little margin at both levels, on SRAM power that is an estimate.
 - The top's DRC ran on a fifth of its windows, as sign-off draws them.
 - Every timing and power figure that involves an SRAM rests on the SRAMs' typical-only abstract
@@ -316,12 +315,13 @@ it judges. What remains is listed here.
   kit's technology LEF has no OVERLAP layer, and its timing views leave out what *Timing views of the
   top* lists. The top's DEF, netlist, parasitics and resolved SDCs stay in the hand-off for flat
   timing.
-- The tops in this hand-off were routed against the released partition's abstract, and some of their
-  wires and vias reach up to about 0.4 um inside the partition outline at its pins, where that
-  partition had no metal. Partition revision B has wires in 24 of those places, so sign-off's
-  layout-versus-schematic check of both tops finds 24 shorts between top nets, and it stays open in
-  ``signoff/pending``. A top built against revision B's abstract would not have them; the tops
-  here have not been routed again.
+- The top was first routed against the released partition's abstract, and some of its wires and
+  vias reach up to about 0.4 um inside the partition outline at its pins, where that partition had
+  no metal and revision B has wires. In this hand-off every top net with a wire inside a partition
+  outline (1,214 nets, the eight partition clock nets among them) is routed again against revision
+  B's abstract, before ECO 1 (*Tops: nets at the partition pins routed again for revision B*). A
+  chip that places the partition should route to its pins against the abstract in this hand-off,
+  whose obstructions follow revision B's own wires at the port edge.
 - ``make handoff-sdc-check`` times each resolved partition SDC beside the partition's own
   constraints, in one session for each mode and corner on the extraction that the SDCs were resolved
   on, and all 12 worst setup and hold slacks agree exactly. ``make handoff-sdc-signoff`` times them

@@ -321,13 +321,16 @@ exception is used.
 
 The partition's outline, pins, pin order, port budgets and clock latency budget (140 ps at the slow
 corner and 83 ps at the fast one, each of the eight instances within 15 ps) stay those of release
-1.2. The top therefore keeps its routed layout and clock tree, and sign-off runs on it again with
-the new partition. Pins, pin order and outline are not the whole of what the tops rely on, though:
-they were routed against the released partition's abstract, whose obstructions follow that
-partition's own wires, and some top wires and vias reach up to about 0.4 um inside the outline at
-the pins. Revision B's wires meet 24 of them, so both tops' layout-versus-schematic checks are open
-in release 1.4 (*Bank: partition revision B, SRAM clock gating*, section Failures met on the way).
-The fix is to route the tops again from their kept placement against revision B's abstract.
+1.2. The top therefore keeps its placement, clock tree and nearly all its routing, and sign-off
+runs on it again with the new partition. Pins, pin order and outline are not the whole of what the
+tops rely on, though: they were routed against the released partition's abstract, whose
+obstructions follow that partition's own wires, and some top wires and vias reach up to about
+0.4 um inside the outline at the pins. Revision B's wires meet 24 of them (*Bank: partition
+revision B, SRAM clock gating*, section Failures met on the way). In release 1.4 the released top's
+routed DEF is therefore read with revision B's abstract, and the 1,214 nets with a wire inside a
+partition outline (1,208 on partition pins, among them the eight partition clock nets) are routed
+again; every cell and every other wire stays. ECO 1 is then made again on that top (*Tops: nets at
+the partition pins routed again for revision B*).
 
 Power
 ~~~~~

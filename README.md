@@ -12,53 +12,54 @@ placed eight times around the top level `louver_src`, 96 SRAMs in all.
 
 ## Targets and results
 
-This table gives the figures of release 1.4, which the hand-off carries: the tops as released and
-after ECO 1, on their kept layouts, with partition revision B, which gates each SRAM clock pin with
-its SRAM's enable. Figures come from the layouts of commit de5794e and from the runs named in the last
-column, which `runs/` records (run 012 for release 1.4). Setup is at the slow corner (SS, 0.63 V,
+This table gives the figures of release 1.4, which the hand-off carries: partition revision B, which
+gates each SRAM clock pin with its SRAM's enable, and the tops as released and after ECO 1, with
+their nets at the partitions routed again against revision B's abstract. Figures come from the
+layouts of commit ccbf950 and from the runs named in the last column, which `runs/` records (runs
+012 and 013 for release 1.4). Setup is at the slow corner (SS, 0.63 V,
 100 C) and hold at the fast one, with extracted parasitics and 5% derates. SRAM timing and power
 rest on the macros' typical-only abstract views, so every figure that involves them is an estimate.
 The figures of releases 1.0 to 1.3 are in their sections under *Releases*.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.2 GHz, setup and hold met | bank +30.1 ps / +6.1 ps, top after ECO 1 +67.0 ps / +12.8 ps, released top +68.0 ps / +12.8 ps, flat across both levels +29.6 ps / +9.1 ps | run 012, `make flat-timing` |
-| Fabric clock | 600 MHz | met in the tops' sign-off slack checks | run 012 |
-| Modes | functional and scan shift at 100 MHz | both timed at every corner, shift setup +6.5 ns | run 012, `make flat-timing` |
-| Port budgets | ingress 460/420, load and drain 330/330, AHB 750/750 ps | in the constraints against the mean clock arrival, checked by sign-off's sdc check at both levels | run 012 |
-| Partition latency budget | in the partition's constraints, each instance within 15 ps | 140 ps slow and 83 ps fast; instances +6.2 to +12.4 ps and +1.8 to +6.0 ps off it | `make clock-budget` |
-| Insertion delay | at most 650 ps | 375.6 ps latest sink, as the midpoint of its early and late arrivals | `make clock-budget` |
-| Skew | 60 ps in a partition, 120 ps across | 15.1 ps, 30.4 ps | `make clock-budget` |
-| Partition clock pins | within 20 ps of each other | 210.7 to 215.6 ps, 4.9 ps apart | `make clock-budget` |
+| Core clock | 1.2 GHz, setup and hold met | bank +30.1 ps / +6.1 ps (run 012), top after ECO 1 +67.9 ps / +12.8 ps, released top +67.0 ps / +12.8 ps (run 013), flat across both levels +29.6 ps / +9.1 ps | runs 012 and 013, `make flat-timing` |
+| Fabric clock | 600 MHz | met in the tops' sign-off slack checks | run 013 |
+| Modes | functional and scan shift at 100 MHz | both timed at every corner, shift setup +6.5 ns | run 013, `make flat-timing` |
+| Port budgets | ingress 460/420, load and drain 330/330, AHB 750/750 ps | in the constraints against the mean clock arrival, checked by sign-off's sdc check at both levels | runs 012 and 013 |
+| Partition latency budget | in the partition's constraints, each instance within 15 ps | 140 ps slow and 83 ps fast; instances +6.4 to +12.4 ps and +1.9 to +6.1 ps off it | `make clock-budget` |
+| Insertion delay | at most 650 ps | 377.2 ps latest sink, as the midpoint of its early and late arrivals | `make clock-budget` |
+| Skew | 60 ps in a partition, 120 ps across | 15.1 ps, 32.2 ps | `make clock-budget` |
+| Partition clock pins | within 20 ps of each other | 211.6 to 216.1 ps, 4.5 ps apart | `make clock-budget` |
 | Hold buffers | under 7% of cell area per level | bank 2.62%, top 3.72% | `make level-shares` |
 | SLVT | at most 28% of cells per level | bank 11.92%, top 2.26% | `make level-shares` |
-| Power | partition at most 45.0 mW (release 1.4) | partition 39.442 mW; top after ECO 1 354.2 mW (-56.8%), from the run's power table: the top's own cells 38.6 mW and eight partitions at 39.442 mW, released top 354.2 mW, as the top after ECO 1 (the released top's own cells differ by the ECO's 38 cells) | run 012 |
-| Static IR drop | 3% per rail, 1% in a partition and 2% at the top | bank 0.24% (VDD), 0.27% (VSS); top after ECO 1 1.41% (VDD), 1.30% (VSS) | run 012 |
+| Power | partition at most 45.0 mW (release 1.4) | partition 39.442 mW; top after ECO 1 354.1 mW (-56.8%), released top 354.1 mW | runs 012 and 013 |
+| Static IR drop | 3% per rail, 1% in a partition and 2% at the top | bank 0.24% (VDD), 0.27% (VSS); top after ECO 1 1.41% (VDD), 1.30% (VSS); released top 1.41%, 1.30% | runs 012 and 013 |
 | Throughput | at least 0.6 updates per bank per cycle | 0.736 | testbench `workload` run |
 | Ingress to bin write | at most 8 edges | 7 edges | own test `latency` |
 | Utilization | partitions start at 62% | bank 62.0% at start (5,788 um2 synthesized over 9,341 um2 of core), 65.5% placed | floorplan check |
-| Outline | frozen at RTL freeze: bank at most 9,400 um2, top 201,200 um2 | bank 9,340.5 um2 (pins, pin order and outline of release 1.2), top 511.434 x 393.390 um (201,193 um2 bounding box) | sign-off goals and frozen check, run 012 |
+| Outline | frozen at RTL freeze: bank at most 9,400 um2, top 201,200 um2 | bank 9,340.5 um2 (pins, pin order and outline of release 1.2), top 511.434 x 393.390 um (201,193 um2 bounding box) | sign-off goals and frozen check, runs 012 and 013 |
 | Channels | at most 12 um | 12 um | floorplan check |
 | Cells | about 6,000 a partition (corrected), 35,000 at the top (plan) | 5,656 and 41,216 at synthesis | `make bank-b-synth top-synth` |
-| Sign-off | SIGNOFF PASS at every level | bank **SIGNOFF PASS** whole and `--release`; top after ECO 1 not signed off (`routing` and `lvs` at the partition pins); released top not signed off (same cause) | run 012 |
+| Sign-off | SIGNOFF PASS at every level | bank **SIGNOFF PASS** whole and `--release` (run 012); top after ECO 1 **SIGNOFF PASS** whole, **SIGNOFF PASS** `--release`; released top **SIGNOFF PASS** whole (run 013) | runs 012 and 013 |
 
 ## Status
 
-Release 1.4 is **not signed off at the top**. Its partition, revision B, gives **SIGNOFF PASS** in its
+Release 1.4 is **signed off at every level**. Its partition, revision B, gives **SIGNOFF PASS** in its
 whole sign-off run and in its `--release` run, with 39.442 mW against the 45.0 mW target (run 012).
-Both tops, kept as routed and merged with it, pass every check that was run but `lvs`: the tops were
-routed against the released partition's abstract, some of their wires and vias reach up to about
-0.4 um inside the partition outline at its pins, and revision B's own wires meet 24 of them. That
-check is open in `signoff/pending`, and the same wires break spacing and end-of-line rules against
-revision B's abstract, so the top after ECO 1's whole run is **SIGNOFF FAIL** on `routing` (listed
-since) and open on `lvs`, and neither top is signed off in 1.4. The fix is to route the tops again from their kept placement
-against revision B's abstract. Up to release 1.2 both levels give **SIGNOFF PASS** in whole runs
-(runs 008, 009 and 010); release 1.3 is not signed off (run 011).
+The tops had been routed against the released partition's abstract, and some of their wires reached
+inside the partition outline at its pins, where revision B has wires (24 shorts, run 012). The
+released top's routed DEF is now read with revision B's abstract and its 1,214 nets with a wire
+inside a partition outline are routed again, every cell and all other wires kept (`make top-b`),
+and ECO 1 is made again on it (run 013). The top after ECO 1 gives **SIGNOFF PASS** in its whole run
+(31 passed) and in its `--release` run (32 passed), and the released top **SIGNOFF PASS** in its
+whole run (29 passed). Up to release 1.2 both levels give **SIGNOFF PASS** in whole runs (runs 008,
+009 and 010); release 1.3 is not signed off (run 011).
 
 Closed: the specification, protocol models, RTL and testbench; partition revision B in the RTL and
 laid out by the partition's own flow in the released outline, pins and pin order; both levels
-synthesized, placed, clocked, routed and merged to GDS at full size; the whole sign-off runs of every
-level; the partition's power target of 45.0 mW (39.442 mW); the partition's clock latency budget
+synthesized, placed, clocked, routed and merged to GDS at full size; the tops' nets at the
+partitions routed again against revision B's abstract; the whole sign-off runs of every level; the partition's power target of 45.0 mW (39.442 mW); the partition's clock latency budget
 in its constraints; flat timing across both levels in every mode, the clock budget table for all
 eight instances (42 targets met), the hold-buffer and SLVT shares, the scan shift check of all 37
 chains with the SRAM clock edges counted in every partition, the four-state reset check with every
@@ -71,11 +72,10 @@ the partition's SDCs resolved for each mode and corner. The RTL is frozen (see t
 and the functional change of ECO 1 stands as patches in `eco/` that a copy of the sources takes.
 
 Open, listed in `signoff/pending`: one own test stays in as a listed miss, since no legal reset shows
-the fabric side's re-arm at the ports. Also open in `signoff/pending`: both tops' `lvs` (24 shorts at the
-partition pins, above) and `routing` (337 rule violations there in the ECO's run). Not run: the `--release` run of the top after ECO 1, which can't pass while
-its `lvs` is open, and a whole run of the released top, which the machine's memory stopped when it
-ran beside the ECO's; the released top ran every check but `bench`, `coverage`, `mutants`,
-`gatesim`, `drc` and `lvs` (CI runs its bench, coverage and mutants).
+the fabric side's re-arm at the ports. Not run in 1.4: the released top's `--release` run (not asked
+for), and a rebuild of the 1.2 and 1.3 commits themselves (the head rebuilds release 1.1's top and
+release 1.2's ECO equal to their manifests in CI). CI passed on a clean clone of commit 590412b (81
+passed, 1 listed); later commits change documents and run records only.
 
 The ECO's testbench run `supersteps_clear` pairs each clearing write with a read at the same timing
 to find the writes that meet a release, which rests on a read and a write of like timing being taken
@@ -115,7 +115,7 @@ A release is named by its commit. Its layouts are rebuilt from the committed fil
 | 1.1 | 89c7b0e | Abstract and timing views of `louver_src` with their check against flat timing, the partition's SDC resolved for every mode and corner, corrected flat reports, and the interface's rules that the testbench had taken from the plan | The runs of 1.0 (runs 008 and 009, on the layouts of commit 26c8719), since no file that sign-off reads has changed |
 | 1.2 | ded7c08 | Functional ECO 1: a write clears `SUPERSTEPS`. 38 cells added to the released top's routed database, 84 nets rerouted, nothing else moved; the hand-off carries the top after the ECO | Whole and `--release` runs of `signoff/louver_src_eco1.toml` on the ECO's layout (run 010), with the partition's run 008, repeated on the rebuilt partition with the same figures |
 | 1.3 (not signed off) | ed06cfe | Power recovery in the partition by implementation: SRAM clock buffers, downsizing and threshold swaps on its routed database, the interface frozen; the hand-off renewed from it. The power goal of 88.0 mW is missed (97.724 mW) | The partition's whole run, SIGNOFF OPEN, and `--release` run, SIGNOFF FAIL on the goal; both tops' whole runs, SIGNOFF OPEN through `levels` alone (run 011) |
-| 1.4 (tops not signed off) | bc409f5 | Partition revision B: a clock gate on each of the 20 SRAM clock pins, on the SRAM's enable with `scan_en` as test enable (an RTL change after freeze, on run 011's record), laid out by the partition's own flow in the released outline, pins and pin order; the tops keep their routed layouts; the hand-off renewed from it | The partition's whole and `--release` runs, SIGNOFF PASS; the top after ECO 1's whole run, OPEN on `lvs`; the released top's run of all checks but six, open on `lvs` (run 012) |
+| 1.4 | RELEASE_COMMIT | Partition revision B: a clock gate on each of the 20 SRAM clock pins, on the SRAM's enable with `scan_en` as test enable (an RTL change after freeze, on run 011's record), laid out by the partition's own flow in the released outline, pins and pin order; the tops' nets at the partitions routed again against its abstract, and ECO 1 made again on that top; the hand-off renewed from it | The partition's whole and `--release` runs, SIGNOFF PASS (run 012); the top after ECO 1's whole and `--release` runs and the released top's whole run, SIGNOFF PASS (run 013) |
 
 Release 1.1 changes no RTL, constraint, testbench or layout script. The input checksums that the
 sign-off command recorded in runs 008 and 009 were compared with the files of the 1.1 commit: every
@@ -251,10 +251,10 @@ Release 1.4 gates each SRAM clock pin in the partition with the SRAM's own enabl
 implementation plan*, section Partition revision B; review rows B1 and B2). Only the SRAM wrappers,
 the path that brings `scan_en` to them and the new gate wrapper changed; the released five files stay
 in `rtl/revision_a/`, from which the released partition is still built, so the top's synthesized
-netlists are byte for byte those of release 1.3 and both tops keep their routed layouts and clock
-trees. Revision B is built from `rtl/` by `make bank-b`, and sign-off, the tops' GDS merges, flat
-timing and the hand-off read it. Run 012 records the figures below, the failures met and their
-fixes.
+netlists are byte for byte those of release 1.3 and both tops keep their placement and clock
+trees; their nets at the partitions are routed again against revision B's abstract (run 013). Revision B is built from `rtl/` by `make bank-b`, and sign-off, the tops' GDS merges, flat
+timing and the hand-off read it. Runs 012 and 013 record the figures below, the failures met and
+their fixes.
 
 | Power | Release 1.3 | Release 1.4 | Runs |
 |---|---|---|---|
@@ -264,10 +264,10 @@ fixes.
 | Other logic | 1.267 mW | 1.647 mW | same |
 | Clock tree | 0.887 mW | 0.607 mW | same |
 | Clock gates (the 20 SRAM gates) | 0.013 mW (none) | 0.100 mW (0.088 mW) | same |
-| Top after ECO 1 | 820.412 mW | 354.2 mW (-56.8%), from the run's power table: the top's own cells 38.6 mW and eight partitions at 39.442 mW | runs 011 and 012 |
-| Released top | 820.412 mW | 354.2 mW, as the top after ECO 1 (the released top's own cells differ by the ECO's 38 cells) | runs 011 and 012 |
+| Top after ECO 1 | 820.412 mW | 354.1 mW (-56.8%), 315.5 mW of it in the eight partitions | runs 011 and 013 |
+| Released top | 820.412 mW | 354.1 mW (-56.8%) | runs 011 and 013 |
 | Static IR drop, partition (VDD, VSS) | 0.90%, 0.64% | 0.24%, 0.27% | runs 011 and 012 |
-| Static IR drop, tops (VDD, VSS) | 1.96%, 1.85% | top after ECO 1 1.41% (VDD), 1.30% (VSS) | runs 011 and 012 |
+| Static IR drop, tops (VDD, VSS) | 1.96%, 1.85% | 1.41%, 1.30% (top after ECO 1 and released top) | runs 011 and 013 |
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
@@ -276,17 +276,18 @@ fixes.
 | Clock tree before routing | SRAM pins' arrivals, hold into the SRAM pins and skew read and committed | SRAM pins +8.7 / +10.0 ps after the flops' mean, skew 18.5 / 17.8 ps, hold into `ren_in`, `wmask_in`, `ce_in` 23.6, 34.9, 21.4 ps, setup into the gate enables at least 178.0 ps | `make bank-b-cts`, run 012 |
 | Gates at the pins | each gate at its SRAM clock pin, nothing between | 20 gates placed at their pins, no buffer found after any gate | `make bank-b-cts` |
 | Partition timing | setup and hold met | +30.1 ps / +6.1 ps (1.3: +25.3 / +8.3 ps) | run 012 |
-| Latency budget | each instance within 15 ps of 140 ps slow and 83 ps fast | +6.2 to +12.4 ps and +1.8 to +6.0 ps off; all 42 targets met | `make clock-budget` |
+| Latency budget | each instance within 15 ps of 140 ps slow and 83 ps fast | +6.4 to +12.4 ps and +1.9 to +6.1 ps off, on the re-routed top; all 42 targets met | `make clock-budget` |
 | Flat timing | met in both modes at the slow and fast corners | +29.6 ps setup, +9.1 ps hold (1.3: +19.3 / +9.2 ps) | `make flat-timing` |
 | Hold buffers, SLVT | under 7%, at most 28% | bank 2.62%, 11.92%; top 3.72%, 2.26% | `make level-shares` |
 | Scan | every chain shifts, every SRAM clock edge counted | 4 partition chains and 33 top chains; 20 SRAM pins with an edge every shift cycle in each of the 8 partitions; fails with the test enable tied low | `make scan-check-b scan-check-b-spoiled bank-b-scan` |
 | Edge checks | fail once on a forced-high gate enable | fail as they should | `make -C tests edge_check_selftest` |
 | Four-state check | every SRAM clock pin known after reset | 160 pins known in every checked half cycle | `make -C tests xprop` |
 | Equivalence, coverage, mutants | on the new RTL | sign-off's equiv and rtl pass; 99.4% lines, 99.3% branches; mutants 86.7% and 95.0% (five survivors, listed above) | run 012 |
-| Hand-off | renewed from revision B | partition GDS, LEF, Liberty per corner, SPEF and resolved SDCs from revision B; the top's views within 5 ps of flat timing; resolved SDCs within 1 ps of sign-off run 012 in all 12 cases (`make handoff-sdc-signoff`); manifest. It carries a signed-off partition, but tops whose LVS is open | `make handoff`, `make handoff-check`, `make handoff-model-check` |
+| Hand-off | renewed from revision B | partition GDS, LEF, Liberty per corner, SPEF and resolved SDCs from revision B; the top's views within 5 ps of flat timing; resolved SDCs within 1 ps of sign-off run 012 in all 12 cases (`make handoff-sdc-signoff`); manifest; every level in it signed off | `make handoff`, `make handoff-check`, `make handoff-model-check` |
 | Partition sign-off | SIGNOFF PASS whole and `--release` | **SIGNOFF PASS** whole (29 passed), **SIGNOFF PASS** `--release` (30 passed) | run 012 |
-| Top after ECO 1 | SIGNOFF PASS whole and `--release` | **SIGNOFF FAIL** whole: every check that finished passes but `routing` (top wires at the partition pins against revision B's abstract) and `lvs` (24 shorts, open); `drc` had not finished when this release landed; +67.0 / +12.8 ps, frozen against the released top. No `--release` run | run 012 |
-| Released top | SIGNOFF PASS whole | every check run passes but `lvs` (open); `bench`, `coverage`, `mutants`, `gatesim` and `drc` not run in this run (CI runs the first three); +68.0 / +12.8 ps | run 012 |
+| Tops at the partition pins | routed against revision B's abstract | 1,214 nets with a wire inside a partition outline routed again, no cell or other wire changed; router and sign-off `routing` 0 violations, `lvs` 0 shorts | `make top-b`, run 013 |
+| Top after ECO 1 | SIGNOFF PASS whole and `--release` | **SIGNOFF PASS** whole (31 passed) and `--release` (32 passed); +67.9 / +12.8 ps, frozen against the re-routed top (0 cells moved, 84 nets rerouted) | run 013 |
+| Released top | SIGNOFF PASS whole | **SIGNOFF PASS** whole (29 passed); +67.0 / +12.8 ps | run 013 |
 | Releases 1.2 and 1.3 | still rebuilt from their commits | the released top and the top after ECO 1 rebuilt at the head equal to the manifests of releases 1.1 and 1.2 (in CI; the 1.2 and 1.3 commits themselves were not checked out and rebuilt this release) | `make released-check release-1.2-check` |
 
 Retired in 1.4: `bank-recovered-scan`, which shifted the chains of release 1.3's recovered partition; sign-off and the hand-off no longer read that partition, and `bank-b-scan` shifts revision B's chains on its routed netlist in its place. `make bank-recovered` still builds release 1.3's partition from the released one, but neither CI nor `make signoff` runs it. The checks whose inputs are unchanged stay: `released-check` and `release-1.2-check` compare the rebuilt released top and top after ECO 1 with the manifests of releases 1.1 and 1.2 (in CI), and `eco1-clock-budget` compares the top after ECO 1, timed with the released partition, with release 1.1's clock budget table.
@@ -318,19 +319,21 @@ each step are listed in [tools/README.rst](tools/README.rst).
 | `make handoff-sdc-signoff`, `make handoff-sdc-signoff-selftest` | the resolved partition SDCs timed on the parasitics of the partition's sign-off run, against that run's slack kept in `runs/` (`make bank-slack-excerpt` writes that table again from the run's report), and the check failing on bad inputs (outside CI; `make signoff` runs the check last) |
 | `make eco1-sources`, `make eco1-synth` | the released sources with ECO 1's patches applied, in `build/eco1/src`, and their synthesis by the released script |
 | `make eco1-derive`, `make eco1-derive-selftest` | the registers whose next state ECO 1 changes, from the released `cfg_regs` against the patched one, and the check failing on an unchanged module |
-| `make eco1-layout`, `make eco1-picture` | the ECO on a copy of the released top's final database, with its final report, DEF and GDS in `build/eco1/final/`, and the picture of its cells in `doc/images/` |
-| `make eco1-equiv`, `make eco1-scan`, `make eco1-clock-budget` | the ECO's netlist against the patched RTL, the shift of every chain on its routed netlist, and its clock budget table against release 1.1's within 1 ps (with `make eco1-clock-budget-selftest`) |
+| `make top-b`, `make top-b-selftest` | the top at partition revision B (release 1.4): the released top's routed DEF read with revision B's abstract and every net with a wire inside a partition outline routed again, with its final report, DEF and GDS in `build/louver_src_b/final/`; and the stage and the ECO stopping on a wrong partition count and on a start database without global connection rules |
+| `make eco1-layout`, `make eco1-picture` | release 1.4's ECO on a copy of that top's final database, with its final report, DEF and GDS in `build/eco1/final/`, and the picture of its cells in `doc/images/` |
+| `make eco1-released-layout` | release 1.2's ECO on a copy of the released top's final database, in `build/eco1_released/`, which `release-1.2-check` and `eco1-clock-budget` read |
+| `make eco1-equiv`, `make eco1-scan`, `make eco1-clock-budget` | the ECO's netlist against the patched RTL and the shift of every chain on its routed netlist (release 1.4's ECO), and release 1.2's ECO's clock budget table, timed with the released partition, against release 1.1's within 1 ps (with `make eco1-clock-budget-selftest`) |
 | `make released-check`, `make released-selftest` | the released top rebuilt and compared with the manifest of release 1.1, and the check failing on a changed DEF |
-| `make release-1.2-check`, `make release-1.2-selftest` | the top after ECO 1 rebuilt and compared with the manifest of release 1.2, and the check failing on a changed DEF |
+| `make release-1.2-check`, `make release-1.2-selftest` | release 1.2's ECO on the released top rebuilt and compared with the manifest of release 1.2, and the check failing on a changed DEF |
 | `make stale-selftest` | a hand-off copy kept after a touch of its input and remade after a change of its content |
 | `make bank-b-synth`, `make bank-b-place`, `make bank-b-cts`, `make bank-b-route`, `make bank-b-final`, `make bank-b-abstract`, `make bank-b` | partition revision B (release 1.4), built from `rtl/` by the partition's own rules at eight threads in `build/louver_bank_b/`, with the clock reports and the setup and hold into the SRAM pins and gate enables on the tree's database (`cts_clock_*.rpt`, `cts_sram_*.rpt`); the `bank-*` targets build the released partition (revision A) from `rtl/revision_a/`, whose abstract the top's layout reads |
 | `make scan-check-b`, `make scan-check-b-spoiled`, `make bank-b-scan` | the scan shift check on revision B's placed netlist alone and in the top, with every SRAM clock pin's edges counted and required behind a gate on `scan_en`, the check failing with the gates' test enable tied low, and the shift on its routed netlist |
-| `make top-merges` | each top's routed DEF merged with its GDS and revision B's GDS in `build/merged/` |
+| `make top-merges` | the routed DEFs of the top at partition revision B and of release 1.4's ECO merged with their GDS and revision B's GDS in `build/merged/`, which sign-off reads |
 | `make bank-recovered` | release 1.3's partition: power recovery on a copy of the released partition's routed database in `build/louver_bank_recovered/` (no longer read by sign-off or the hand-off) |
 | `make power-breakdown POWER_RUN=FOLDER`, `make power-breakdown-selftest` | a partition sign-off run's power by class and unit, the flops' clock gating and the SRAM clock gating estimate, and the check failing on a cut table |
 | `make workload-dump`, `make bank-power` | the trial of release 1.3 that was not used: the workload's dump, and the partition synthesized with clock gates chosen from it and laid out again in `build/louver_bank_power/` |
 | `make ci` | everything CI runs, ending with `N passed, N failed` |
-| `make signoff` | every level rebuilt to GDS, the ECO and partition revision B included, the tops' merges with it, the partition's, the top's and the ECO's whole sign-off runs in that order, and the own checks (outside CI; about two and a half hours on this machine's 15 cores) |
+| `make signoff` | every level rebuilt to GDS, the ECO, partition revision B and the top at revision B included, the tops' merges with it, the partition's, the top's and the ECO's whole sign-off runs in that order, and the own checks (outside CI; about two and a half hours on this machine's 15 cores) |
 | `signoff run signoff/louver_bank.toml` | the partition's sign-off alone; then the same for `louver_src` and `louver_src_eco1` |
 
 `build/` holds every result and is rebuilt from the committed files. Stages rerun when the content of
