@@ -156,10 +156,16 @@ set_max_delay -ignore_clock_latency -from [get_ports fabric_rst_n] $fabric_perio
 set_false_path -hold -from [get_ports fabric_rst_n]
 
 # Reset release at the handshake outputs
-# The core reset synchronizer forces ig_credit, ld_in_ready and ld_out_valid low through an AND
-# gate. Its release is a clocked edge, but the spine reset holds every one of those registers low
-# for two more cycles, so the release never reaches a port. Assertions in ingress_port and ld_port
-# check that in every simulation of a reset.
+# ig_credit, ld_in_ready and ld_out_valid leave through an AND gate on both core resets: the
+# synchronizer's output and the spine reset, two flops behind it. The synchronizer's release is a
+# clocked edge that never opens the gate: the spine reset is already low at that edge, or falls at
+# that same edge after a reset that the synchronizer holds for two edges only, and it stays low for
+# two more edges. The gate's output therefore reads 0 at the next edge whatever the release's own
+# delay, as long as the spine reset's path through the gate meets setup, and that path is timed.
+# The spine reset's release then opens the gate over registers that take their synchronous reset
+# from that same flop, so they read 0 in that cycle. Assertions in ingress_port and ld_port check,
+# in every simulation of a reset, that the registers behind a gate read 0 in the cycle it opens,
+# and the own test of a one-cycle core reset checks the three outputs at the ports.
 set_false_path -setup -from [get_cells {u_core_reset_sync.rst_out_n*}] -to [get_ports {ig_credit[*] ld_in_ready ld_out_valid}]
 
 # Clock domain crossings

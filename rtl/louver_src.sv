@@ -45,13 +45,14 @@ module louver_src
 );
 
   // Resets
-  // The synchronized core reset goes straight to the banks and gates the port
-  // handshakes. The spine's own registers reset from two more flops, which give
-  // synthesis room to build the reset tree.
+  // The synchronized core reset goes straight to the banks. The spine's own
+  // registers reset from two more flops, which give synthesis room to build the
+  // reset tree. Both resets gate the port handshakes.
   logic core_rst_sync_n;
   logic fabric_rst_sync_n;
   logic [1:0] core_rst_pipe_n;
   logic spine_rst_n;
+  logic port_enable;
 
   reset_sync u_core_reset_sync (
     .clk(core_clk),
@@ -71,6 +72,11 @@ module louver_src
   end
 
   assign spine_rst_n = core_rst_pipe_n[1];
+
+  // The spine reset asserts two edges after the synchronizer. A reset that the
+  // synchronizer holds for less than two edges would otherwise open the gate
+  // while the handshake registers still hold their state from before it.
+  assign port_enable = core_rst_sync_n && spine_rst_n;
 
   // Registers on each lane between the load port and a bank, one per 150 um of
   // spine, in each direction
@@ -105,7 +111,7 @@ module louver_src
     ) u_ingress_port (
       .clk(core_clk),
       .rst_n(spine_rst_n),
-      .port_enable(core_rst_sync_n),
+      .port_enable(port_enable),
       .pin_valid(ig_valid[p]),
       .pin_eos(ig_eos[p]),
       .pin_data(ig_data[64*p+63:64*p]),
@@ -323,7 +329,7 @@ module louver_src
   ) u_ld_port (
     .clk(core_clk),
     .rst_n(spine_rst_n),
-    .port_enable(core_rst_sync_n),
+    .port_enable(port_enable),
     .state(state),
     .start(transfer_start),
     .ld_start(ld_start),
