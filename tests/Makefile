@@ -48,7 +48,7 @@ PROBE_FAULTS := read_pin bank_empty
 	edge_check_selftest dest_reads_one_bank \
 	supersteps_clear_release supersteps_clear_fault supersteps_clear_released supersteps_clear_selfcheck
 
-all: bench latency apply_rate dest_reads bank_empty nb4 xprop reset_release selfcheck rearm_fabric
+all: bench latency apply_rate dest_reads bank_empty nb4 xprop reset_release selfcheck rearm_fabric short_core_reset short_core_reset_selfcheck apply_rate_fp32_row apply_rate_fp32_row_selfcheck
 
 # Sign-off testbench, every run, with its time
 $(BUILD)/bench/sim: $(RTL) $(BENCH)
@@ -385,6 +385,107 @@ supersteps_clear_released: $(BUILD)/supersteps_released/sim
 	$(call expect_fail,$< +test=out_of_range +period_ns=0.8333,$(BUILD)/supersteps_released/out_of_range.log,out_of_range on the released RTL,BENCH PASS)
 
 supersteps_clear_selfcheck: supersteps_clear_fault supersteps_clear_released
+
+# Directed runs with stimulus of their own, on the block alone with the reference model
+.PHONY: short_core_reset short_core_reset_released short_core_reset_pins short_core_reset_selfcheck \
+	apply_rate_fp32_row apply_rate_fp32_row_selfcheck
+
+DIRECTED_BENCH := $(SOURCES)/tb/louver_model.sv $(CURDIR)/louver_directed_tb.sv
+
+$(BUILD)/directed/sim: $(RTL) $(DIRECTED_BENCH)
+	@mkdir -p $(BUILD)/directed
+	$(VERILATE) $(VFLAGS) --top-module louver_directed_tb $(RTL) $(DIRECTED_BENCH) \
+	  --Mdir $(BUILD)/directed -o sim > $(BUILD)/directed/build.log 2>&1 || { tail -n 20 $(BUILD)/directed/build.log; exit 1; }
+
+# One-cycle core reset in APPLY, in a load and in a drain. Every port gives its 8 credits at edges 6
+# to 13 after the edge behind which the reset falls, and no handshake completes and no partition pin
+# register is set from the reset on.
+short_core_reset: $(BUILD)/directed/sim
+	$(call expect_pass,$< +test=short_core_reset,$(BUILD)/directed/short_core_reset.log,short_core_reset)
+	@grep -h '^FIGURE' $(BUILD)/directed/short_core_reset.log
+
+# The same on a copy whose port handshakes are gated by the reset synchronizer alone, as released.
+# The gate then opens two edges before the spine reset clears the handshake registers. Each part
+# runs alone, because the ports' own assertions stop the run at that edge.
+RELEASED_GATE_EDIT := s/assign port_enable = core_rst_sync_n \&\& spine_rst_n;/assign port_enable = core_rst_sync_n;/
+RELEASED_ERROR_apply := apply: port [0-7] ig_credit high at edge 3,
+RELEASED_ERROR_load := load: ld_in_ready high at edge 3 with no load open, and the load beat offered was taken
+RELEASED_ERROR_drain := drain: ld_out_valid high at edge 3 with no drain open, and the drain beat was taken
+RELEASED_ASSERTION_apply := u_ingress_port
+RELEASED_ASSERTION_load := u_ld_port
+RELEASED_ASSERTION_drain := u_ld_port
+
+$(BUILD)/short_core_reset_released/sim: $(RTL) $(DIRECTED_BENCH)
+	@rm -rf $(BUILD)/short_core_reset_released && mkdir -p $(BUILD)/short_core_reset_released/rtl
+	@cp $(SOURCES)/rtl/*.sv $(BUILD)/short_core_reset_released/rtl/
+	@sed -i "$(RELEASED_GATE_EDIT)" $(BUILD)/short_core_reset_released/rtl/louver_src.sv
+	@! cmp -s $(SOURCES)/rtl/louver_src.sv $(BUILD)/short_core_reset_released/rtl/louver_src.sv \
+	  && grep -q '^  assign port_enable = core_rst_sync_n;$$' $(BUILD)/short_core_reset_released/rtl/louver_src.sv \
+	  || { echo "FAIL  short_core_reset_released: the port gate was not found in louver_src.sv"; exit 1; }
+	$(VERILATE) $(VFLAGS) --top-module louver_directed_tb $(subst $(SOURCES)/rtl/,$(BUILD)/short_core_reset_released/rtl/,$(RTL)) \
+	  $(DIRECTED_BENCH) --Mdir $(BUILD)/short_core_reset_released -o sim > $(BUILD)/short_core_reset_released/build.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/short_core_reset_released/build.log; exit 1; }
+
+short_core_reset_released: $(BUILD)/short_core_reset_released/sim
+	@for part in apply load drain; do log=$(BUILD)/short_core_reset_released/$$part.log; \
+	  $< +test=short_core_reset +part=$$part > $$log 2>&1; \
+	  if grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS'; then \
+	    echo "FAIL  short_core_reset ($$part) passed on the released port gate"; exit 1; fi; \
+	  case $$part in apply) error='$(RELEASED_ERROR_apply)'; instance=$(RELEASED_ASSERTION_apply) ;; \
+	    load) error='$(RELEASED_ERROR_load)'; instance=$(RELEASED_ASSERTION_load) ;; \
+	    *) error='$(RELEASED_ERROR_drain)'; instance=$(RELEASED_ASSERTION_drain) ;; esac; \
+	  grep -q "^ERROR: .*$$error" $$log && grep -q "$$instance" $$log \
+	    || { tail -n 8 $$log; echo "FAIL  short_core_reset ($$part) failed on the released port gate, but not at edge 3 with the port's assertion"; exit 1; }; \
+	  echo "pass  short_core_reset ($$part) fails on the released port gate"; \
+	  grep -h "^ERROR: .*edge 3" $$log | sed 's/^ERROR: [0-9.]* ns: /      /' | sort -u | head -n 8; \
+	done
+
+# The same on a copy whose partition pin registers keep taking the update link and the lane while
+# the partition is in reset
+PIN_RESET_EDIT := s/^      link_valid <= 1'b0;/      link_valid <= upd_valid;/; s/^      request_valid <= 1'b0;/      request_valid <= lane_valid;/
+
+$(BUILD)/short_core_reset_pins/sim: $(RTL) $(DIRECTED_BENCH)
+	@rm -rf $(BUILD)/short_core_reset_pins && mkdir -p $(BUILD)/short_core_reset_pins/rtl
+	@cp $(SOURCES)/rtl/*.sv $(BUILD)/short_core_reset_pins/rtl/
+	@sed -i "$(PIN_RESET_EDIT)" $(BUILD)/short_core_reset_pins/rtl/louver_bank.sv
+	@[ "$$(grep -c '^      link_valid <= upd_valid;$$' $(BUILD)/short_core_reset_pins/rtl/louver_bank.sv)" = 2 ] \
+	  && [ "$$(grep -c '^      request_valid <= lane_valid;$$' $(BUILD)/short_core_reset_pins/rtl/louver_bank.sv)" = 2 ] \
+	  || { echo "FAIL  short_core_reset_pins: the pin register resets were not found in louver_bank.sv"; exit 1; }
+	$(VERILATE) $(VFLAGS) --top-module louver_directed_tb $(subst $(SOURCES)/rtl/,$(BUILD)/short_core_reset_pins/rtl/,$(RTL)) \
+	  $(DIRECTED_BENCH) --Mdir $(BUILD)/short_core_reset_pins -o sim > $(BUILD)/short_core_reset_pins/build.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/short_core_reset_pins/build.log; exit 1; }
+
+short_core_reset_pins: $(BUILD)/short_core_reset_pins/sim
+	$(call expect_fail,$< +test=short_core_reset,$(BUILD)/short_core_reset_pins/run.log,short_core_reset_pins,BENCH PASS)
+	@grep -q '^ERROR: .*apply: partition pin registers at edge 3 hold link_valid [01]*1' $(BUILD)/short_core_reset_pins/run.log \
+	  && grep -q '^ERROR: .*load: partition pin registers at edge 3 hold .* request_valid [01]*1' $(BUILD)/short_core_reset_pins/run.log \
+	  || { echo "FAIL  short_core_reset_pins failed, but not on the link and lane pin registers at edge 3"; exit 1; }
+
+# The reset's own placement, and the traffic that each part needs at the reset
+short_core_reset_selfcheck: $(BUILD)/directed/sim short_core_reset_released short_core_reset_pins
+	$(call expect_fail,$< +test=short_core_reset +part=apply +assert_lead_ps=100 +release_lag_ps=100,$(BUILD)/directed/placement_bad.log,short_core_reset reset placement,BENCH PASS)
+	@grep -q "^ERROR: .*e0 sampled the synchronized reset low" $(BUILD)/directed/placement_bad.log \
+	  && grep -q "^ERROR: .*first flop sampled 0 at e1" $(BUILD)/directed/placement_bad.log \
+	  || { echo "FAIL  short_core_reset failed, but not on the reset's placement against e0 and e1"; exit 1; }
+	$(call expect_fail,$< +test=short_core_reset +no_traffic,$(BUILD)/directed/traffic_bad.log,short_core_reset traffic at the reset,BENCH PASS)
+	@grep -q "^ERROR: .*apply: port 0 has no credits outstanding" $(BUILD)/directed/traffic_bad.log \
+	  && grep -q "^ERROR: .*load: no load in progress" $(BUILD)/directed/traffic_bad.log \
+	  && grep -q "^ERROR: .*drain: no drain beat waiting" $(BUILD)/directed/traffic_bad.log \
+	  || { echo "FAIL  short_core_reset failed, but not on the missing traffic"; exit 1; }
+
+# Back-to-back FP32 adds to one row of each bin, 63 to a bin in every bank, against the same with the
+# row alternating between two rows. Each bank's apply write port must carry its 504 updates within
+# 544 cycles, and every row must drain as the model computes it.
+apply_rate_fp32_row: $(BUILD)/directed/sim
+	@$< +test=$@ > $(BUILD)/directed/$@.log 2>&1; grep -h '^FIGURE' $(BUILD)/directed/$@.log; \
+	  if grep -v '^- ' $(BUILD)/directed/$@.log | tail -n 1 | grep -qx 'BENCH PASS'; then echo "pass  $@"; \
+	  else grep '^ERROR' $(BUILD)/directed/$@.log | head -n 4; echo "FAIL  $@"; exit 1; fi
+
+# The model comparison, with one update left out of the model
+apply_rate_fp32_row_selfcheck: $(BUILD)/directed/sim
+	$(call expect_fail,$< +test=apply_rate_fp32_row +model_skip=0,$(BUILD)/directed/apply_rate_model_bad.log,apply_rate_fp32_row model check,BENCH PASS)
+	@grep -q '^ERROR: .*drain local row' $(BUILD)/directed/apply_rate_model_bad.log \
+	  || { echo "FAIL  apply_rate_fp32_row failed, but not on drained data"; exit 1; }
 
 clean:
 	rm -rf $(BUILD)
