@@ -37,9 +37,11 @@ export POST_GLOBAL_PLACE_TCL = $(LOUVER_COMMON)/scan_stitch.tcl
 export SCAN_CHAINS = 4
 
 # Clock tree
-# The tree is BUFx12 on M5, and each SRAM clock pin is one of its sinks behind a buffer of its own.
-# Its buffers are LVT, because an RVT tree estimated 245 ps at the slow corner against the 250 ps
-# budget. Timing is repaired once the tree stands. The tree builder's own options come in
+# The tree is BUFx12 on M5. Each SRAM clock pin sits behind a cell of its own at the pin, which is
+# the tree's sink: in revision B, which the build lays out, the SRAM's clock gate (the hooks in
+# revision_b/); in revision A, a buffer (pre_cts.tcl). The tree's buffers are LVT, since the
+# partition's clock latency budget in its constraints is 140 ps slow and 83 ps fast, and an RVT tree
+# was estimated at 245 ps at the slow corner. Timing is repaired once the tree stands. The tree builder's own options come in
 # LOUVER_TREE_OPTIONS.
 export PRE_CTS_TCL = $(LOUVER_BANK)/pre_cts.tcl
 export POST_CTS_TCL = $(LOUVER_BANK)/post_cts.tcl
