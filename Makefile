@@ -10,7 +10,7 @@ BUILD := $(ROOT)/build
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 
-.DEFAULT_GOAL := bank-place
+.DEFAULT_GOAL := bank-b-place
 .PHONY: FORCE model bank-synth bank-floorplan bank-place bank-abstract top-synth top-floorplan \
 	top-place
 
@@ -38,9 +38,10 @@ SRC_RTL := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv
 SPINE_MODULES := louver_src ingress_port butterfly_switch spine_pipe ld_port ahb_slave cfg_regs \
 	cdc_handshake reset_sync
 # The bank partition in two revisions. Revision B, in rtl/, gates each SRAM clock pin with the SRAM's
-# enable. Revision A is the partition as released up to release 1.3, whose abstract the top's layout
-# was built from; its five files that revision B changed stay in rtl/revision_a/, and it leaves
-# out the SRAM gate's wrapper. BANK_REVISION picks the one that $(BANK) is built from.
+# enable. Revision A is the partition as released up to release 1.3, whose pins, pin order and
+# outline the partition's frozen check holds revision B to; its five files that revision B changed
+# stay in rtl/revision_a/, and it leaves out the SRAM gate's wrapper. BANK_REVISION picks the one
+# that $(BANK) is built from.
 BANK_RTL_B := $(filter-out $(SPINE_MODULES:%=rtl/%.sv),$(SRC_RTL))
 REVISION_A_FILES := $(sort $(wildcard rtl/revision_a/*.sv))
 BANK_RTL_A := $(foreach file,$(filter-out rtl/sram_clock_gate.sv,$(BANK_RTL_B)), \
@@ -167,9 +168,8 @@ $(BANK_LIB_SLOW) $(BANK_LIB_FAST) $(BANK_LIB_TYPICAL) $(BANK_LEF) &: $(BANK)/abs
 bank-abstract: $(BANK_LIB_SLOW) $(BANK_LIB_FAST) $(BANK_LIB_TYPICAL) $(BANK_LEF)
 
 # Partition of release 1.3
-# The released partition's routed database after power recovery (mk/bank_power.mk). Sign-off, the
-# top's GDS merges, flat timing and the hand-off read it; the top's own layout keeps reading the
-# released partition's abstract above.
+# The released partition's routed database after power recovery (mk/bank_power.mk). Nothing else
+# reads it since release 1.4.
 RECOVERED := $(BUILD)/louver_bank_recovered
 RECOVERED_RESULTS := $(RECOVERED)/orfs/results/asap7/louver_bank/base
 RECOVERED_REPORTS := $(RECOVERED)/orfs/reports/asap7/louver_bank/base
@@ -194,40 +194,33 @@ BANK_B_VIEWS := $(BANK_B_FINAL)/louver_bank.def $(BANK_B_FINAL)/louver_bank.gds 
 
 
 # Top level
-# The bank is a black box given by its abstract. The top's config.mk reads the abstract through
-# ADDITIONAL_LEFS += $(BANK_LEF), ADDITIONAL_LIBS += $(BANK_LIB_SLOW),
-# SLOW_LIB_FILES += $(BANK_LIB_SLOW) and FAST_LIB_FILES += $(BANK_LIB_FAST).
-# BANK_LIB_TYPICAL is for sign-off alone.
+# The bank is a black box given by partition revision B's abstract. The top's config.mk reads it
+# through ADDITIONAL_LEFS += $(BANK_LEF), ADDITIONAL_LIBS += $(BANK_LIB_SLOW),
+# SLOW_LIB_FILES += $(BANK_LIB_SLOW) and FAST_LIB_FILES += $(BANK_LIB_FAST), which the top's
+# rules set to these. The typical view is for sign-off alone.
+TOP_BANK_LEF := $(BANK_B_LEF)
+TOP_BANK_LIB_SLOW := $(BANK_B_LIB_SLOW)
+TOP_BANK_LIB_FAST := $(BANK_B_LIB_FAST)
+TOP_BANK_LIB_TYPICAL := $(BANK_B_LIB_TYPICAL)
 TOP := $(BUILD)/louver_src
 TOP_NETLIST := $(TOP)/synth/louver_src.v
 TOP_RESULTS := $(TOP)/orfs/results/asap7/louver_src/base
-# The released top, its nets at the partitions routed again against partition revision B's abstract
-# (mk/top_b.mk)
-TOP_B := $(BUILD)/louver_src_b
-TOP_B_RESULTS := $(TOP_B)/orfs/results/asap7/louver_src/base
-TOP_B_FINAL := $(TOP_B)/final
-# The top after functional ECO 1 (mk/eco.mk). ECO1 is release 1.4's, made from that top's final
-# database; ECO1_A is release 1.2's, made from the released top's, which release-1.2-check and the
-# clock budget against release 1.1 read.
+# The top after functional ECO 1 (mk/eco.mk), made from the top's final database
 ECO1 := $(BUILD)/eco1
 ECO1_WORK := $(ECO1)/orfs
 ECO1_RESULTS := $(ECO1_WORK)/results/asap7/louver_src/base
 ECO1_FINAL := $(ECO1)/final
-ECO1_A := $(BUILD)/eco1_released
-ECO1_A_WORK := $(ECO1_A)/orfs
-ECO1_A_RESULTS := $(ECO1_A_WORK)/results/asap7/louver_src/base
-ECO1_A_FINAL := $(ECO1_A)/final
 
 TOP_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(ROOT)/flow/louver_src/config.mk WORK_HOME=$(TOP)/orfs \
 	LOUVER_ROOT=$(ROOT) SYNTH_NETLIST_FILES=$(TOP_NETLIST) DONT_USE_CELLS='$(DONT_USE_FLOW)' \
-	BANK_LEF=$(BANK_LEF) BANK_LIB_SLOW=$(BANK_LIB_SLOW) BANK_LIB_FAST=$(BANK_LIB_FAST)
+	BANK_LEF=$(TOP_BANK_LEF) BANK_LIB_SLOW=$(TOP_BANK_LIB_SLOW) BANK_LIB_FAST=$(TOP_BANK_LIB_FAST)
 
-$(TOP)/synth/inputs.sha256: $(BANK_LIB_SLOW) FORCE
-	$(call digest,$(SRC_RTL) $(SRC_SDC) $(SYNTH_INPUTS) $(BANK_LIB_SLOW),$(SYNTH_SETTINGS) $(MEMORY_LIBS))
+$(TOP)/synth/inputs.sha256: $(TOP_BANK_LIB_SLOW) FORCE
+	$(call digest,$(SRC_RTL) $(SRC_SDC) $(SYNTH_INPUTS) $(TOP_BANK_LIB_SLOW),$(SYNTH_SETTINGS) $(MEMORY_LIBS))
 
 $(TOP_NETLIST): $(TOP)/synth/inputs.sha256
 	rm -rf $(TOP)/synth/stages
-	$(call synthesize,louver_src,$(SRC_RTL),$(SRC_SDC),$(TOP)/synth,louver_bank,$(MEMORY_LIBS) $(BANK_LIB_SLOW))
+	$(call synthesize,louver_src,$(SRC_RTL),$(SRC_SDC),$(TOP)/synth,louver_bank,$(MEMORY_LIBS) $(TOP_BANK_LIB_SLOW))
 
 $(TOP)/cells.rpt: $(TOP_NETLIST) flow/common/count_cells.py
 	python3 flow/common/count_cells.py --level louver_src --planned 35000 --ceiling 70000 \
@@ -237,8 +230,8 @@ $(TOP)/cells.rpt: $(TOP_NETLIST) flow/common/count_cells.py
 
 top-synth: $(TOP_NETLIST) $(TOP)/cells.rpt
 
-$(TOP)/floorplan.sha256: $(TOP_NETLIST) $(BANK_LEF) $(BANK_LIB_FAST) FORCE
-	$(call digest,$(TOP_NETLIST) $(BANK_LEF) $(BANK_LIB_SLOW) $(BANK_LIB_FAST) $(SRC_SDC) tools/tools.mk \
+$(TOP)/floorplan.sha256: $(TOP_NETLIST) $(TOP_BANK_LEF) $(TOP_BANK_LIB_FAST) FORCE
+	$(call digest,$(TOP_NETLIST) $(TOP_BANK_LEF) $(TOP_BANK_LIB_SLOW) $(TOP_BANK_LIB_FAST) $(SRC_SDC) tools/tools.mk \
 		$(FLOW_SCRIPTS) $(wildcard flow/louver_src/*.tcl flow/louver_src/*.mk),$(TOOL_VERSIONS) $(DONT_USE_FLOW) $(THREADS))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP)/floorplan.sha256
@@ -253,7 +246,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP)/place.sha256 $(TOP_RESULTS)/2_floorplan.odb
 	$(TOP_FLOW) $(FLOW_PLACE_STEPS)
 
 $(TOP)/place.rpt: $(TOP_RESULTS)/3_place.odb
-	$(call stage_report,$<,$(SRC_SDC),$(STD_LIBS_SLOW) $(MEMORY_LIBS) $(BANK_LIB_SLOW))
+	$(call stage_report,$<,$(SRC_SDC),$(STD_LIBS_SLOW) $(MEMORY_LIBS) $(TOP_BANK_LIB_SLOW))
 
 $(TOP)/placed.def: $(TOP_RESULTS)/3_place.odb
 	$(call stage_def,$<)

@@ -1,8 +1,8 @@
-# Bank partition revision B (release 1.4): each SRAM clock pin behind a gate on the SRAM's enable
+# Bank partition revision B: each SRAM clock pin behind a gate on the SRAM's enable
 # Revision B is built from rtl/ by the partition's own rules, in a folder of its own, with the
-# clock tree hooks of flow/louver_bank/revision_b/. Sign-off, the tops' GDS merges, flat timing and
-# the hand-off read it. The released partition in $(BANK), revision A, stays as it was and feeds the
-# top's synthesis and layout, so the top keeps its routed layout.
+# clock tree hooks of flow/louver_bank/revision_b/. The top's synthesis and layout, sign-off, flat
+# timing and the hand-off read it. The released partition in $(BANK), revision A, stays as it was
+# as the start of the partition's frozen check.
 
 .PHONY: bank-b-synth bank-b-place bank-b-cts bank-b-grt bank-b-route bank-b-final bank-b-abstract \
 	bank-b-picture bank-b

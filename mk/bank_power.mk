@@ -1,8 +1,6 @@
 # Bank partition of release 1.3, built for power
-# The released partition in $(BANK) stays as it was and feeds the top's synthesis and layout, so the
-# top keeps its routed layout. This one is synthesized with clock gates chosen from the workload's
-# activity and laid out by the partition's own rules in a folder of its own. Sign-off, the top's GDS
-# merges and the hand-off read it.
+# The released partition in $(BANK) stays as it was. This one is synthesized with clock gates chosen
+# from the workload's activity and laid out by the partition's own rules in a folder of its own.
 
 .PHONY: workload-dump bank-power-synth bank-power top-merges
 
@@ -124,9 +122,9 @@ $(RECOVERED_FINAL)/clock_%.rpt: $(RECOVERED_RESULTS)/6_final.odb flow/common/clo
 	mkdir -p $(@D)
 	$(call clock_report,$<,$*,1)
 
-# The top's GDS with the partition of release 1.4
-# The top at partition revision B and release 1.4's top after ECO 1, each merged with revision B's
-# GDS at the paths that sign-off reads
+# The tops' GDS with partition revision B
+# The top and the top after ECO 1, each merged with revision B's GDS at the paths that sign-off
+# reads
 MERGED := $(BUILD)/merged
 
 # $(call top_merge,NAME,RESULTS FOLDER)
@@ -142,7 +140,7 @@ $(MERGED)/$(1)/louver_src.gds: $(MERGED)/$(1).sha256 $(2)/6_final.def $(BANK_B_F
 	$$(TOP_BACKEND_FLOW) WORK_HOME=$(MERGED)/$(1)/orfs BANK_GDS=$(BANK_B_FINAL)/louver_bank.gds do-gds
 	cp $(MERGED)/$(1)/orfs/results/asap7/louver_src/base/6_final.gds $$@
 endef
-$(eval $(call top_merge,top,$(TOP_B_RESULTS)))
+$(eval $(call top_merge,top,$(TOP_RESULTS)))
 $(eval $(call top_merge,eco1,$(ECO1_RESULTS)))
 
 top-merges: $(MERGED)/top/louver_src.gds $(MERGED)/eco1/louver_src.gds

@@ -73,7 +73,7 @@ ci:
 	done
 
 	@# Layout at full size, the bank before the top, which reads the bank's abstract
-	@$(CI_SHELL); for target in bank-place bank-route bank-final bank-abstract top-synth top-place scan-check top-cts top-grt top-route top-final bump-sources-check bump-sources-selftest equiv equiv-selftest released-check released-selftest eco1-synth eco1-released-layout release-1.2-check release-1.2-selftest stale-selftest bank-b-place bank-b-cts bank-b-route bank-b-final bank-b-abstract bank-b-scan scan-check-b scan-check-b-spoiled top-b top-b-selftest eco1-layout top-merges bank-quick-power-selftest eco1-derive eco1-derive-selftest eco1-equiv eco1-scan handoff-check handoff-selftest handoff-sdc-check handoff-sdc-selftest handoff-model-check handoff-model-selftest eco1-clock-budget eco1-clock-budget-selftest; do \
+	@$(CI_SHELL); for target in bank-b-place bank-b-cts bank-b-route bank-b-final bank-b-abstract top-synth top-place top-cts top-grt top-route top-final bump-sources-check bump-sources-selftest equiv equiv-selftest eco1-synth stale-selftest bank-b-scan scan-check-b scan-check-b-spoiled eco1-layout eco1-selftest top-merges bank-quick-power-selftest eco1-derive eco1-derive-selftest eco1-equiv eco1-scan handoff-check handoff-selftest handoff-sdc-check handoff-sdc-selftest handoff-model-check handoff-model-selftest; do \
 		flow_step $$target; \
 	done
 
@@ -132,9 +132,9 @@ check-floorplan-bank: $(BANK_B)/cells.rpt
 
 check-floorplan-top:
 	$(FLOORPLAN_CHECK) --level louver_src --def $(FLOORPLAN_TOP_DEF) $(FLOORPLAN_TECH) \
-		--lef $(FLOORPLAN_LEFS) $(BANK_LEF) --config $(ROOT)/flow/louver_src/config.mk \
-		--config-vars SYNTH_NETLIST_FILES=$(TOP_NETLIST) BANK_LEF=$(BANK_LEF) \
-		BANK_LIB_SLOW=$(BANK_LIB_SLOW) BANK_LIB_FAST=$(BANK_LIB_FAST) $(FLOORPLAN_SETTINGS)
+		--lef $(FLOORPLAN_LEFS) $(TOP_BANK_LEF) --config $(ROOT)/flow/louver_src/config.mk \
+		--config-vars SYNTH_NETLIST_FILES=$(TOP_NETLIST) BANK_LEF=$(TOP_BANK_LEF) \
+		BANK_LIB_SLOW=$(TOP_BANK_LIB_SLOW) BANK_LIB_FAST=$(TOP_BANK_LIB_FAST) $(FLOORPLAN_SETTINGS)
 
 check-floorplan: check-floorplan-bank check-floorplan-top
 

@@ -32,20 +32,19 @@ eco1-sources: $(ECO1_SRC)/applied
 ECO1_RTL := $(SRC_RTL:%=$(ECO1_SRC)/%)
 ECO1_NETLIST := $(ECO1)/synth/louver_src.v
 
-$(ECO1)/synth/inputs.sha256: $(ECO1_SRC)/applied $(BANK_LIB_SLOW) FORCE
-	$(call digest,$(ECO1_RTL) $(SRC_SDC) $(SYNTH_INPUTS) $(BANK_LIB_SLOW),$(SYNTH_SETTINGS) $(MEMORY_LIBS))
+$(ECO1)/synth/inputs.sha256: $(ECO1_SRC)/applied $(TOP_BANK_LIB_SLOW) FORCE
+	$(call digest,$(ECO1_RTL) $(SRC_SDC) $(SYNTH_INPUTS) $(TOP_BANK_LIB_SLOW),$(SYNTH_SETTINGS) $(MEMORY_LIBS))
 
 $(ECO1_NETLIST): $(ECO1)/synth/inputs.sha256
 	rm -rf $(ECO1)/synth/stages
-	$(call synthesize,louver_src,$(ECO1_RTL),$(SRC_SDC),$(ECO1)/synth,louver_bank,$(MEMORY_LIBS) $(BANK_LIB_SLOW))
+	$(call synthesize,louver_src,$(ECO1_RTL),$(SRC_SDC),$(ECO1)/synth,louver_bank,$(MEMORY_LIBS) $(TOP_BANK_LIB_SLOW))
 
 eco1-synth: $(ECO1_NETLIST)
 
-# ECO on a top's routed database
-# The ECO script changes a copy of the start top's final database. The flow's final report and GDS
-# merge then run on the result as on the start top. Release 1.4's ECO starts from the top at
-# partition revision B (mk/top_b.mk); release 1.2's, in $(ECO1_A), from the released top.
-.PHONY: eco1-layout eco1-released-layout
+# ECO on the top's routed database
+# The ECO script changes a copy of the top's final database. The flow's final report and GDS merge
+# then run on the result as on the top.
+.PHONY: eco1-layout
 
 # $(call eco1_layout,FOLDER,START RESULTS,START DIGEST,FLOW,TIMING VIEWS SLOW,TIMING VIEWS FAST)
 define eco1_layout
@@ -80,12 +79,9 @@ $(1)/final/hold.rpt: $(1)/orfs/results/asap7/louver_src/base/6_final.odb
 	mkdir -p $$(@D)
 	STAGE_TREE=1 STAGE_EXTRACT=1 $$(call stage_report,$$<,$$(SRC_SDC),$$($(6)))
 endef
-$(eval $(call eco1_layout,$(ECO1),$(TOP_B_RESULTS),$(TOP_B)/final_def.sha256,TOP_B_FLOW,TOP_B_LIBS_slow,TOP_B_LIBS_fast))
-$(eval $(call eco1_layout,$(ECO1_A),$(TOP_RESULTS),$(TOP)/final.sha256,TOP_BACKEND_FLOW,TOP_LIBS_slow,TOP_LIBS_fast))
+$(eval $(call eco1_layout,$(ECO1),$(TOP_RESULTS),$(TOP)/final.sha256,TOP_BACKEND_FLOW,TOP_LIBS_slow,TOP_LIBS_fast))
 
 eco1-layout: $(ECO1_FINAL)/louver_src.def $(ECO1_FINAL)/louver_src.gds $(ECO1_FINAL)/setup.rpt $(ECO1_FINAL)/hold.rpt
-
-eco1-released-layout: $(ECO1_A_FINAL)/louver_src.def $(ECO1_A_FINAL)/louver_src.gds
 
 # Changed registers and equivalence with the patched RTL
 # The released cfg_regs, synthesized alone, against the patched module names the registers whose
@@ -123,12 +119,12 @@ eco1-equiv: $(ECO1_EQUIV)/reference/ref.v $(ECO1_NETLIST) $(ECO1_RESULTS)/6_fina
 $(ECO1)/scan/louver_src.v: $(ECO1_RESULTS)/6_final.odb
 	$(call scan_netlist,$<)
 
-eco1-scan: $(ECO1)/scan/louver_src.v $(BUILD)/scan/louver_bank.v
-	$(SCAN_CHECK) --top louver_src --netlist $< --partition $(BUILD)/scan/louver_bank.v --chains 33 \
-		--clocks core_clk fabric_clk --work $(ECO1)/scan/top
+eco1-scan: $(ECO1)/scan/louver_src.v $(BUILD)/scan/louver_bank_b.v
+	$(SCAN_CHECK) --top louver_src --netlist $< --partition $(BUILD)/scan/louver_bank_b.v --chains 33 \
+		--clocks core_clk fabric_clk --sram-gates --work $(ECO1)/scan/top
 
 eco1-checks: $(ECO1_RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory flat-timing clock-budget eco1-clock-budget level-shares eco1-scan eco1-equiv
+	$(MAKE) --no-print-directory flat-timing clock-budget level-shares eco1-scan eco1-equiv
 
 # The derivation must refuse a module that the patch leaves unchanged.
 .PHONY: eco1-derive-selftest eco1-derive-unchanged
@@ -145,6 +141,26 @@ eco1-derive-selftest:
 		tail -n 3 $(ECO1)/unchanged.log; echo "FAIL  eco1-derive failed, but not on an unchanged module"; exit 1; \
 	fi
 
+# The ECO must stop on a start database without global connection rules, whose new cells' supply
+# pins would stay on no net.
+.PHONY: eco1-selftest
+ECO1_SELFTEST := $(ECO1)/selftest
+
+eco1-selftest: $(TOP_RESULTS)/6_final.odb
+	rm -rf $(ECO1_SELFTEST) && mkdir -p $(ECO1_SELFTEST)
+	echo 'read_db $(TOP_RESULTS)/6_final.odb; clear_global_connect; write_db $(ECO1_SELFTEST)/start.odb' \
+		> $(ECO1_SELFTEST)/start.tcl
+	$(PNR_RUN) $(ECO1_SELFTEST)/start.tcl > $(ECO1_SELFTEST)/start.log 2>&1
+	@if FLOW_HOME=$(FLOW_HOME) LOUVER_FLOW_DIR=$(ROOT)/flow/louver_src ECO_START_DB=$(ECO1_SELFTEST)/start.odb \
+			ECO_RESULT_DB=$(ECO1_SELFTEST)/out.odb ECO_REPORTS=$(ECO1_SELFTEST) \
+			$(PNR_RUN) flow/eco/eco1.tcl > $(ECO1_SELFTEST)/eco.log 2>&1; then \
+		echo "FAIL  eco_supply: the ECO passed"; exit 1; \
+	elif grep -qE 'ECO: [0-9]+ supply pins are on no net' $(ECO1_SELFTEST)/eco.log; then \
+		echo "pass  eco_supply: $$(grep -m1 -oE 'ECO: [0-9]+ supply pins are on no net.*' $(ECO1_SELFTEST)/eco.log)"; \
+	else \
+		tail -n 3 $(ECO1_SELFTEST)/eco.log; echo "FAIL  eco_supply failed, but not on its check"; exit 1; \
+	fi
+
 # Picture of the ECO's cells and rerouted nets for the run record
 .PHONY: eco1-picture
 ECO1_IMAGE := $(ROOT)/doc/images/louver_src_eco1.png
@@ -156,32 +172,3 @@ $(ECO1_IMAGE): $(ECO1_FINAL)/louver_src.def flow/eco/eco1_image.tcl
 		> $(ECO1_FINAL)/image.log 2>&1 || (tail -20 $(ECO1_FINAL)/image.log; false)
 
 eco1-picture: $(ECO1_IMAGE)
-
-# Clock budget against release 1.1
-# The ECO keeps the clock tree, so every figure of the clock budget table stays within 1 ps of the
-# table of 1.1 (runs/release_1.1_clock_budget.rst, made on the released top and kept as it was, since
-# runs/clock_budget.rst follows the current layouts).
-.PHONY: eco1-clock-budget eco1-clock-budget-selftest
-ECO1_BUDGET_COMPARE = python3 flow/eco/compare_tables.py --reference runs/release_1.1_clock_budget.rst --tolerance 1.0
-
-# It is made with the released partition and release 1.2's ECO on the released top, since later
-# partitions move the arrivals a few ps, and release 1.4's top is routed again at their pins.
-ECO1_BUDGET_FLAT := $(ECO1_A)/flat_released
-ECO1_BUDGET_TABLE := $(ECO1_BUDGET_FLAT)/clock_budget.rst
-
-$(ECO1_BUDGET_TABLE): FORCE
-	$(MAKE) --no-print-directory FLAT=$(ECO1_BUDGET_FLAT) FLAT_BANK_DB=$(BANK_RESULTS)/6_final.odb \
-		FLAT_BANK_CLOCKS=$(BANK_FINAL) FLAT_TOP_DB=$(ECO1_A_RESULTS)/6_final.odb clock-budget
-
-eco1-clock-budget: $(ECO1_BUDGET_TABLE)
-	$(ECO1_BUDGET_COMPARE) --table $(ECO1_BUDGET_TABLE)
-
-# A table with one arrival 2 ps later must fail.
-eco1-clock-budget-selftest: $(ECO1_BUDGET_TABLE)
-	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
-		print(re.sub(r"(?m)^(u_bank0 +[0-9.]+ +[0-9]+ +)([0-9]+)", lambda m: m.group(1) + str(int(m.group(2)) + 2), text, count=1), end="")' \
-		$(ECO1_BUDGET_TABLE) > $(ECO1)/clock_budget_spoiled.rst
-	! cmp -s $(ECO1_BUDGET_TABLE) $(ECO1)/clock_budget_spoiled.rst
-	@if $(ECO1_BUDGET_COMPARE) --table $(ECO1)/clock_budget_spoiled.rst > $(ECO1)/clock_budget_spoiled.log; then \
-		echo "FAIL  eco1-clock-budget passed on a table with an arrival 2 ps later"; exit 1; \
-	else echo "pass  eco1-clock-budget: $$(grep -m1 '^FAIL' $(ECO1)/clock_budget_spoiled.log)"; fi

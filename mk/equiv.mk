@@ -23,19 +23,20 @@ define equiv_inputs
 	done
 endef
 
-# Bank partition, from its final database
+# Bank partition revision B, from its final database
 EQUIV_BANK_DIR := $(EQUIV_DIR)/louver_bank
-EQUIV_BANK_DB := $(BANK_RESULTS)/6_final.odb
+EQUIV_BANK_DB := $(BANK_B_RESULTS)/6_final.odb
+EQUIV_BANK_STAGES := $(BANK_B)/synth/stages
 EQUIV_BANK_LIBS := $(STD_LIBS_SLOW) $(MEMORY_LIBS)
 EQUIV_SCRIPTS := $(wildcard $(TOOLS_DIR)/equiv*)
 
-$(EQUIV_BANK_DIR)/in/ref.v: $(BANK_RTL) $(EQUIV_SCRIPTS)
-	$(call equiv_reference,louver_bank,$(BANK_RTL),,$(EQUIV_BANK_LIBS),$(@D))
+$(EQUIV_BANK_DIR)/in/ref.v: $(BANK_RTL_B) $(EQUIV_SCRIPTS)
+	$(call equiv_reference,louver_bank,$(BANK_RTL_B),,$(EQUIV_BANK_LIBS),$(@D))
 
 equiv-bank: $(EQUIV_BANK_DIR)/in/ref.v
-	$(call equiv_inputs,$(EQUIV_BANK_DB) $(BANK)/synth/stages)
+	$(call equiv_inputs,$(EQUIV_BANK_DB) $(EQUIV_BANK_STAGES))
 	$(call equiv_netlist,$(EQUIV_BANK_DB),,$(EQUIV_BANK_DIR)/in/net.v)
-	$(call equiv_hints,$(BANK)/synth/stages,,$(EQUIV_BANK_DIR)/in)
+	$(call equiv_hints,$(EQUIV_BANK_STAGES),,$(EQUIV_BANK_DIR)/in)
 	$(call equiv_check,$(EQUIV_BANK_DIR),louver_bank,$(EQUIV_BANK_LIBS),core_clk,)
 
 # Top level, with the banks as black boxes compared at their pins
@@ -65,7 +66,7 @@ equiv: equiv-bank equiv-top
 EQUIV_SPOILED := $(EQUIV_DIR)/spoiled
 
 equiv-selftest: $(EQUIV_BANK_DIR)/in/ref.v
-	$(call equiv_inputs,$(EQUIV_BANK_DB) $(BANK)/synth/stages)
+	$(call equiv_inputs,$(EQUIV_BANK_DB) $(EQUIV_BANK_STAGES))
 	rm -rf $(EQUIV_SPOILED)
 	mkdir -p $(EQUIV_SPOILED)/in
 	cp $(EQUIV_BANK_DIR)/in/ref.v $(EQUIV_BANK_DIR)/in/ref.v.boxes $(EQUIV_SPOILED)/in/
@@ -73,5 +74,5 @@ equiv-selftest: $(EQUIV_BANK_DIR)/in/ref.v
 	sed '0,/^ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /' $(EQUIV_SPOILED)/netlist.v > $(EQUIV_SPOILED)/in/net.v
 	@diff $(EQUIV_SPOILED)/netlist.v $(EQUIV_SPOILED)/in/net.v | grep '^>' | sed 's/^>/spoiled:/' || \
 		{ echo "equivalence check: no AND2x2 to spoil"; exit 1; }
-	$(call equiv_hints,$(BANK)/synth/stages,,$(EQUIV_SPOILED)/in)
+	$(call equiv_hints,$(EQUIV_BANK_STAGES),,$(EQUIV_SPOILED)/in)
 	$(call equiv_check,$(EQUIV_SPOILED),louver_bank,$(EQUIV_BANK_LIBS),core_clk,,difference)

@@ -3,12 +3,12 @@
 .PHONY: flat-timing clock-budget level-shares flat-selftest
 
 FLAT := $(BUILD)/flat
-# The partition is release 1.4's, revision B; FLAT_BANK_DB and FLAT_BANK_CLOCKS on make's command line time another.
+# The partition is revision B; FLAT_BANK_DB and FLAT_BANK_CLOCKS on make's command line time another.
 FLAT_BANK_DB ?= $(BANK_B_RESULTS)/6_final.odb
 # The partition's own clock reports, from the same database
 FLAT_BANK_CLOCKS ?= $(BANK_B_FINAL)
-# The top is release 1.4's after ECO 1. FLAT and FLAT_TOP_DB on make's command line time another
-# layout in a folder of its own (make released-check does so for the released top).
+# The top is the one after ECO 1. FLAT and FLAT_TOP_DB on make's command line time another layout
+# in a folder of its own.
 FLAT_TOP_DB ?= $(ECO1_RESULTS)/6_final.odb
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
@@ -92,7 +92,7 @@ build_name = $(patsubst $(ROOT)/%,%,$(patsubst $(BUILD)/%,build/%,$(1)))
 LAYOUT_INPUTS = $(SRC_RTL) $(BANK_SDC) $(SRC_SDC) $(SYNTH_INPUTS) $(FLOW_SCRIPTS) $(BANK_FLOW_SCRIPTS) \
 	flow/louver_bank/abstract.tcl flow/common/cts_repair.tcl tools/clock_tree.mk tools/router_settings.tcl \
 	$(wildcard flow/louver_src/*.tcl flow/louver_src/*.mk) flow/power/recovery.tcl mk/bank_power.mk \
-	flow/eco/eco1.tcl mk/eco.mk eco $(BANK_FLOW_SCRIPTS_B) mk/bank_b.mk rtl/revision_a mk/top_b.mk flow/top_b/partition_reroute.tcl
+	flow/eco/eco1.tcl mk/eco.mk eco $(BANK_FLOW_SCRIPTS_B) mk/bank_b.mk rtl/revision_a
 LAYOUT_COMMIT = $$(git -C $(ROOT) log -1 --format=%h -- $(LAYOUT_INPUTS) 2>/dev/null | grep . || echo none)$$(git \
 	-C $(ROOT) diff --quiet HEAD -- $(LAYOUT_INPUTS) 2>/dev/null || printf %s -modified)
 

@@ -2,7 +2,7 @@
 
 .PHONY: bank-quick-power bank-quick-power-selftest
 
-QUICK_POWER_DB ?= $(BANK_RESULTS)/6_final.odb
+QUICK_POWER_DB ?= $(BANK_B_RESULTS)/6_final.odb
 QUICK_POWER := $(BUILD)/quick_power/$(basename $(notdir $(QUICK_POWER_DB)))
 QUICK_POWER_DESIGN := designs/louver_bank.json
 QUICK_POWER_LIMITS := signoff/louver_bank.limits.toml

@@ -43,7 +43,7 @@ scan-check-spoiled: $(SCAN)/louver_src.v $(SCAN)/louver_bank.v
 
 # Partition revision B, whose SRAM clock pins each sit behind a clock gate with scan_en as its test
 # enable. Its placed database comes from bank-b-place, which these targets never start, and the top
-# check takes the released top's placed netlist with revision B in every partition instance.
+# check takes the top's placed netlist with revision B in every partition instance.
 ifneq ($(BANK),$(BANK_B))
 SCAN_B_TOP_ARGUMENTS := --top louver_src --netlist $(SCAN)/louver_src.v --partition $(SCAN)/louver_bank_b.v \
 	--chains 33 --clocks core_clk fabric_clk --sram-gates

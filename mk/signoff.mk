@@ -15,27 +15,25 @@ $(error sign-off: signoff/*.toml read $(ROOT)/build, and BUILD is $(BUILD))
 endif
 endif
 
-# The partition of release 1.4 is revision B, built from rtl/ (mk/bank_b.mk). The released
-# partition, revision A, is built too, since the frozen check compares the new one with it.
+# The partition is revision B, built from rtl/ (mk/bank_b.mk). The released partition, revision A,
+# is built too, since the frozen check compares the new one with it.
 signoff-bank: bank-final bank-b
 	signoff run signoff/louver_bank.toml --out $(SIGNOFF_OUT)/louver_bank
 
 # The top's IR-drop run feeds each bump at points on the routed grid, so they are taken again from
 # the layout that is judged.
-signoff-top: signoff-bank top-final top-b top-merges bump-sources
+signoff-top: signoff-bank top-final top-merges bump-sources
 	signoff run signoff/louver_src.toml --out $(SIGNOFF_OUT)/louver_src
 
-# ECO 1 is judged on its own layout of the top at partition revision B, whose grid and bumps it keeps.
+# ECO 1 is judged on its own layout, made from the top's, whose grid and bumps it keeps.
 signoff-eco1: signoff-top eco1-sources eco1-synth eco1-layout top-merges
 	signoff run signoff/louver_src_eco1.toml --out $(SIGNOFF_OUT)/louver_src_eco1
 
 # The resolved partition SDCs are timed on the parasitics of the partition's run last, and a miss
 # there that signoff/pending lists is reported as listed, as in CI.
-# The released top's own checks of 1.1 stand for it, and make released-check shows that it still
-# rebuilds as then, as release-1.2-check shows for release 1.2's ECO. Flat timing and the rest take
-# release 1.4's top after ECO 1.
-signoff-own: top-final eco1-layout eco1-released-layout
-	$(MAKE) --no-print-directory scan-check scan-check-b bank-b-scan equiv released-check release-1.2-check eco1-checks
+# Flat timing and the rest take the top after ECO 1.
+signoff-own: top-final eco1-layout
+	$(MAKE) --no-print-directory scan-check-b bank-b-scan equiv eco1-checks
 	$(MAKE) --no-print-directory -C tests xprop
 	$(MAKE) --no-print-directory -C tests SOURCES=build/eco1/src xprop
 	@$(MAKE) --no-print-directory handoff-sdc-signoff || { \

@@ -6,18 +6,18 @@ TOP_REPORTS := $(TOP)/orfs/reports/asap7/louver_src/base
 TOP_LOGS := $(TOP)/orfs/logs/asap7/louver_src/base
 TOP_FINAL := $(TOP)/final
 TOP_IMAGE := $(ROOT)/doc/images/louver_src.png
-TOP_BANK_GDS := $(BANK)/final/louver_bank.gds
+TOP_BANK_GDS := $(BANK_B_FINAL)/louver_bank.gds
 TOP_ROUTER_SETTINGS := $(TOOLS_DIR)/router_settings.tcl
 
 # The GDS merge takes the bank's routed layout, which the final stage waits for.
 TOP_BACKEND_FLOW = $(TOP_FLOW) LOUVER_ROUTER_SETTINGS=$(TOP_ROUTER_SETTINGS) BANK_GDS=$(TOP_BANK_GDS)
 
-TOP_LIBS_slow = $(STD_LIBS_SLOW) $(MEMORY_LIBS) $(BANK_LIB_SLOW)
-TOP_LIBS_fast = $(STD_LIBS_FAST) $(MEMORY_LIBS) $(BANK_LIB_FAST)
-TOP_LIBS_typical = $(STD_LIBS_TYPICAL) $(MEMORY_LIBS) $(BANK_LIB_TYPICAL)
-TOP_VIEW_slow = $(BANK_LIB_SLOW)
-TOP_VIEW_fast = $(BANK_LIB_FAST)
-TOP_VIEW_typical = $(BANK_LIB_TYPICAL)
+TOP_LIBS_slow = $(STD_LIBS_SLOW) $(MEMORY_LIBS) $(TOP_BANK_LIB_SLOW)
+TOP_LIBS_fast = $(STD_LIBS_FAST) $(MEMORY_LIBS) $(TOP_BANK_LIB_FAST)
+TOP_LIBS_typical = $(STD_LIBS_TYPICAL) $(MEMORY_LIBS) $(TOP_BANK_LIB_TYPICAL)
+TOP_VIEW_slow = $(TOP_BANK_LIB_SLOW)
+TOP_VIEW_fast = $(TOP_BANK_LIB_FAST)
+TOP_VIEW_typical = $(TOP_BANK_LIB_TYPICAL)
 
 # $(call top_clock_report,DATABASE,CORNER,EXTRACT): insertion delay to each partition clock pin and to
 # the spine's flops, the skew over both levels and the worst slacks at one corner
@@ -109,12 +109,12 @@ $(TOP_FINAL)/clock_%.rpt: $(TOP_RESULTS)/6_final.odb flow/louver_src/clock_repor
 top-final: $(TOP_FINAL)/louver_src.def $(TOP_FINAL)/louver_src.gds $(TOP_FINAL)/setup.rpt $(TOP_FINAL)/hold.rpt \
 	$(TOP_FINAL)/clock_slow.rpt $(TOP_FINAL)/clock_fast.rpt $(TOP_FINAL)/clock_typical.rpt
 
-# Picture of the routed top for the README: the top at partition revision B (mk/top_b.mk)
-$(TOP_IMAGE): $(TOP_B_FINAL)/louver_src.def flow/louver_src/layout_image.tcl
+# Picture of the routed top for the README
+$(TOP_IMAGE): $(TOP_FINAL)/louver_src.def flow/louver_src/layout_image.tcl
 	mkdir -p $(@D)
-	FLOW_HOME=$(FLOW_HOME) BANK_LEF=$(BANK_B_LEF) LAYOUT_DEF=$< LAYOUT_IMAGE=$@ IMAGE_WIDTH=600 \
+	FLOW_HOME=$(FLOW_HOME) BANK_LEF=$(TOP_BANK_LEF) LAYOUT_DEF=$< LAYOUT_IMAGE=$@ IMAGE_WIDTH=600 \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/louver_src/layout_image.tcl \
-		> $(TOP_B_FINAL)/image.log 2>&1 || (tail -20 $(TOP_B_FINAL)/image.log; false)
+		> $(TOP_FINAL)/image.log 2>&1 || (tail -20 $(TOP_FINAL)/image.log; false)
 
 top-picture: $(TOP_IMAGE)
 

@@ -13,8 +13,8 @@ synth = "build/louver_bank_b/synth/louver_bank.v"
 def = "build/$layout/final/louver_bank.def"
 gds = "build/$layout/final/louver_bank.gds"
 
-# The top keeps its routed layout, so the partition's interface stays that of release 1.2, whose
-# partition the released build rebuilds in build/louver_bank.
+# The partition's interface stays that of release 1.2, whose partition the released build rebuilds
+# in build/louver_bank.
 [frozen]
 start = "build/louver_bank/final/louver_bank.def"
 keep = ["pins", "pin_order", "outline"]

@@ -5,7 +5,7 @@ patience = 3
 
 [files]
 synth = "build/louver_src/synth/louver_src.v"
-def = "build/louver_src_b/final/louver_src.def"
+def = "build/louver_src/final/louver_src.def"
 gds = "build/merged/top/louver_src.gds"
 
 [[mode]]

@@ -1,5 +1,4 @@
-# Top level after functional ECO 1 (SUPERSTEPS cleared by a write), on the released top's layout
-# with its nets at the partitions routed again against partition revision B's abstract
+# Top level after functional ECO 1 (SUPERSTEPS cleared by a write), on the top's layout
 include = ["signoff/louver_src_eco1.limits.toml", "signoff/louver_src.bumps.toml"]
 design = "designs/louver_src_eco1.json"
 patience = 3
@@ -10,12 +9,11 @@ synth = "build/eco1/synth/louver_src.v"
 def = "build/eco1/final/louver_src.def"
 gds = "build/merged/eco1/louver_src.gds"
 
-# The ECO adds cells in free rows of the top at partition revision B (the released top, its nets at
-# the partitions routed again against revision B's abstract) and routes only the nets it touches.
+# The ECO adds cells in free rows of the top and routes only the nets it touches.
 [frozen]
-start = "build/louver_src_b/final/louver_src.def"
+start = "build/louver_src/final/louver_src.def"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "a functional ECO on the top at partition revision B: pins, outline, clock tree and every placed cell stay"
+reason = "a functional ECO on the top: pins, outline, clock tree and every placed cell stay"
 
 # Targets of the ECO, bounded from its plan: 38 cells (a clear decode of six cells and one cell at
 # each of the 32 D pins), with room for six buffers, no cell moved, and 84 nets (the 32 D nets on

@@ -1,4 +1,7 @@
 # The top at partition revision B (release 1.4)
+# The Makefile doesn't include this file. The top is now laid out against partition revision B's
+# abstract from the start, so no net of it needs routing again at the partition pins. These rules run
+# at commit 16919ae (release 1.4), in mk/top_b.mk there, where TOP_B names build/louver_src_b.
 # Its script stands in flow/top_b/, outside the released top's flow scripts, which the released
 # top's stage digests read.
 # The released top was routed against the released partition's abstract, and some of its wires and
