@@ -41,8 +41,9 @@ reaches only the two flops of its reset synchronizer, and all other logic sees t
 At power-up ``fabric_rst_n`` must be held low over at least two rising edges of ``fabric_clk``, with
 the clock running. ``ahb_hreadyout`` and ``ahb_hresp`` are unknown until the second of those edges,
 because the two flops of the slave's reset-time ERROR response have no reset (see AHB-Lite slave),
-and both are defined from then on. A later fabric reset needs only the one cycle above, since those
-flops already hold known values.
+and both are defined from then on (``ahb_hreadyout`` high and ``ahb_hresp`` low, unless an address
+phase is taken while the slave is in reset). A later fabric reset needs only the one cycle above,
+since those flops already hold known values.
 
 Ingress ports
 -------------
@@ -196,11 +197,15 @@ The slave is 32 bits wide and runs on ``fabric_clk``. ``ahb_hprot``, ``ahb_hburs
      - 0 OKAY, 1 ERROR.
 
 The registers live in the core domain, so every accepted transfer waits while it crosses to the core
-and back. A transfer takes a variable number of wait states, usually 4 to 8 fabric cycles. The
-testbench must not count on a fixed number.
+and back. Outside the windows after a reset, a transfer that ends with OKAY takes 5 to 7 wait states,
+and the testbench must not count on a fixed number. A transfer whose address phase comes at least 2
+fabric cycles after the previous transfer ended is launched at the first ``fabric_clk`` edge of its
+data phase. The core domain takes it at the third rising edge of ``core_clk`` after that edge, where
+a write takes effect and a read samples its register.
 
 A transfer ends with the two-cycle ERROR response (``ahb_hreadyout`` low with ``ahb_hresp`` high, then
-both high) in these cases:
+both high) in these cases, where the 32 fabric cycles after a reset are counted from the rise of the
+reset pin:
 
 - the address is not one of the registers below, or its bits ``1:0`` are not zero;
 - ``ahb_hsize`` is not 2;
@@ -262,10 +267,10 @@ Addresses are byte offsets. Reserved bits read as zero and are ignored on write.
    * - 0x14
      - ``STATUS``
      - RO
-     - 0
+     - 0x00000008
      - ``[1:0] STATE`` (coded as ``MODE``), ``[2] EXITING`` (an APPLY exit is in progress),
-       ``[3] EMPTY`` (every bank, the butterfly and the bank links hold no update), ``[27:16] REMAINING``
-       (beats left in the current load or drain).
+       ``[3] EMPTY`` (every bank holds no update, and the butterfly and the bank links hold no flit),
+       ``[27:16] REMAINING`` (beats left in the current load or drain, 0 when none runs).
    * - 0x18
      - ``DROPPED``
      - RW
@@ -341,13 +346,16 @@ The state machine has four states and always starts in IDLE.
      - ``CTRL.MODE`` written with any value but 2, then the exit sequence ends
      - IDLE
 
-Writes to ``CTRL`` in LOAD and DRAIN are ignored. ``CTRL`` written with 2 in APPLY does nothing.
+Writes to ``CTRL`` in LOAD and DRAIN are ignored. ``CTRL`` written with 2 in APPLY does nothing. A
+``CTRL`` write during the exit sequence is read back, but does not change the exit, which ends in
+IDLE.
 
 The exit sequence stops taking flits out of the ingress buffers, waits until the butterfly and the
 bank links are empty, has every bank swap out and apply its partly filled bins, and ends when every
 bank is empty. ``STATUS.EXITING`` is set meanwhile. Flits still in the ingress buffers stay there and
-are applied in the next APPLY. A superstep that was open at the exit stays open, and the markers
-already collected still count.
+are applied in the next APPLY. A superstep whose markers have all left their ingress buffers when the
+exit starts ends during the exit and is released then. Any other superstep that was open at the exit
+stays open, and the markers already collected still count.
 
 A load writes lane ``b`` of each beat to local row ``(LD_START + i) mod 2048`` of bank ``b``. A drain
 reads the same rows. Load and drain never run while updates are applied.
@@ -425,9 +433,10 @@ Fabric reset
 ------------
 
 A fabric reset resets only the AHB-Lite slave and its side of the handshake. The registers, the state
-machine and all traffic in the core domain are not affected. A transfer in progress is abandoned. For
-up to 32 fabric cycles after the release, transfers end with ERROR, including one whose address phase
-falls in the first cycle after the release.
+machine and all traffic in the core domain are not affected. A transfer in progress is abandoned.
+``fabric_rst_n`` is the bus's HRESETn and resets the master too, so an abandoned transfer has no
+defined response. For up to 32 fabric cycles after the release, transfers end with ERROR, including
+one whose address phase falls in the first cycle after the release.
 
 Scan
 ----

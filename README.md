@@ -78,10 +78,11 @@ release 1.2's ECO equal to their manifests in CI). CI passed on a clean clone of
 passed, 1 listed); later commits change documents and run records only.
 
 The ECO's testbench run `supersteps_clear` pairs each clearing write with a read at the same timing
-to find the writes that meet a release, which rests on a read and a write of like timing being taken
-in the same core cycle; the interface does not state that, and the own test
-`supersteps_clear_release` confirms it at the register for each pair. A clear in the first cycle
-after a core reset can't be told from no clear at the ports, since the register reads 0 either way.
+to find the writes that meet a release. This rests on a read and a write of like timing being taken
+in the same core cycle. That follows from the interface's rule for the core cycle that takes a
+transfer (*Louver-SRC interface*, AHB-Lite slave), and the own test `supersteps_clear_release`
+confirms it at the register for each pair. A clear in the first cycle after a core reset can't be
+told from no clear at the ports, since the register reads 0 either way.
 
 Known weaknesses: sign-off's mutant draw on the partition leaves five survivors (run 012). Two can't
 be shown at the ports with a legal input (an operation code that the register never accepts, and a
