@@ -140,8 +140,11 @@ from one of eight 128x64 register files (local row ``r`` in file ``r[10:8]``, wo
 
 Every result passes A5b, then A6, then three history registers. The forward compare in A4 looks at
 every younger result that the SRAM word can miss, so the loop through the operation unit is one cycle.
-An FP32 add right behind an FP32 add to the same row waits one cycle. The third history register exists
-for that wait, because the update held in A3 then has a read one cycle old (design-review case R14).
+An FP32 add right behind an FP32 add to the same row waits one cycle, since the adder takes two. This
+misses the specification's figure of one update per cycle per bank: back-to-back FP32 adds to one row
+are applied at 0.504 a cycle (own test ``apply_rate_fp32_row``, listed as open), against one a cycle
+for any other order of rows or operations. The third history register exists for that wait,
+because the update held in A3 then has a read one cycle old (design-review case R14).
 The apply model of *Protocol models* checks the rule cycle by cycle.
 
 Clocks
