@@ -253,10 +253,13 @@ start utilization, and the limits hold it to at most 9,400 um2.
      - 102.276 x 98.280 at the northeast corner, from (409.158, 295.110)
 
 After the freeze an RTL change needs a reason from a report, a review or a failing test, written in
-its commit message, and coverage runs in CI. Two changes have been made since. Commit b506678 answers
-address phases taken while the AHB-Lite slave is held in reset from the synchronized reset alone
-(review case S5). Partition revision B gates the SRAM clocks to cut the partition's power, on the
-report *Bank: power recovery for release 1.3* (section Partition revision B).
+its commit message, and coverage runs in CI. Three changes have been made since. Commit b506678
+answers address phases taken while the AHB-Lite slave is held in reset from the synchronized reset
+alone (review case S5). Partition revision B gates the SRAM clocks to cut the partition's power, on
+the report *Bank: power recovery for release 1.3* (section Partition revision B). Commit d32ef58
+gates the top's port handshakes with the spine reset as well as the synchronized reset, since a core
+reset that the synchronizer holds for two edges only opened them over registers that the spine
+reset had not yet cleared (*Top: port gates on both core resets*).
 
 Partition revision B
 --------------------
@@ -333,7 +336,8 @@ revision B, SRAM clock gating*, section Failures met on the way). In release 1.4
 routed DEF is therefore read with revision B's abstract, and the 1,214 nets with a wire inside a
 partition outline (1,208 on partition pins, among them the eight partition clock nets) are routed
 again; every cell and every other wire stays. ECO 1 is then made again on that top (*Tops: nets at
-the partition pins routed again for revision B*).
+the partition pins routed again for revision B*). From release 1.5 the top is laid out from its RTL
+against revision B's abstract, since its RTL changed, so none of its nets needs that step.
 
 Power
 ~~~~~
