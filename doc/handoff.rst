@@ -10,16 +10,14 @@ writes every view into ``build/handoff/``, and the text views and the manifest a
 README in the repository's ``handoff`` folder. That README lists each view, the command that writes it
 and how the manifest compares it.
 
-From release 1.2 the top in the hand-off is the released top after functional ECO 1 (a write clears
-``SUPERSTEPS``; see the interface, section Clearing SUPERSTEPS). The ECO adds 38 cells in free rows
-of the released top and reroutes 84 nets, and keeps the outline, pins, clock tree and every placed
-cell, so the abstract, the pin table and the partitions' views are those of 1.1. The top's DEF,
-GDS, netlist and parasitics are the ECO's, and its resolved SDCs, timing views and flat reports were
-written again from them. The worst flat slacks are those of 1.1 (+29.7 ps setup, +10.6 ps hold), and
-the resolved SDCs name other reference registers than those of 1.1 (for the AHB-Lite inputs
-``u_cdc_handshake.held_write_data[10]`` in place of ``held_address[6]``), since the register nearest
-the mean arrival is picked again on the ECO's extraction. The run record of ECO 1 (run 010) lists the new cells.
-``make released-check`` shows that the released top of 1.1 is still rebuilt as it was released.
+The top in the hand-off is the top after functional ECO 1 (a write clears ``SUPERSTEPS``; see the
+interface, section Clearing SUPERSTEPS). The ECO adds 38 cells in free rows of the top and reroutes
+84 nets, and keeps the outline, pins, clock tree and every placed cell. The run record of ECO 1
+(run 010) lists the new cells. From release 1.5 the top is laid out again from RTL whose port
+handshakes also wait for the spine reset (*Top: port gates on both core resets*), against partition
+revision B's abstract. Its outline, pins and pin order are those of the earlier releases, so the
+top's abstract and the pin table are unchanged, and the partition's views are those of release 1.4.
+The top's DEF, GDS, netlist, parasitics, resolved SDCs, timing views and flat reports are new.
 
 Figures below come from the runs and reports named beside them. They follow the layout, so the
 generated reports of ``make handoff`` are the reference and this page gives only what a reader needs
@@ -113,10 +111,11 @@ models have a typical view only. Sign-off adds them to the power that the SRAMs'
 for their clock pins. Up to release 1.3 every SRAM clock pin took every edge, so a partition counted
 97.7 mW (*Bank: power recovery for release 1.3*). From release 1.4 the partition is revision B, in
 which each SRAM clock pin is gated with its SRAM's enable, and it counts 39.442 mW in its own sign-off
-run (*Bank: partition revision B, SRAM clock gating*). The top counts each partition at that figure:
-TOP_POWER_SENTENCE Static IR drop is shared between the levels, 1% inside a partition and 2% at the
-top. Release 1.4's runs gave 0.24% (VDD) and 0.27% (VSS) in the partition and TOP_IR_SENTENCE at the
-top, so the chip's grid must keep its own drop to the bumps small. The SRAM power behind all of these
+run (*Bank: partition revision B, SRAM clock gating*). The top after ECO 1 counts 354.0 mW in its
+sign-off run, 315.5 mW of it in the eight partitions (*Top: port gates on both core resets*). Static
+IR drop is shared between the levels, 1% inside a partition and 2% at the top. Release 1.5's runs
+gave 0.24% (VDD) and 0.27% (VSS) in the partition and 1.37% (VDD) and 1.27% (VSS) at the top after
+ECO 1, so the chip's grid must keep its own drop to the bumps small. The SRAM power behind all of these
 figures is on the high side of the specified estimate.
 
 Clock
@@ -125,8 +124,8 @@ Clock
 ``core_clk`` enters on the north edge, runs down the middle channel to the spine and reaches the
 eight partition clock pins through an H-tree along the spine (*Louver-SRC implementation plan*,
 section Clocks). The arrival at each partition's clock pin and at its flops and SRAM clock pins is in
-*Clock budget*. In the flat run behind this hand-off the eight pins see 210.7 to 215.6 ps at the slow
-corner and 128.5 to 131.6 ps at the fast one, and the latest sink of both levels 375.6 ps at the slow
+*Clock budget*. In the flat run behind this hand-off the eight pins see 206.6 to 211.0 ps at the slow
+corner and 126.5 to 129.1 ps at the fast one, and the latest sink of both levels 370.5 ps at the slow
 corner, against the specified 650 ps. Each of these arrivals is the midpoint of the early and late
 arrivals, as every figure of *Clock budget* is. ``fabric_clk`` reaches only the AHB-Lite slave and its
 side of the handshake.
@@ -224,7 +223,9 @@ matters:
   run either.
 - Every path from the release of the core reset synchronizer to those three outputs. The
   constraints take its setup out, and the writer can't follow such an exception, so that register's
-  arcs to its outputs are cut before the views are written. Its hold there goes with them.
+  arcs to its outputs are cut before the views are written. Its hold there goes with them. The path
+  from the spine reset's register through the same gates is timed, and the views carry it as clock
+  to output of those three outputs.
 - The reconvergence credit at the outputs. Each output budget counts from a register of the top, and
   the flat run credits the clock path that the launching register shares with it, up to 44 ps at
   ``ld_out_data`` at the slow corner and 27 ps at the fast one. Through a view, an output's slack is
@@ -250,7 +251,7 @@ sides are timed without the driving cells, without the reset bounds and without 
 credit, for the reasons given above, and every port's worst setup and hold slack must agree within
 5 ps.
 
-.. list-table:: ``make handoff-model-check`` on the layouts of release 1.0, built at commit 26c8719
+.. list-table:: ``make handoff-model-check`` on the layouts of release 1.5, built at commit 8fc7a6e
    :header-rows: 1
 
    * - Corner
@@ -260,15 +261,15 @@ credit, for the reasons given above, and every port's worst setup and hold slack
    * - slow
      - 1,235
      - 2,360
-     - 0.78 ps
+     - 0.75 ps
    * - typical
      - 1,235
      - 2,360
-     - 0.63 ps
+     - 0.50 ps
    * - fast
      - 1,235
      - 2,360
-     - 0.44 ps
+     - 0.49 ps
 
 The remaining 110 slacks per corner are those of the 54 inputs without a path, and the hold of both
 resets, on both sides. ``make handoff-model-selftest`` shows that the check fails on the slow view
@@ -284,8 +285,8 @@ corner and hold at the fast one. The verdict table and the four reports are in t
 every partition a report gives the worst setup and hold path of three classes, each set by where the
 path is launched and captured: top to partition, partition to top, and top through the partition,
 which is the reset feed-through into the top's credit register. In the flat run behind this hand-off
-the worst setup slack was +29.7 ps and the worst hold slack +10.6 ps, both in functional mode and
-inside the partitions. *Flat paths* gives the worst path of each class (inside the top, top to
+the worst setup slack was +25.5 ps, inside the top on the ECO's clear of ``SUPERSTEPS``, and the
+worst hold slack +9.1 ps, inside the partitions, both in functional mode. *Flat paths* gives the worst path of each class (inside the top, top to
 partition, partition to top, inside each instance) with its clock arrivals, and *Apply loop clocks*
 the clock arrivals on the apply loop and at the partition boundary (``make flat-paths``, ``make
 clock-analysis``, both kept with the run records).
@@ -293,8 +294,8 @@ clock-analysis``, both kept with the run records).
 Limitations and open items
 --------------------------
 
-Both levels gave SIGNOFF PASS in their whole and ``--release`` sign-off runs (partition run 012, top
-after ECO 1 run 013), and the flat run met every target that it judges. What remains is listed here.
+Both levels gave SIGNOFF PASS in their whole and ``--release`` sign-off runs (partition runs 012
+and 014, top after ECO 1 run 014), and the flat run met every target that it judges. What remains is listed here.
 
 - The fabric side's re-arm after its own reset can't be shown at the ports, so one own test stays in
   as a listed miss in the sign-off's pending list.
@@ -315,13 +316,11 @@ after ECO 1 run 013), and the flat run met every target that it judges. What rem
   kit's technology LEF has no OVERLAP layer, and its timing views leave out what *Timing views of the
   top* lists. The top's DEF, netlist, parasitics and resolved SDCs stay in the hand-off for flat
   timing.
-- The top was first routed against the released partition's abstract, and some of its wires and
-  vias reach up to about 0.4 um inside the partition outline at its pins, where that partition had
-  no metal and revision B has wires. In this hand-off every top net with a wire inside a partition
-  outline (1,214 nets, the eight partition clock nets among them) is routed again against revision
-  B's abstract, before ECO 1 (*Tops: nets at the partition pins routed again for revision B*). A
-  chip that places the partition should route to its pins against the abstract in this hand-off,
-  whose obstructions follow revision B's own wires at the port edge.
+- Back-to-back FP32 adds to one row are applied at 0.504 a cycle per bank, against the specified
+  one update per cycle, and this stays listed as open (*Louver-SRC implementation plan*, section
+  Bank partition).
+- A chip that places the partition should route to its pins against the abstract in this hand-off,
+  whose obstructions follow revision B's own wires at the port edge, as the top is routed.
 - ``make handoff-sdc-check`` times each resolved partition SDC beside the partition's own
   constraints, in one session for each mode and corner on the extraction that the SDCs were resolved
   on, and all 12 worst setup and hold slacks agree exactly. ``make handoff-sdc-signoff`` times them

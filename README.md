@@ -12,70 +12,75 @@ placed eight times around the top level `louver_src`, 96 SRAMs in all.
 
 ## Targets and results
 
-This table gives the figures of release 1.4, which the hand-off carries: partition revision B, which
-gates each SRAM clock pin with its SRAM's enable, and the tops as released and after ECO 1, with
-their nets at the partitions routed again against revision B's abstract. Figures come from the
-layouts of commit ccbf950 and from the runs named in the last column, which `runs/` records (runs
-012 and 013 for release 1.4). Setup is at the slow corner (SS, 0.63 V,
-100 C) and hold at the fast one, with extracted parasitics and 5% derates. SRAM timing and power
-rest on the macros' typical-only abstract views, so every figure that involves them is an estimate.
-The figures of releases 1.0 to 1.3 are in their sections under *Releases*.
+This table gives the figures of release 1.5, which the hand-off carries: partition revision B, which
+gates each SRAM clock pin with its SRAM's enable, and the top, laid out from RTL whose port
+handshakes wait for both core resets, against revision B's abstract, as laid out and after ECO 1.
+Figures come from the layouts of commit 8fc7a6e and from the runs named in the last column, which
+`runs/` records (run 014 for release 1.5). Setup is at the slow corner (SS, 0.63 V, 100 C) and hold
+at the fast one, with extracted parasitics and 5% derates. SRAM timing and power rest on the macros'
+typical-only abstract views, so every figure that involves them is an estimate. The figures of
+releases 1.0 to 1.4 are in their sections under *Releases*.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.2 GHz, setup and hold met | bank +30.1 ps / +6.1 ps (run 012), top after ECO 1 +67.9 ps / +12.8 ps, released top +67.0 ps / +12.8 ps (run 013), flat across both levels +29.6 ps / +9.1 ps | runs 012 and 013, `make flat-timing` |
-| Fabric clock | 600 MHz | met in the tops' sign-off slack checks | run 013 |
-| Modes | functional and scan shift at 100 MHz | both timed at every corner, shift setup +6.5 ns | run 013, `make flat-timing` |
-| Port budgets | ingress 460/420, load and drain 330/330, AHB 750/750 ps | in the constraints against the mean clock arrival, checked by sign-off's sdc check at both levels | runs 012 and 013 |
-| Partition latency budget | in the partition's constraints, each instance within 15 ps | 140 ps slow and 83 ps fast; instances +6.4 to +12.4 ps and +1.9 to +6.1 ps off it | `make clock-budget` |
-| Insertion delay | at most 650 ps | 377.2 ps latest sink, as the midpoint of its early and late arrivals | `make clock-budget` |
-| Skew | 60 ps in a partition, 120 ps across | 15.1 ps, 32.2 ps | `make clock-budget` |
-| Partition clock pins | within 20 ps of each other | 211.6 to 216.1 ps, 4.5 ps apart | `make clock-budget` |
-| Hold buffers | under 7% of cell area per level | bank 2.62%, top 3.72% | `make level-shares` |
-| SLVT | at most 28% of cells per level | bank 11.92%, top 2.26% | `make level-shares` |
-| Power | partition at most 45.0 mW (release 1.4) | partition 39.442 mW; top after ECO 1 354.1 mW (-56.8%), released top 354.1 mW | runs 012 and 013 |
-| Static IR drop | 3% per rail, 1% in a partition and 2% at the top | bank 0.24% (VDD), 0.27% (VSS); top after ECO 1 1.41% (VDD), 1.30% (VSS); released top 1.41%, 1.30% | runs 012 and 013 |
+| Core clock | 1.2 GHz, setup and hold met | bank +30.1 ps / +6.1 ps, top after ECO 1 +30.6 ps / +11.3 ps, top +46.7 ps / +11.3 ps, flat across both levels +25.5 ps / +9.1 ps | run 014, `make flat-timing` |
+| Fabric clock | 600 MHz | met in the tops' sign-off slack checks | run 014 |
+| Modes | functional and scan shift at 100 MHz | both timed at every corner, shift setup +6.6 ns | run 014, `make flat-timing` |
+| Port budgets | ingress 460/420, load and drain 330/330, AHB 750/750 ps | in the constraints against the mean clock arrival, checked by sign-off's sdc check at both levels | run 014 |
+| Partition latency budget | in the partition's constraints, each instance within 15 ps | 140 ps slow and 83 ps fast; instances +6.3 to +12.2 ps and +1.8 to +5.9 ps off it | `make clock-budget` |
+| Insertion delay | at most 650 ps | 370.5 ps latest sink, as the midpoint of its early and late arrivals | `make clock-budget` |
+| Skew | 60 ps in a partition, 120 ps across | 15.1 ps, 25.6 ps | `make clock-budget` |
+| Partition clock pins | within 20 ps of each other | 206.6 to 211.0 ps, 4.4 ps apart | `make clock-budget` |
+| Hold buffers | under 7% of cell area per level | bank 2.62%, top 3.68% | `make level-shares` |
+| SLVT | at most 28% of cells per level | bank 11.92%, top 2.24% | `make level-shares` |
+| Power | partition at most 45.0 mW (release 1.4) | partition 39.442 mW; top after ECO 1 354.0 mW, top 354.0 mW | run 014 |
+| Static IR drop | 3% per rail, 1% in a partition and 2% at the top | bank 0.24% (VDD), 0.27% (VSS); top after ECO 1 1.37% (VDD), 1.27% (VSS); top 1.37%, 1.27% | run 014 |
 | Throughput | at least 0.6 updates per bank per cycle | 0.736 | testbench `workload` run |
+| Apply rate | each bank applies one update per cycle | one a cycle in general (504 updates in 504 cycles with two rows alternating); 0.504 a cycle for back-to-back FP32 adds to one row, **missed** (listed): such an add waits a cycle for the two-cycle adder | own test `apply_rate_fp32_row` |
 | Ingress to bin write | at most 8 edges | 7 edges | own test `latency` |
+| Core reset of one cycle | from zero credits, 8 credits from the cycle after the fifth edge after the release, no flit or beat taken after the assertion | 8 credits a port at edges 6 to 13, no load or drain beat moved, no partition pin register set, for a reset released just ahead of the edge after its assertion | own test `short_core_reset` |
 | Utilization | partitions start at 62% | bank 62.0% at start (5,788 um2 synthesized over 9,341 um2 of core), 65.5% placed | floorplan check |
-| Outline | frozen at RTL freeze: bank at most 9,400 um2, top 201,200 um2 | bank 9,340.5 um2 (pins, pin order and outline of release 1.2), top 511.434 x 393.390 um (201,193 um2 bounding box) | sign-off goals and frozen check, runs 012 and 013 |
+| Outline | frozen at RTL freeze: bank at most 9,400 um2, top 201,200 um2 | bank 9,340.5 um2 (pins, pin order and outline of release 1.2), top 511.434 x 393.390 um (201,193 um2 bounding box) | sign-off goals and frozen check, run 014 |
 | Channels | at most 12 um | 12 um | floorplan check |
-| Cells | about 6,000 a partition (corrected), 35,000 at the top (plan) | 5,656 and 41,216 at synthesis | `make bank-b-synth top-synth` |
-| Sign-off | SIGNOFF PASS at every level | bank **SIGNOFF PASS** whole and `--release` (run 012); top after ECO 1 **SIGNOFF PASS** whole, **SIGNOFF PASS** `--release`; released top **SIGNOFF PASS** whole (run 013) | runs 012 and 013 |
+| Cells | about 6,000 a partition (corrected), 35,000 at the top (plan) | 5,656 and 41,335 at synthesis | `make bank-b-synth top-synth` |
+| Sign-off | SIGNOFF PASS at every level | bank **SIGNOFF PASS** whole and `--release`; top after ECO 1 **SIGNOFF PASS** whole, **SIGNOFF PASS** `--release`; top **SIGNOFF PASS** whole | run 014 |
 
 ## Status
 
-Release 1.4 is **signed off at every level**. Its partition, revision B, gives **SIGNOFF PASS** in its
-whole sign-off run and in its `--release` run, with 39.442 mW against the 45.0 mW target (run 012).
-The tops had been routed against the released partition's abstract, and some of their wires reached
-inside the partition outline at its pins, where revision B has wires (24 shorts, run 012). The
-released top's routed DEF is now read with revision B's abstract and its 1,214 nets with a wire
-inside a partition outline are routed again, every cell and all other wires kept (`make top-b`),
-and ECO 1 is made again on it (run 013). The top after ECO 1 gives **SIGNOFF PASS** in its whole run
-(31 passed) and in its `--release` run (32 passed), and the released top **SIGNOFF PASS** in its
-whole run (29 passed). Up to release 1.2 both levels give **SIGNOFF PASS** in whole runs (runs 008,
-009 and 010); release 1.3 is not signed off (run 011).
+Release 1.5 is **signed off at every level**. A core reset that the synchronizer holds for two edges only opened the
+port handshakes one edge before the spine reset cleared the registers behind them, so a port gave
+an early credit and a load or drain beat could move. The top's port gates now wait for both core
+resets (the locked RTL), the constraint's reason was mended, and the own test `short_core_reset`
+fails on the released gate and passes on the new one. The top is synthesized and laid out again
+from that RTL, now against partition revision B's abstract, and ECO 1 is made on it (run 014). The
+partition is revision B unchanged: it rebuilds to the same views, and its whole and `--release`
+runs give **SIGNOFF PASS** with run 012's figures. The top after ECO 1 gives **SIGNOFF PASS** in its
+whole run (31 passed) and in its `--release` run (32 passed), and the top as laid out gives **SIGNOFF PASS** in its whole run (29 passed). Releases 1.0 to
+1.4 were signed off at every level, but for release 1.3 (runs 008 to 013).
 
 Closed: the specification, protocol models, RTL and testbench; partition revision B in the RTL and
 laid out by the partition's own flow in the released outline, pins and pin order; both levels
-synthesized, placed, clocked, routed and merged to GDS at full size; the tops' nets at the
-partitions routed again against revision B's abstract; the whole sign-off runs of every level; the partition's power target of 45.0 mW (39.442 mW); the partition's clock latency budget
-in its constraints; flat timing across both levels in every mode, the clock budget table for all
-eight instances (42 targets met), the hold-buffer and SLVT shares, the scan shift check of all 37
-chains with the SRAM clock edges counted in every partition, the four-state reset check with every
-SRAM clock pin known, and the equivalence of each level's final netlist with the RTL. Coverage is
-99.4% of lines and 99.3% of branches. The hand-off views stand in `handoff/` with their manifest,
-from the revision B partition, among them the abstract and timing views of `louver_src` itself,
-checked against flat timing within 5 ps at every port and corner (`make handoff-model-check`), and
-the partition's SDCs resolved for each mode and corner. The RTL is frozen (see the plan's section
-"RTL freeze"), with two changes after the freeze, for review case S5 and for partition revision B,
-and the functional change of ECO 1 stands as patches in `eco/` that a copy of the sources takes.
+synthesized, placed, clocked, routed and merged to GDS at full size, the top against revision B's
+abstract; the whole sign-off runs of every level; the partition's power target of 45.0 mW (39.442
+mW); the partition's clock latency budget in its constraints; flat timing across both levels in
+every mode, the clock budget table for all eight instances (42 targets met), the hold-buffer and
+SLVT shares, the scan shift check of all 37 chains with the SRAM clock edges counted in every
+partition, the four-state reset check with every SRAM clock pin known, and the equivalence of each
+level's final netlist with the RTL. Coverage is 99.6% of lines and 99.1% of branches at the top. The
+hand-off views stand in `handoff/` with their manifest, among them the abstract and timing views of
+`louver_src` itself, checked against flat timing within 5 ps at every port and corner (`make
+handoff-model-check`), and the partition's SDCs resolved for each mode and corner. The RTL is frozen
+(see the plan's section "RTL freeze"), with three changes after the freeze, for review case S5, for
+partition revision B and for the port gates on both core resets, and the functional change of ECO 1
+stands as patches in `eco/` that a copy of the sources takes.
 
-Open, listed in `signoff/pending`: one own test stays in as a listed miss, since no legal reset shows
-the fabric side's re-arm at the ports. Not run in 1.4: the released top's `--release` run (not asked
-for), and a rebuild of the 1.2 and 1.3 commits themselves (the head rebuilds release 1.1's top and
-release 1.2's ECO equal to their manifests in CI). CI passed on a clean clone of commit 590412b (81
-passed, 1 listed); later commits change documents and run records only.
+Open, listed in `signoff/pending`: the apply rate of back-to-back FP32 adds to one row, 0.504
+updates a cycle against the specified one (own test `apply_rate_fp32_row`, a miss of the
+specification's figure), and one own test that stays in as a listed miss, since no legal reset
+shows the fabric side's re-arm at the ports. Not run in 1.5: `make signoff` as one command from a
+clean checkout (each of its steps was run on its own in an empty build folder). The released tops
+of releases 1.1 and 1.2 no longer rebuild at the head, whose top RTL changed; their checks run at
+commit 16919ae (see Building and testing). CI passed on a clean clone of commit 1fa7755 (71 passed, 2 listed as `signoff/pending` lists them); later commits change documents and run records only.
 
 The ECO's testbench run `supersteps_clear` pairs each clearing write with a read at the same timing
 to find the writes that meet a release. This rests on a read and a write of like timing being taken
@@ -101,10 +106,12 @@ and the layout's timing repair took all 20 to ICGx8DC, the same function; sign-o
 equivalence checks pass on it. The tree balances the gates' clock pins, not the SRAM pins as the
 plan's fix of review case B1 first had it; the SRAM pins land +5.5 ps (slow) and +6.9 ps (fast)
 after the flops' mean (*Clocking*, section Partition revision B). Hold margins are thin (bank
-+6.1 ps, top +12.8 ps, flat +9.1 ps). The top's DRC ran on a fifth of its windows, as sign-off
-draws them. Metastability of the reset synchronizers is not simulated, and the two response flops
-of the AHB-Lite slave have no reset, so `ahb_hresp` is unknown until the second fabric clock edge
-after power-up.
++6.1 ps, top after ECO 1 +11.3 ps, flat +9.1 ps). The top's worst setup path after ECO 1 is the
+ECO's clear of `SUPERSTEPS` (+30.6 ps in sign-off, +25.5 ps flat). The top's DRC ran on a fifth of its windows, as sign-off
+draws them. Metastability of the reset synchronizers and of the register handshake is not
+simulated, so the interface's wait states and the core cycle that takes a transfer are figures of
+simulation. The two response flops of the AHB-Lite slave have no reset, so `ahb_hresp` is unknown
+until the second fabric clock edge after power-up.
 
 ## Releases
 
@@ -117,6 +124,7 @@ A release is named by its commit. Its layouts are rebuilt from the committed fil
 | 1.2 | ded7c08 | Functional ECO 1: a write clears `SUPERSTEPS`. 38 cells added to the released top's routed database, 84 nets rerouted, nothing else moved; the hand-off carries the top after the ECO | Whole and `--release` runs of `signoff/louver_src_eco1.toml` on the ECO's layout (run 010), with the partition's run 008, repeated on the rebuilt partition with the same figures |
 | 1.3 (not signed off) | ed06cfe | Power recovery in the partition by implementation: SRAM clock buffers, downsizing and threshold swaps on its routed database, the interface frozen; the hand-off renewed from it. The power goal of 88.0 mW is missed (97.724 mW) | The partition's whole run, SIGNOFF OPEN, and `--release` run, SIGNOFF FAIL on the goal; both tops' whole runs, SIGNOFF OPEN through `levels` alone (run 011) |
 | 1.4 | 7522d50 | Partition revision B: a clock gate on each of the 20 SRAM clock pins, on the SRAM's enable with `scan_en` as test enable (an RTL change after freeze, on run 011's record), laid out by the partition's own flow in the released outline, pins and pin order; the tops' nets at the partitions routed again against its abstract, and ECO 1 made again on that top; the hand-off renewed from it | The partition's whole and `--release` runs, SIGNOFF PASS (run 012); the top after ECO 1's whole and `--release` runs and the released top's whole run, SIGNOFF PASS (run 013) |
+| 1.5 | the commit that adds run 014 | The top's port handshakes gated by both core resets (the locked RTL, a change after freeze for a fault of one-cycle core resets), with the constraint's reason mended and a test of a one-cycle reset; the top synthesized and laid out again against partition revision B's abstract, and ECO 1 made on it; the apply rate of FP32 adds to one row listed as a miss; the interface's corrections; the hand-off renewed | The partition's whole and `--release` runs, SIGNOFF PASS; the top after ECO 1's whole run, SIGNOFF PASS, and its `--release` run, **SIGNOFF PASS**; the top's whole run, **SIGNOFF PASS** (run 014) |
 
 Release 1.1 changes no RTL, constraint, testbench or layout script. The input checksums that the
 sign-off command recorded in runs 008 and 009 were compared with the files of the 1.1 commit: every
@@ -293,6 +301,35 @@ their fixes.
 
 Retired in 1.4: `bank-recovered-scan`, which shifted the chains of release 1.3's recovered partition; sign-off and the hand-off no longer read that partition, and `bank-b-scan` shifts revision B's chains on its routed netlist in its place. `make bank-recovered` still builds release 1.3's partition from the released one, but neither CI nor `make signoff` runs it. The checks whose inputs are unchanged stay: `released-check` and `release-1.2-check` compare the rebuilt released top and top after ECO 1 with the manifests of releases 1.1 and 1.2 (in CI), and `eco1-clock-budget` compares the top after ECO 1, timed with the released partition, with release 1.1's clock budget table.
 
+### Release 1.5: port gates on both core resets, the top laid out again
+
+A core reset may last one cycle and be released anywhere against the clock. Released just ahead of
+the edge after its assertion, it leaves the synchronizer's output low for two edges, and the spine
+reset two flops behind it then resets the spine's registers only at the third and fourth. The port
+handshakes were gated by the synchronizer's output alone, so between the second and third edge
+they were open over the old state: every port that owed credits gave one three edges early, and a
+load or drain beat could move. The locked RTL gates them with both resets, and the partitions, which
+register their reset pin once, were found to meet the spine's reset in every case (run 014). The
+top is synthesized and laid out again from that RTL against partition revision B's abstract, so the
+re-route of release 1.4 is no longer needed, and ECO 1 is made on it by its own script. The
+partition is unchanged. The figures of release 1.5 are in the table at the top; run 014 compares
+them with release 1.4's.
+
+| Target | Goal | Measured | Run |
+|---|---|---|---|
+| One-cycle core reset | 8 credits a port from the cycle after the fifth edge, no beat taken | met; on the released gate every port's credit is high at the third edge, `ld_in_ready` and `ld_out_valid` open with no transfer, and the ports' assertions fail | own test `short_core_reset`, `short_core_reset_selfcheck` |
+| Reset release at the three outputs | every exception with a true reason | the setup false path from the synchronizer kept with a reason that holds for every reset length; the spine reset's path through the gate timed, +134.5 ps to +186.2 ps at the slow corner | run 014 |
+| Top layout | routed clean against revision B's abstract | 0 overflow, 0 router violations, sign-off `routing` and `lvs` pass (0 violations, 0 of 52,827 signal nets open) | run 014 |
+| ECO 1 | as in release 1.2 | 38 cells added, 0 moved, 84 nets rerouted; frozen against the new top | run 014 |
+| Partition | unchanged | its abstract and timing views rebuilt equal to release 1.4's; whole and `--release` runs SIGNOFF PASS with run 012's figures | run 014 |
+| Hand-off | renewed | the top's timing views within 0.75 ps of flat timing; resolved partition SDCs within 1 ps of its sign-off run in all 12 cases | `make handoff-check handoff-model-check handoff-sdc-check handoff-sdc-signoff` |
+| Apply rate | one update a bank and cycle | 0.504 a cycle for back-to-back FP32 adds to one row, **missed** and listed | own test `apply_rate_fp32_row` |
+
+Left CI in 1.5, and kept in `mk/retired/` to run at commit 16919ae: `released-check`,
+`release-1.2-check`, `eco1-released-layout` and `eco1-clock-budget`, which rebuild the released tops,
+and `top-b`, the re-route of release 1.4. `eco1-selftest` keeps the ECO's check of its supply pins in
+CI.
+
 ## Building and testing
 
 The test command is `bash .ci/run`, which runs `make ci`. It needs the installed sign-off command
@@ -307,38 +344,43 @@ each step are listed in [tools/README.rst](tools/README.rst).
 | `make bank-final`, `make top-final` | routed databases, DEF and GDS in `build/LEVEL/final/` |
 | `make bank-abstract` | the partition's LEF and a Liberty view per corner, for the top |
 | `make bump-sources` | the top's IR-drop feed points under each bump pad, from the routed grid, into `signoff/louver_src.bumps.toml` |
-| `make scan-check` | a shift through every scan chain of both levels |
 | `make bank-quick-power`, `make bank-quick-power-selftest` | the partition's power at the typical corner on the testbench's `workload` run, simulated on the netlist of the database in `QUICK_POWER_DB` (by default the routed one), with the specified SRAM estimates added and a table by instance, in `build/quick_power/STAGE/`; and the check failing on a SAIF whose scope is renamed and on one without cell pins. It is an estimate for comparing layouts, not sign-off's figure |
 | `make flat-timing`, `make clock-budget`, `make level-shares` | flat timing of both levels in both modes at the slow and fast corners, the clock budget table against the partition's constraints, and each level's hold-buffer and SLVT shares |
 | `make flat-paths`, `make clock-analysis` | the worst flat path of each class with its clock arrivals, and the clocks of the apply loop and the partition boundary, kept in `runs/` as *Flat paths* and *Apply loop clocks* |
-| `make -C tests all` | the own tests (latency, apply rate, destination reads, bank empty, four banks, four-state reset, fabric reset release, self-checks, among them the SRAM edge checks failing on a forced-high gate enable and destination reads on one partition) |
+| `make -C tests all` | the own tests (latency, apply rate, destination reads, bank empty, four banks, four-state reset, fabric reset release, a one-cycle core reset, the apply rate of FP32 adds to one row, self-checks, among them the SRAM edge checks failing on a forced-high gate enable, destination reads on one partition and the one-cycle reset failing on the released port gate) |
 | `make model` | the Murphi protocol models (outside CI; needs Debian's rumur) |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, DEF, SDC by mode, and for the partition by corner too, flat timing reports, clock budget table, and the top's own abstract and timing views) and their manifest in `build/handoff/` |
 | `make handoff-model-check`, `make handoff-model-selftest` | each port's setup and hold slack through the top's timing views against flat timing at the slow, typical and fast corners, and the check failing on a changed arc and on bad files |
 | `make handoff-check` | the hand-off views against the manifest and text views committed in `handoff/` (`make handoff-update` refreshes them) |
 | `make handoff-sdc-check`, `make handoff-sdc-selftest` | the routed partition timed with each resolved SDC and with its own constraints, in one session for each mode and corner, and the check failing on bad inputs |
 | `make handoff-sdc-signoff`, `make handoff-sdc-signoff-selftest` | the resolved partition SDCs timed on the parasitics of the partition's sign-off run, against that run's slack kept in `runs/` (`make bank-slack-excerpt` writes that table again from the run's report), and the check failing on bad inputs (outside CI; `make signoff` runs the check last) |
-| `make eco1-sources`, `make eco1-synth` | the released sources with ECO 1's patches applied, in `build/eco1/src`, and their synthesis by the released script |
+| `make eco1-sources`, `make eco1-synth` | the sources with ECO 1's patches applied, in `build/eco1/src`, and their synthesis by the top's script |
 | `make eco1-derive`, `make eco1-derive-selftest` | the registers whose next state ECO 1 changes, from the released `cfg_regs` against the patched one, and the check failing on an unchanged module |
-| `make top-b`, `make top-b-selftest` | the top at partition revision B (release 1.4): the released top's routed DEF read with revision B's abstract and every net with a wire inside a partition outline routed again, with its final report, DEF and GDS in `build/louver_src_b/final/`; and the stage and the ECO stopping on a wrong partition count and on a start database without global connection rules |
-| `make eco1-layout`, `make eco1-picture` | release 1.4's ECO on a copy of that top's final database, with its final report, DEF and GDS in `build/eco1/final/`, and the picture of its cells in `doc/images/` |
-| `make eco1-released-layout` | release 1.2's ECO on a copy of the released top's final database, in `build/eco1_released/`, which `release-1.2-check` and `eco1-clock-budget` read |
-| `make eco1-equiv`, `make eco1-scan`, `make eco1-clock-budget` | the ECO's netlist against the patched RTL and the shift of every chain on its routed netlist (release 1.4's ECO), and release 1.2's ECO's clock budget table, timed with the released partition, against release 1.1's within 1 ps (with `make eco1-clock-budget-selftest`) |
-| `make released-check`, `make released-selftest` | the released top rebuilt and compared with the manifest of release 1.1, and the check failing on a changed DEF |
-| `make release-1.2-check`, `make release-1.2-selftest` | release 1.2's ECO on the released top rebuilt and compared with the manifest of release 1.2, and the check failing on a changed DEF |
+| `make eco1-layout`, `make eco1-picture`, `make eco1-selftest` | ECO 1 on a copy of the top's final database, with its final report, DEF and GDS in `build/eco1/final/`, the picture of its cells in `doc/images/`, and the ECO stopping on a start database without global connection rules |
+| `make eco1-equiv`, `make eco1-scan` | the ECO's netlist against the patched RTL, and the shift of every chain on its routed netlist |
 | `make stale-selftest` | a hand-off copy kept after a touch of its input and remade after a change of its content |
-| `make bank-b-synth`, `make bank-b-place`, `make bank-b-cts`, `make bank-b-route`, `make bank-b-final`, `make bank-b-abstract`, `make bank-b` | partition revision B (release 1.4), built from `rtl/` by the partition's own rules at eight threads in `build/louver_bank_b/`, with the clock reports and the setup and hold into the SRAM pins and gate enables on the tree's database (`cts_clock_*.rpt`, `cts_sram_*.rpt`); the `bank-*` targets build the released partition (revision A) from `rtl/revision_a/`, whose abstract the top's layout reads |
+| `make bank-b-synth`, `make bank-b-place`, `make bank-b-cts`, `make bank-b-route`, `make bank-b-final`, `make bank-b-abstract`, `make bank-b` | partition revision B, built from `rtl/` by the partition's own rules at eight threads in `build/louver_bank_b/`, with the clock reports and the setup and hold into the SRAM pins and gate enables on the tree's database (`cts_clock_*.rpt`, `cts_sram_*.rpt`); the top's layout reads its abstract. The `bank-*` targets build the released partition (revision A) from `rtl/revision_a/`, which the partition's frozen check starts from |
 | `make scan-check-b`, `make scan-check-b-spoiled`, `make bank-b-scan` | the scan shift check on revision B's placed netlist alone and in the top, with every SRAM clock pin's edges counted and required behind a gate on `scan_en`, the check failing with the gates' test enable tied low, and the shift on its routed netlist |
-| `make top-merges` | the routed DEFs of the top at partition revision B and of release 1.4's ECO merged with their GDS and revision B's GDS in `build/merged/`, which sign-off reads |
+| `make top-merges` | the routed DEFs of the top and of the top after ECO 1 merged with their GDS and revision B's GDS in `build/merged/`, which sign-off reads |
 | `make bank-recovered` | release 1.3's partition: power recovery on a copy of the released partition's routed database in `build/louver_bank_recovered/` (no longer read by sign-off or the hand-off) |
 | `make power-breakdown POWER_RUN=FOLDER`, `make power-breakdown-selftest` | a partition sign-off run's power by class and unit, the flops' clock gating and the SRAM clock gating estimate, and the check failing on a cut table |
 | `make workload-dump`, `make bank-power` | the trial of release 1.3 that was not used: the workload's dump, and the partition synthesized with clock gates chosen from it and laid out again in `build/louver_bank_power/` |
 | `make ci` | everything CI runs, ending with `N passed, N failed` |
-| `make signoff` | every level rebuilt to GDS, the ECO, partition revision B and the top at revision B included, the tops' merges with it, the partition's, the top's and the ECO's whole sign-off runs in that order, and the own checks (outside CI; about two and a half hours on this machine's 15 cores) |
+| `make signoff` | every level rebuilt to GDS, partition revision B and the ECO included, the tops' merges, the partition's, the top's and the ECO's whole sign-off runs in that order, and the own checks (outside CI) |
 | `signoff run signoff/louver_bank.toml` | the partition's sign-off alone; then the same for `louver_src` and `louver_src_eco1` |
 
 `build/` holds every result and is rebuilt from the committed files. Stages rerun when the content of
 their inputs changes.
+
+The rules of stages and checks that the current top no longer needs stay in `mk/retired/`, which the
+Makefile doesn't include, and run at commit 16919ae (release 1.4): `make top-b` and
+`make top-b-selftest` (the released top's nets at the partition pins routed again against revision
+B's abstract, with `flow/top_b/partition_reroute.tcl`), `make eco1-released-layout`, `make
+released-check` and `make release-1.2-check` with their self-checks (the released tops of releases
+1.1 and 1.2 rebuilt and compared with their manifests, `runs/release_1.1_manifest.txt` and
+`runs/release_1.2_manifest.txt`), and `make eco1-clock-budget` with its self-check (release 1.2's
+ECO against release 1.1's clock budget table, with `flow/eco/compare_tables.py`). The top's RTL
+changed in release 1.5, so none of them rebuilds a released top at the head.
 
 ## Documents
 
