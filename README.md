@@ -124,7 +124,7 @@ A release is named by its commit. Its layouts are rebuilt from the committed fil
 | 1.2 | ded7c08 | Functional ECO 1: a write clears `SUPERSTEPS`. 38 cells added to the released top's routed database, 84 nets rerouted, nothing else moved; the hand-off carries the top after the ECO | Whole and `--release` runs of `signoff/louver_src_eco1.toml` on the ECO's layout (run 010), with the partition's run 008, repeated on the rebuilt partition with the same figures |
 | 1.3 (not signed off) | ed06cfe | Power recovery in the partition by implementation: SRAM clock buffers, downsizing and threshold swaps on its routed database, the interface frozen; the hand-off renewed from it. The power goal of 88.0 mW is missed (97.724 mW) | The partition's whole run, SIGNOFF OPEN, and `--release` run, SIGNOFF FAIL on the goal; both tops' whole runs, SIGNOFF OPEN through `levels` alone (run 011) |
 | 1.4 | 7522d50 | Partition revision B: a clock gate on each of the 20 SRAM clock pins, on the SRAM's enable with `scan_en` as test enable (an RTL change after freeze, on run 011's record), laid out by the partition's own flow in the released outline, pins and pin order; the tops' nets at the partitions routed again against its abstract, and ECO 1 made again on that top; the hand-off renewed from it | The partition's whole and `--release` runs, SIGNOFF PASS (run 012); the top after ECO 1's whole and `--release` runs and the released top's whole run, SIGNOFF PASS (run 013) |
-| 1.5 | the commit that adds run 014 | The top's port handshakes gated by both core resets (the locked RTL, a change after freeze for a fault of one-cycle core resets), with the constraint's reason mended and a test of a one-cycle reset; the top synthesized and laid out again against partition revision B's abstract, and ECO 1 made on it; the apply rate of FP32 adds to one row listed as a miss; the interface's corrections; the hand-off renewed | The partition's whole and `--release` runs, SIGNOFF PASS; the top after ECO 1's whole run, SIGNOFF PASS, and its `--release` run, **SIGNOFF PASS**; the top's whole run, **SIGNOFF PASS** (run 014) |
+| 1.5 | c86a8d8 | The top's port handshakes gated by both core resets (the locked RTL, a change after freeze for a fault of one-cycle core resets), with the constraint's reason mended and a test of a one-cycle reset; the top synthesized and laid out again against partition revision B's abstract, and ECO 1 made on it; the apply rate of FP32 adds to one row listed as a miss; the interface's corrections; the hand-off renewed | The partition's whole and `--release` runs, SIGNOFF PASS; the top after ECO 1's whole run, SIGNOFF PASS, and its `--release` run, **SIGNOFF PASS**; the top's whole run, **SIGNOFF PASS** (run 014) |
 
 Release 1.1 changes no RTL, constraint, testbench or layout script. The input checksums that the
 sign-off command recorded in runs 008 and 009 were compared with the files of the 1.1 commit: every
