@@ -180,7 +180,7 @@ of the top-level testbench (``+test=NAME``) and to the project's own tests in ``
        table (all 42 targets met).
    * - B2
      - A mutant that forces a gate's enable high (``.enable(1'b1)``), or ties its test enable low,
-       gives identical ports in the functional mode. Sign-off's mutants use only the locked
+       gives identical ports in the functional mode. Sign-off's mutants use only the sign-off
        testbench, and no chain passes through an SRAM, so the scan shift check, the four-state check
        and an edge count test outside that run leave it alive.
      - moderate

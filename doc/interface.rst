@@ -197,7 +197,7 @@ The slave is 32 bits wide and runs on ``fabric_clk``. ``ahb_hprot``, ``ahb_hburs
      - 0 OKAY, 1 ERROR.
 
 The registers live in the core domain, so every accepted transfer waits while it crosses to the core
-and back. Outside the windows after a reset, a transfer that ends with OKAY takes 5 to 7 wait states,
+and back. Outside the windows after a reset, a transfer that ends with OKAY takes 4 to 7 wait states,
 and the testbench must not count on a fixed number. A transfer whose address phase comes at least 2
 fabric cycles after the previous transfer ended is launched at the first ``fabric_clk`` edge of its
 data phase. The core domain takes it at the third rising edge of ``core_clk`` after that edge, where

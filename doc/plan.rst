@@ -41,7 +41,7 @@ counters and a six-stage apply pipeline with one FP32 adder are all the logic it
 function as specified and correct the planned size of a bank to about 6,000 cells, and the limits'
 ceiling to twice that. The top comes out
 a fifth over its plan, mostly in the butterfly's split queues (12 switches with four 2-entry queues of
-65 bits each) and the ingress buffers. Both stay inside the locked ceilings. The cell reports are
+65 bits each) and the ingress buffers. Both stay inside the sign-off limits' ceilings. The cell reports are
 ``build/LEVEL/cells.rpt`` (``make bank-synth``, ``make top-synth``). Partition revision B adds 20
 clock gates to the bank, one for each SRAM clock pin (section Partition revision B).
 
@@ -232,7 +232,7 @@ global placement.
 RTL freeze
 ----------
 
-The RTL was frozen at commit 769dc96 with the top's outline below, which the locked limits hold as
+The RTL was frozen at commit 769dc96 with the top's outline below, which the sign-off limits hold as
 a goal (at most 201,200 um2 of bounding box). The bank's outline was then brought to the specified 62%
 start utilization, and the limits hold it to at most 9,400 um2.
 
@@ -354,7 +354,7 @@ A gate whose enable is stuck high, or whose test enable is tied low, changes not
 the functional mode, so the testbench alone cannot see it (review case B2). Revision B is therefore
 checked by these runs:
 
-- the locked testbench and reference model, unchanged, on the new RTL;
+- the sign-off testbench and reference model, unchanged, on the new RTL;
 - coverage and sign-off's mutants, taken again on the new RTL;
 - the edge checks in the SRAM wrappers, which must be seen to fail once on a gate whose enable is
   forced high;

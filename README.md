@@ -47,15 +47,12 @@ releases 1.0 to 1.4 are in their sections under *Releases*.
 
 ## Status
 
-Release 1.5 is **signed off at every level**. A core reset that the synchronizer holds for two edges only opened the
-port handshakes one edge before the spine reset cleared the registers behind them, so a port gave
-an early credit and a load or drain beat could move. The top's port gates now wait for both core
-resets (the locked RTL), the constraint's reason was mended, and the own test `short_core_reset`
-fails on the released gate and passes on the new one. The top is synthesized and laid out again
-from that RTL, now against partition revision B's abstract, and ECO 1 is made on it (run 014). The
-partition is revision B unchanged: it rebuilds to the same views, and its whole and `--release`
-runs give **SIGNOFF PASS** with run 012's figures. The top after ECO 1 gives **SIGNOFF PASS** in its
-whole run (31 passed) and in its `--release` run (32 passed), and the top as laid out gives **SIGNOFF PASS** in its whole run (29 passed). Releases 1.0 to
+Release 1.5 is **signed off at every level** (run 014). The top is synthesized and laid out from
+the RTL, whose port handshakes wait for both core resets, against partition revision B's abstract,
+and ECO 1 is made on that layout by its own script. The partition is revision B, which rebuilds to
+release 1.4's views. The partition gives **SIGNOFF PASS** in its whole run (29 passed) and its
+`--release` run (30 passed), the top after ECO 1 in its whole run (31 passed) and its `--release`
+run (32 passed), and the top as laid out in its whole run (29 passed). Releases 1.0 to
 1.4 were signed off at every level, but for release 1.3 (runs 008 to 013).
 
 Closed: the specification, protocol models, RTL and testbench; partition revision B in the RTL and
@@ -124,7 +121,7 @@ A release is named by its commit. Its layouts are rebuilt from the committed fil
 | 1.2 | ded7c08 | Functional ECO 1: a write clears `SUPERSTEPS`. 38 cells added to the released top's routed database, 84 nets rerouted, nothing else moved; the hand-off carries the top after the ECO | Whole and `--release` runs of `signoff/louver_src_eco1.toml` on the ECO's layout (run 010), with the partition's run 008, repeated on the rebuilt partition with the same figures |
 | 1.3 (not signed off) | ed06cfe | Power recovery in the partition by implementation: SRAM clock buffers, downsizing and threshold swaps on its routed database, the interface frozen; the hand-off renewed from it. The power goal of 88.0 mW is missed (97.724 mW) | The partition's whole run, SIGNOFF OPEN, and `--release` run, SIGNOFF FAIL on the goal; both tops' whole runs, SIGNOFF OPEN through `levels` alone (run 011) |
 | 1.4 | 7522d50 | Partition revision B: a clock gate on each of the 20 SRAM clock pins, on the SRAM's enable with `scan_en` as test enable (an RTL change after freeze, on run 011's record), laid out by the partition's own flow in the released outline, pins and pin order; the tops' nets at the partitions routed again against its abstract, and ECO 1 made again on that top; the hand-off renewed from it | The partition's whole and `--release` runs, SIGNOFF PASS (run 012); the top after ECO 1's whole and `--release` runs and the released top's whole run, SIGNOFF PASS (run 013) |
-| 1.5 | c86a8d8 | The top's port handshakes gated by both core resets (the locked RTL, a change after freeze for a fault of one-cycle core resets), with the constraint's reason mended and a test of a one-cycle reset; the top synthesized and laid out again against partition revision B's abstract, and ECO 1 made on it; the apply rate of FP32 adds to one row listed as a miss; the interface's corrections; the hand-off renewed | The partition's whole and `--release` runs, SIGNOFF PASS; the top after ECO 1's whole run, SIGNOFF PASS, and its `--release` run, **SIGNOFF PASS**; the top's whole run, **SIGNOFF PASS** (run 014) |
+| 1.5 | c86a8d8 | The top's port handshakes gated by both core resets (a change after freeze for a fault of one-cycle core resets), with the constraint's reason mended and a test of a one-cycle reset; the top synthesized and laid out again against partition revision B's abstract, and ECO 1 made on it; the apply rate of FP32 adds to one row listed as a miss; the interface's corrections; the hand-off renewed | The partition's whole and `--release` runs, SIGNOFF PASS; the top after ECO 1's whole run, SIGNOFF PASS, and its `--release` run, **SIGNOFF PASS**; the top's whole run, **SIGNOFF PASS** (run 014) |
 
 Release 1.1 changes no RTL, constraint, testbench or layout script. The input checksums that the
 sign-off command recorded in runs 008 and 009 were compared with the files of the 1.1 commit: every
@@ -308,7 +305,7 @@ the edge after its assertion, it leaves the synchronizer's output low for two ed
 reset two flops behind it then resets the spine's registers only at the third and fourth. The port
 handshakes were gated by the synchronizer's output alone, so between the second and third edge
 they were open over the old state: every port that owed credits gave one three edges early, and a
-load or drain beat could move. The locked RTL gates them with both resets, and the partitions, which
+load or drain beat could move. The RTL gates them with both resets, and the partitions, which
 register their reset pin once, were found to meet the spine's reset in every case (run 014). The
 top is synthesized and laid out again from that RTL against partition revision B's abstract, so the
 re-route of release 1.4 is no longer needed, and ECO 1 is made on it by its own script. The
