@@ -77,7 +77,7 @@ specification's figure), and one own test that stays in as a listed miss, since 
 shows the fabric side's re-arm at the ports. Not run in 1.5: `make signoff` as one command from a
 clean checkout (each of its steps was run on its own in an empty build folder). The released tops
 of releases 1.1 and 1.2 no longer rebuild at the head, whose top RTL changed; their checks run at
-commit 16919ae (see Building and testing). CI passed on a clean clone of commit 1fa7755 (71 passed, 2 listed as `signoff/pending` lists them); later commits change documents and run records only.
+commit 16919ae (see Building and testing). CI passed on a clean clone of commit c5f04a0 (71 passed, 2 listed as `signoff/pending` lists them, 55 minutes).
 
 The ECO's testbench run `supersteps_clear` pairs each clearing write with a read at the same timing
 to find the writes that meet a release. This rests on a read and a write of like timing being taken
