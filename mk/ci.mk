@@ -73,7 +73,7 @@ ci:
 	done
 
 	@# Layout at full size, the bank before the top, which reads the bank's abstract
-	@$(CI_SHELL); for target in bank-b-place bank-b-cts bank-b-route bank-b-final bank-b-abstract top-synth top-place top-cts top-grt top-route top-final bump-sources-check bump-sources-selftest equiv equiv-selftest eco1-synth stale-selftest bank-b-scan scan-check-b scan-check-b-spoiled eco1-layout eco1-selftest top-merges bank-quick-power-selftest eco1-derive eco1-derive-selftest eco1-equiv eco1-scan handoff-check handoff-selftest handoff-sdc-check handoff-sdc-selftest handoff-model-check handoff-model-selftest; do \
+	@$(CI_SHELL); for target in bank-b-place bank-b-cts bank-b-route bank-b-final bank-b-abstract top-synth top-place top-cts top-grt top-route top-final bump-sources-check bump-sources-selftest equiv equiv-selftest eco1-synth stale-selftest bank-b-scan scan-check-b scan-check-b-spoiled eco1-layout eco1-selftest top-merges cut-spacing-bank cut-spacing-top cut-spacing-eco1 cut-spacing-selftest bank-quick-power-selftest eco1-derive eco1-derive-selftest eco1-equiv eco1-scan handoff-check handoff-selftest handoff-sdc-check handoff-sdc-selftest handoff-model-check handoff-model-selftest; do \
 		flow_step $$target; \
 	done
 

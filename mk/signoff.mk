@@ -31,9 +31,10 @@ signoff-eco1: signoff-top eco1-sources eco1-synth eco1-layout top-merges
 
 # The resolved partition SDCs are timed on the parasitics of the partition's run last, and a miss
 # there that signoff/pending lists is reported as listed, as in CI.
-# Flat timing and the rest take the top after ECO 1.
+# Flat timing and the rest take the top after ECO 1. The cut spacing check measures every via of the
+# three merged layouts over the whole die.
 signoff-own: top-final eco1-layout
-	$(MAKE) --no-print-directory scan-check-b bank-b-scan equiv eco1-checks
+	$(MAKE) --no-print-directory scan-check-b bank-b-scan equiv eco1-checks cut-spacing
 	$(MAKE) --no-print-directory -C tests xprop
 	$(MAKE) --no-print-directory -C tests SOURCES=build/eco1/src xprop
 	@$(MAKE) --no-print-directory handoff-sdc-signoff || { \

@@ -51,7 +51,9 @@ if {![info exists ::env(VIEW_LEF)]} {
 # router keeps the spacing of their true widths (a closed block counts as wide metal, 72 nm on M4
 # and M5). The pin's own net is then cut back to a pocket of the pin's width that runs from outside
 # the bank to a pitch past the pin, which the top's wire enters on the pin layer. Supply pins are cut
-# out exactly, so the top's vias onto them land on a pin, not in an obstruction.
+# out exactly, so the top's vias onto them land on a pin, not in an obstruction. The bank's via cuts in
+# the window stand as obstructions on their cut layers too, each whole, so that the top's vias in the
+# window keep the cut spacing to them (33 nm on V4 and V5), also to a pin's own cut under the pin.
 write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
 
 set block [ord::get_db_block]
@@ -147,20 +149,20 @@ set window [list [expr {$x0 - $margin}] $y0 [expr {$x1 + $margin}] [expr {$y1 + 
 
 # The bank's shapes in the window, each with its net or cell
 set inside {}
-proc keep_shape {layer rect owner} {
+proc keep_shape {layer rect owner {whole 0}} {
     upvar inside inside window window
     if {[overlaps $rect $window]} {
-        lappend inside [list $layer [clip $rect $window] $owner]
+        lappend inside [list $layer [expr {$whole ? $rect : [clip $rect $window]}] $owner]
     }
 }
 
-# A via's metal on each layer, at its place
+# A via's metal and cuts on each layer, at its place; a cut that reaches into the window stands whole
 proc keep_via {via x y owner} {
     foreach box [$via getBoxes] {
         set layer [$box getTechLayer]
-        if {[$layer getType] eq "ROUTING"} {
+        if {[$layer getType] in {ROUTING CUT}} {
             uplevel [list keep_shape [$layer getName] [list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
-                [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]] $owner]
+                [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]] $owner [expr {[$layer getType] eq "CUT"}]]
         }
     }
 }
@@ -242,6 +244,11 @@ set layer ""
 set routing [lmap layer [[[ord::get_db] getTech] getLayers] {
     expr {[$layer getType] eq "ROUTING" ? [$layer getName] : [continue]}
 }]
+set tech [[ord::get_db] getTech]
+set cut_layers [lmap layer [$tech getLayers] {
+    expr {[$layer getType] eq "CUT" ? [$layer getName] : [continue]}
+}]
+set cut_count 0
 proc microns {rect} {
     upvar dbu dbu
     return [join [lmap value $rect {format %.3f [expr {double($value) / $dbu}]}]]
@@ -254,8 +261,37 @@ foreach line $lines {
     }
     if {[regexp {^\s*OBS\s*$} $line]} {
         set in_obstruction 1
-    } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+    } elseif {$in_obstruction && [regexp {^(\s*)END\s*$} $line -> indent]} {
         set in_obstruction 0
+        # The cuts in the window, a layer each, after the routing layers. A pin's own cut on the
+        # layer just above the pin, in its pocket, is left out: with it the router finds no way into
+        # six of the pins. The cut spacing check on the merged layouts (make cut-spacing) measures
+        # every top via against it.
+        foreach cut $cut_layers {
+            set rects [lsort -unique [lmap item $inside {
+                lassign $item shape_layer shape_rect owner
+                if {$shape_layer ne $cut} {
+                    continue
+                }
+                set own_above 0
+                foreach entry $pockets {
+                    lassign $entry pocket_layer pocket net
+                    if {$owner eq $net && [overlaps $pocket $shape_rect]
+                            && [[[$tech findLayer $pocket_layer] getUpperLayer] getName] eq $cut} {
+                        set own_above 1
+                    }
+                }
+                expr {$own_above ? [continue] : [microns $shape_rect]}
+            }]]
+            if {[llength $rects] == 0} {
+                continue
+            }
+            lappend output "${indent}  LAYER $cut ;"
+            foreach rect $rects {
+                lappend output "${indent}    RECT $rect ;"
+            }
+            incr cut_count [llength $rects]
+        }
     } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
     } elseif {$in_obstruction && $layer in $routing \
             && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
@@ -280,4 +316,8 @@ foreach line $lines {
 set channel [open $::env(VIEW_LEF) w]
 puts -nonewline $channel [join $output "\n"]
 close $channel
-puts "bank abstract: [llength $pockets] pin pockets, [llength $inside] shapes in a window of [microns $window] um"
+if {$cut_count == 0} {
+    utl::error FLW 183 "bank abstract: no via cut of the bank in the window at [microns $window] um"
+}
+puts "bank abstract: [llength $pockets] pin pockets, [llength $inside] shapes in a window of [microns $window] um,\
+    $cut_count of them cuts"
