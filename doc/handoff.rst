@@ -81,7 +81,10 @@ south edge, which is its port edge, and the clock pin ``core_clk`` sits among th
 that edge. *Partition pins and placements* gives the pins by edge and layer, each port's stretch of
 the edge and the supply straps. The LEF abstract closes M1 to M6 over the whole partition but for a
 window along the port edge, where the partition's own wires, vias and cells stand as obstructions
-shape by shape and each pin has a pocket of its own width that the top's wire enters on M5.
+shape by shape and each pin has a pocket of its own width that the top's wire enters on M5. In the
+window the partition's via cuts stand as obstructions on their cut layers too, V1 to V5, each whole,
+so that a router keeps the cut spacing to them. A pin's own V5 cut in its pocket is the one cut left
+out, since with it the router finds no access point on six of the pins.
 
 The north row is placed R0, the northeast copy under the notch included, and the south row MX, so
 every port edge and clock pin faces the spine.
@@ -320,7 +323,11 @@ and 014, top after ECO 1 run 014), and the flat run met every target that it jud
   one update per cycle, and this stays listed as open (*Louver-SRC implementation plan*, section
   Bank partition).
 - A chip that places the partition should route to its pins against the abstract in this hand-off,
-  whose obstructions follow revision B's own wires at the port edge, as the top is routed.
+  whose obstructions follow revision B's own wires and via cuts at the port edge, as the top is
+  routed. The top's wires and vias reach up to about 0.4 um inside the outline there. The abstract
+  leaves out a pin's own V5 cut in its pocket, so a V5 dropped on a pin can come closer than the
+  kit's 33 nm to that cut without the router seeing it: measure the spacing of the cuts on the
+  merged GDS, as ``make cut-spacing`` does for this block's tops.
 - ``make handoff-sdc-check`` times each resolved partition SDC beside the partition's own
   constraints, in one session for each mode and corner on the extraction that the SDCs were resolved
   on, and all 12 worst setup and hold slacks agree exactly. ``make handoff-sdc-signoff`` times them

@@ -337,7 +337,10 @@ routed DEF is therefore read with revision B's abstract, and the 1,214 nets with
 partition outline (1,208 on partition pins, among them the eight partition clock nets) are routed
 again; every cell and every other wire stays. ECO 1 is then made again on that top (*Tops: nets at
 the partition pins routed again for revision B*). From release 1.5 the top is laid out from its RTL
-against revision B's abstract, since its RTL changed, so none of its nets needs that step.
+against revision B's abstract, since its RTL changed, so none of its nets needs that step. From
+release 1.6 that abstract also carries the partition's via cuts in the window along the port edge,
+so that the top's vias there keep the kit's cut spacing to them (*Tops: via cuts at the partition
+edge*).
 
 Power
 ~~~~~

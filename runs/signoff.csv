@@ -33,11 +33,11 @@ louver_src_eco1,core_area_um2,68339.5
 louver_src_eco1,die_area_um2,201193
 louver_src_eco1,excepted_endpoints,740
 louver_src_eco1,exceptions,11
-louver_src_eco1,hold_slack_ns,0.011325
+louver_src_eco1,hold_slack_ns,0.011324
 louver_src_eco1,max_delays_ns,12.5
 louver_src_eco1,period_ns,0.8333
 louver_src_eco1,power_mw,354.02
-louver_src_eco1,setup_slack_ns,0.030616
+louver_src_eco1,setup_slack_ns,0.030618
 louver_src_eco1,synth_cells,41348
 louver_src_eco1,timed_endpoints,59642
 louver_src_eco1,wire_length_um,535692
