@@ -19,14 +19,14 @@ louver_src,core_area_um2,68339.5
 louver_src,die_area_um2,201193
 louver_src,excepted_endpoints,612
 louver_src,exceptions,11
-louver_src,hold_slack_ns,0.011325
+louver_src,hold_slack_ns,0.011324
 louver_src,max_delays_ns,12.5
 louver_src,period_ns,0.8333
 louver_src,power_mw,354.02
 louver_src,setup_slack_ns,0.04671
 louver_src,synth_cells,41335
 louver_src,timed_endpoints,59642
-louver_src,wire_length_um,535466
+louver_src,wire_length_um,535467
 louver_src_eco1,bench_bank_updates_per_cycle,0.736
 louver_src_eco1,cell_area_um2,9034.02
 louver_src_eco1,core_area_um2,68339.5

@@ -12,48 +12,52 @@ placed eight times around the top level `louver_src`, 96 SRAMs in all.
 
 ## Targets and results
 
-This table gives the figures of release 1.5, which the hand-off carries: partition revision B, which
+This table gives the figures of release 1.6, which the hand-off carries: partition revision B, which
 gates each SRAM clock pin with its SRAM's enable, and the top, laid out from RTL whose port
-handshakes wait for both core resets, against revision B's abstract, as laid out and after ECO 1.
-Figures come from the layouts of commit 8fc7a6e and from the runs named in the last column, which
-`runs/` records (run 014 for release 1.5). Setup is at the slow corner (SS, 0.63 V, 100 C) and hold
+handshakes wait for both core resets, against revision B's abstract with its via cuts at the port
+edge, as laid out and after ECO 1. Figures come from the layouts of commit 001668c and from the
+runs named in the last column, which `runs/` records (run 015 for release 1.6). Setup is at the slow corner (SS, 0.63 V, 100 C) and hold
 at the fast one, with extracted parasitics and 5% derates. SRAM timing and power rest on the macros'
 typical-only abstract views, so every figure that involves them is an estimate. The figures of
-releases 1.0 to 1.4 are in their sections under *Releases*.
+releases 1.0 to 1.4 are in their sections under *Releases*; release 1.5's equal these but for the
+cut spacing (run 014).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.2 GHz, setup and hold met | bank +30.1 ps / +6.1 ps, top after ECO 1 +30.6 ps / +11.3 ps, top +46.7 ps / +11.3 ps, flat across both levels +25.5 ps / +9.1 ps | run 014, `make flat-timing` |
-| Fabric clock | 600 MHz | met in the tops' sign-off slack checks | run 014 |
-| Modes | functional and scan shift at 100 MHz | both timed at every corner, shift setup +6.6 ns | run 014, `make flat-timing` |
-| Port budgets | ingress 460/420, load and drain 330/330, AHB 750/750 ps | in the constraints against the mean clock arrival, checked by sign-off's sdc check at both levels | run 014 |
+| Core clock | 1.2 GHz, setup and hold met | bank +30.1 ps / +6.1 ps, top after ECO 1 +30.6 ps / +11.3 ps, top +46.7 ps / +11.3 ps, flat across both levels +25.5 ps / +9.1 ps | run 015, `make flat-timing` |
+| Fabric clock | 600 MHz | met in the tops' sign-off slack checks | run 015 |
+| Modes | functional and scan shift at 100 MHz | both timed at every corner, shift setup +6.6 ns | run 015, `make flat-timing` |
+| Port budgets | ingress 460/420, load and drain 330/330, AHB 750/750 ps | in the constraints against the mean clock arrival, checked by sign-off's sdc check at both levels | run 015 |
 | Partition latency budget | in the partition's constraints, each instance within 15 ps | 140 ps slow and 83 ps fast; instances +6.3 to +12.2 ps and +1.8 to +5.9 ps off it | `make clock-budget` |
 | Insertion delay | at most 650 ps | 370.5 ps latest sink, as the midpoint of its early and late arrivals | `make clock-budget` |
 | Skew | 60 ps in a partition, 120 ps across | 15.1 ps, 25.6 ps | `make clock-budget` |
 | Partition clock pins | within 20 ps of each other | 206.6 to 211.0 ps, 4.4 ps apart | `make clock-budget` |
 | Hold buffers | under 7% of cell area per level | bank 2.62%, top 3.68% | `make level-shares` |
 | SLVT | at most 28% of cells per level | bank 11.92%, top 2.24% | `make level-shares` |
-| Power | partition at most 45.0 mW (release 1.4) | partition 39.442 mW; top after ECO 1 354.0 mW, top 354.0 mW | run 014 |
-| Static IR drop | 3% per rail, 1% in a partition and 2% at the top | bank 0.24% (VDD), 0.27% (VSS); top after ECO 1 1.37% (VDD), 1.27% (VSS); top 1.37%, 1.27% | run 014 |
+| Power | partition at most 45.0 mW (release 1.4) | partition 39.442 mW; top after ECO 1 354.0 mW, top 354.0 mW | run 015 |
+| Static IR drop | 3% per rail, 1% in a partition and 2% at the top | bank 0.24% (VDD), 0.27% (VSS); top after ECO 1 1.37% (VDD), 1.27% (VSS); top 1.37%, 1.27% | run 015 |
 | Throughput | at least 0.6 updates per bank per cycle | 0.736 | testbench `workload` run |
 | Apply rate | each bank applies one update per cycle | one a cycle in general (504 updates in 504 cycles with two rows alternating); 0.504 a cycle for back-to-back FP32 adds to one row, **missed** (listed): such an add waits a cycle for the two-cycle adder | own test `apply_rate_fp32_row` |
 | Ingress to bin write | at most 8 edges | 7 edges | own test `latency` |
 | Core reset of one cycle | from zero credits, 8 credits from the cycle after the fifth edge after the release, no flit or beat taken after the assertion | 8 credits a port at edges 6 to 13, no load or drain beat moved, no partition pin register set, for a reset released just ahead of the edge after its assertion | own test `short_core_reset` |
 | Utilization | partitions start at 62% | bank 62.0% at start (5,788 um2 synthesized over 9,341 um2 of core), 65.5% placed | floorplan check |
-| Outline | frozen at RTL freeze: bank at most 9,400 um2, top 201,200 um2 | bank 9,340.5 um2 (pins, pin order and outline of release 1.2), top 511.434 x 393.390 um (201,193 um2 bounding box) | sign-off goals and frozen check, run 014 |
+| Outline | frozen at RTL freeze: bank at most 9,400 um2, top 201,200 um2 | bank 9,340.5 um2 (pins, pin order and outline of release 1.2), top 511.434 x 393.390 um (201,193 um2 bounding box) | sign-off goals and frozen check, run 015 |
 | Channels | at most 12 um | 12 um | floorplan check |
 | Cells | about 6,000 a partition (corrected), 35,000 at the top (plan) | 5,656 and 41,335 at synthesis | `make bank-b-synth top-synth` |
-| Sign-off | SIGNOFF PASS at every level | bank **SIGNOFF PASS** whole and `--release`; top after ECO 1 **SIGNOFF PASS** whole, **SIGNOFF PASS** `--release`; top **SIGNOFF PASS** whole | run 014 |
+| Via cut spacing | the kit's rules: V4 and V5 33 nm, V6 and V7 45 nm, V8 and V9 57 nm, V1 to V3 18 nm aligned | no pair closer on the partition or on either top, every cut of V1 to V9 measured over the whole die (16,726,198 cuts on the top after ECO 1); the wider spacings of V1 to V3 for unaligned cuts not measured | own check `make cut-spacing`, run 015 |
+| Sign-off | SIGNOFF PASS at every level | bank **SIGNOFF PASS** whole and `--release`; top after ECO 1 **SIGNOFF PASS** whole, **SIGNOFF PASS** `--release`; top **SIGNOFF PASS** whole | run 015 |
 
 ## Status
 
-Release 1.5 is **signed off at every level** (run 014). The top is synthesized and laid out from
+Release 1.6 is **signed off at every level** (run 015). The top is synthesized and laid out from
 the RTL, whose port handshakes wait for both core resets, against partition revision B's abstract,
-and ECO 1 is made on that layout by its own script. The partition is revision B, which rebuilds to
-release 1.4's views. The partition gives **SIGNOFF PASS** in its whole run (29 passed) and its
-`--release` run (30 passed), the top after ECO 1 in its whole run (31 passed) and its `--release`
-run (32 passed), and the top as laid out in its whole run (29 passed). Releases 1.0 to
-1.4 were signed off at every level, but for release 1.3 (runs 008 to 013).
+which carries the partition's via cuts along its port edge, and ECO 1 is made on that layout by its
+own script. The partition is revision B, which rebuilds to release 1.4's views. The partition gives
+**SIGNOFF PASS** in its whole run and its `--release` run (30 passed each), the top after ECO 1 in
+its whole run (31 passed) and its `--release` run (32 passed), and the top as laid out in its whole
+run (29 passed). The own check `cut-spacing` finds no via cut closer to another than the kit's rule
+on the partition or on either top, over the whole die. Releases 1.0 to 1.5 were signed off at every
+level, but for release 1.3 (runs 008 to 014).
 
 Closed: the specification, protocol models, RTL and testbench; partition revision B in the RTL and
 laid out by the partition's own flow in the released outline, pins and pin order; both levels
@@ -61,7 +65,7 @@ synthesized, placed, clocked, routed and merged to GDS at full size, the top aga
 abstract; the whole sign-off runs of every level; the partition's power target of 45.0 mW (39.442
 mW); the partition's clock latency budget in its constraints; flat timing across both levels in
 every mode, the clock budget table for all eight instances (42 targets met), the hold-buffer and
-SLVT shares, the scan shift check of all 37 chains with the SRAM clock edges counted in every
+SLVT shares, the spacing of every via cut of each level's GDS over the whole die, the scan shift check of all 37 chains with the SRAM clock edges counted in every
 partition, the four-state reset check with every SRAM clock pin known, and the equivalence of each
 level's final netlist with the RTL. Coverage is 99.6% of lines and 99.1% of branches at the top. The
 hand-off views stand in `handoff/` with their manifest, among them the abstract and timing views of
@@ -73,9 +77,13 @@ stands as patches in `eco/` that a copy of the sources takes.
 
 Open, listed in `signoff/pending`: the apply rate of back-to-back FP32 adds to one row, 0.504
 updates a cycle against the specified one (own test `apply_rate_fp32_row`, a miss of the
-specification's figure), and one own test that stays in as a listed miss, since no legal reset
-shows the fabric side's re-arm at the ports. Not run in 1.5: `make signoff` as one command from a
-clean checkout (each of its steps was run on its own in an empty build folder). The released tops
+specification's figure), one own test that stays in as a listed miss, since no legal reset
+shows the fabric side's re-arm at the ports, and a tool row for the cut spacing rules of sign-off's
+drc, which reads a sample of a large die's windows (416 of the top's 2,080) and is reported to miss
+some gaps between cuts at short edges: its runs passed the layouts of commit 0140272, which held 12
+V4 cuts 30 nm apart at a partition edge, and the own check `cut-spacing` stands in for those rules.
+Not run in 1.6: `make signoff` as one command from a clean checkout (each of its steps was run on
+its own in an empty build folder), and sign-off's drc on other windows of the tops (`--seed`). The released tops
 of releases 1.1 and 1.2 no longer rebuild at the head, whose top RTL changed; their checks run at
 commit 16919ae (see Building and testing). CI passed on a clean clone of commit c5f04a0 (71 passed, 2 listed as `signoff/pending` lists them, 55 minutes).
 
@@ -104,8 +112,11 @@ equivalence checks pass on it. The tree balances the gates' clock pins, not the 
 plan's fix of review case B1 first had it; the SRAM pins land +5.5 ps (slow) and +6.9 ps (fast)
 after the flops' mean (*Clocking*, section Partition revision B). Hold margins are thin (bank
 +6.1 ps, top after ECO 1 +11.3 ps, flat +9.1 ps). The top's worst setup path after ECO 1 is the
-ECO's clear of `SUPERSTEPS` (+30.6 ps in sign-off, +25.5 ps flat). The top's DRC ran on a fifth of its windows, as sign-off
-draws them. Metastability of the reset synchronizers and of the register handshake is not
+ECO's clear of `SUPERSTEPS` (+30.6 ps in sign-off, +25.5 ps flat). The tops' DRC ran on a fifth of their windows, as
+sign-off draws them; outside them only the spacing of the via cuts is checked, by the own check
+`cut-spacing`. The partition's abstract leaves out a pin's own V5 cut inside the pin's pocket,
+since with it the router finds no way into six pins, so the router does not see that cut; the own
+check measures every top via against it. Metastability of the reset synchronizers and of the register handshake is not
 simulated, so the interface's wait states and the core cycle that takes a transfer are figures of
 simulation. The two response flops of the AHB-Lite slave have no reset, so `ahb_hresp` is unknown
 until the second fabric clock edge after power-up.
@@ -122,6 +133,7 @@ A release is named by its commit. Its layouts are rebuilt from the committed fil
 | 1.3 (not signed off) | ed06cfe | Power recovery in the partition by implementation: SRAM clock buffers, downsizing and threshold swaps on its routed database, the interface frozen; the hand-off renewed from it. The power goal of 88.0 mW is missed (97.724 mW) | The partition's whole run, SIGNOFF OPEN, and `--release` run, SIGNOFF FAIL on the goal; both tops' whole runs, SIGNOFF OPEN through `levels` alone (run 011) |
 | 1.4 | 7522d50 | Partition revision B: a clock gate on each of the 20 SRAM clock pins, on the SRAM's enable with `scan_en` as test enable (an RTL change after freeze, on run 011's record), laid out by the partition's own flow in the released outline, pins and pin order; the tops' nets at the partitions routed again against its abstract, and ECO 1 made again on that top; the hand-off renewed from it | The partition's whole and `--release` runs, SIGNOFF PASS (run 012); the top after ECO 1's whole and `--release` runs and the released top's whole run, SIGNOFF PASS (run 013) |
 | 1.5 | c86a8d8 | The top's port handshakes gated by both core resets (a change after freeze for a fault of one-cycle core resets), with the constraint's reason mended and a test of a one-cycle reset; the top synthesized and laid out again against partition revision B's abstract, and ECO 1 made on it; the apply rate of FP32 adds to one row listed as a miss; the interface's corrections; the hand-off renewed | The partition's whole and `--release` runs, SIGNOFF PASS; the top after ECO 1's whole run, SIGNOFF PASS, and its `--release` run, **SIGNOFF PASS**; the top's whole run, **SIGNOFF PASS** (run 014) |
+| 1.6 | 711212e | The partition's abstract carries its via cuts along the port edge, and both tops are laid out again against it, ECO 1 included, after 12 top V4 cuts stood 30 nm from partition cuts (33 nm is the rule); an own check of the spacing of every via cut over the whole die; the hand-off renewed | The partition's whole and `--release` runs, SIGNOFF PASS; the top after ECO 1's whole run, SIGNOFF PASS, and its `--release` run, **SIGNOFF PASS**; the top's whole run, **SIGNOFF PASS**; `make cut-spacing`, no pair closer than the rule (run 015) |
 
 Release 1.1 changes no RTL, constraint, testbench or layout script. The input checksums that the
 sign-off command recorded in runs 008 and 009 were compared with the files of the 1.1 commit: every
@@ -309,8 +321,10 @@ load or drain beat could move. The RTL gates them with both resets, and the part
 register their reset pin once, were found to meet the spine's reset in every case (run 014). The
 top is synthesized and laid out again from that RTL against partition revision B's abstract, so the
 re-route of release 1.4 is no longer needed, and ECO 1 is made on it by its own script. The
-partition is unchanged. The figures of release 1.5 are in the table at the top; run 014 compares
-them with release 1.4's.
+partition is unchanged. The figures of release 1.5 equal those of the table at the top, which are
+release 1.6's, but for the cut spacing: both tops of release 1.5 hold 12 pairs of V4 cuts 30 nm
+apart, against the kit's 33 nm, which its sign-off runs passed (see release 1.6). Run 014 compares
+its figures with release 1.4's.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
@@ -326,6 +340,29 @@ Left CI in 1.5, and kept in `mk/retired/` to run at commit 16919ae: `released-ch
 `release-1.2-check`, `eco1-released-layout` and `eco1-clock-budget`, which rebuild the released tops,
 and `top-b`, the re-route of release 1.4. `eco1-selftest` keeps the ECO's check of its supply pins in
 CI.
+
+### Release 1.6: via cuts at the partition edge
+
+The partition's LEF abstract is closed but for a window along its port edge, where its wires, the
+metal of its vias and its cells stand shape by shape. Its via cuts were not in it, so the top's
+router placed 12 V4 cuts 30 nm from the partition's own V4 cuts at the port edge of `u_bank6`,
+against the kit's 33 nm, in both tops of release 1.5. Sign-off's drc, which reads a fifth of the
+top's windows, passed them. The abstract now carries every via cut of the partition in the window,
+but a pin's own V5 cut in its pocket, and both tops are laid out again against it, ECO 1 made again
+on the top. The partition is unchanged. An own check measures the spacing of every via cut of each
+merged GDS over the whole die and stands in for sign-off's cut spacing rules, which
+`signoff/pending` lists as a tool row. Every sign-off figure of both tops equals release 1.5's. The
+check was not run on the layouts of releases 1.0 to 1.4, whose tops were also routed against
+abstracts without the cuts.
+
+| Target | Goal | Measured | Run |
+|---|---|---|---|
+| Via cut spacing | the kit's rules over the whole die | 0 pairs closer on the partition, the top and the top after ECO 1 (12 pairs at 30 nm on V4 in both tops of 0140272) | `make cut-spacing`, run 015 |
+| The check on bad inputs | fails on each | fails on cuts 30 nm apart edge to edge, 20 nm by 20 nm corner to corner, overlapping or not rectangular, and on a missing or cut-off file; passes at 33 nm | `make cut-spacing-selftest` |
+| Top layout | routed clean against the new abstract | 0 overflow, 0 router violations, every pin reached; sign-off `routing` 0 violations, 0 of 52,827 signal nets open | run 015 |
+| ECO 1 | as in release 1.2 | 38 cells added, 0 moved, 84 nets rerouted; frozen against the new top | run 015 |
+| Timing and clocks | unchanged | sign-off slack as in release 1.5; flat timing within 0.16 ps of it; clock budget table equal | run 015, `make flat-timing clock-budget` |
+| Hand-off | renewed | the partition's LEF with its cuts at the port edge; its timing views and GDS unchanged | `make handoff-check` |
 
 ## Building and testing
 
@@ -359,6 +396,7 @@ each step are listed in [tools/README.rst](tools/README.rst).
 | `make bank-b-synth`, `make bank-b-place`, `make bank-b-cts`, `make bank-b-route`, `make bank-b-final`, `make bank-b-abstract`, `make bank-b` | partition revision B, built from `rtl/` by the partition's own rules at eight threads in `build/louver_bank_b/`, with the clock reports and the setup and hold into the SRAM pins and gate enables on the tree's database (`cts_clock_*.rpt`, `cts_sram_*.rpt`); the top's layout reads its abstract. The `bank-*` targets build the released partition (revision A) from `rtl/revision_a/`, which the partition's frozen check starts from |
 | `make scan-check-b`, `make scan-check-b-spoiled`, `make bank-b-scan` | the scan shift check on revision B's placed netlist alone and in the top, with every SRAM clock pin's edges counted and required behind a gate on `scan_en`, the check failing with the gates' test enable tied low, and the shift on its routed netlist |
 | `make top-merges` | the routed DEFs of the top and of the top after ECO 1 merged with their GDS and revision B's GDS in `build/merged/`, which sign-off reads |
+| `make cut-spacing`, `make cut-spacing-selftest` | every via cut of V1 to V9 in revision B's GDS and in both merged tops, read flat through the partitions, measured against its neighbours as the true distance between cuts (V4 and V5 33 nm, V6 and V7 45 nm, V8 and V9 57 nm, V1 to V3 18 nm), with a report of each pair in `build/cut_spacing/`; and the check failing on cuts added to copies of the partition's GDS and on bad files. It stands in for sign-off's cut spacing rules (a tool row in `signoff/pending`) |
 | `make bank-recovered` | release 1.3's partition: power recovery on a copy of the released partition's routed database in `build/louver_bank_recovered/` (no longer read by sign-off or the hand-off) |
 | `make power-breakdown POWER_RUN=FOLDER`, `make power-breakdown-selftest` | a partition sign-off run's power by class and unit, the flops' clock gating and the SRAM clock gating estimate, and the check failing on a cut table |
 | `make workload-dump`, `make bank-power` | the trial of release 1.3 that was not used: the workload's dump, and the partition synthesized with clock gates chosen from it and laid out again in `build/louver_bank_power/` |
