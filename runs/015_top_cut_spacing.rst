@@ -165,5 +165,11 @@ Failures met on the way
 - The ECO's first whole run stopped with the patched sources missing (``make eco1-sources`` had not
   run in the new build folder); it was stopped and started again once they were made.
 
-Not run: sign-off's drc at other windows of the tops (``--seed``), and ``make signoff`` as one
-command from a clean checkout (each of its steps was run on its own in an empty build folder).
+``signoff run signoff/louver_src_eco1.toml --only drc --seed 2`` on the top after ECO 1, whose
+416 windows cover the first of the 12 places, passed (0 violations; SIGNOFF PARTIAL, as for any
+``--only`` run). CI on a clean clone of commit 648af83 (``bash .ci/run``, empty HOME): 75 passed,
+0 failed, 2 listed as ``signoff/pending`` lists them, in 42 minutes, the four cut spacing steps
+among the passed.
+
+Not run: sign-off's drc at other windows of the released top, and ``make signoff`` as one command
+from a clean checkout (each of its steps was run on its own in an empty build folder).

@@ -83,9 +83,11 @@ drc, which reads a sample of a large die's windows (416 of the top's 2,080) and 
 some gaps between cuts at short edges: its runs passed the layouts of commit 0140272, which held 12
 V4 cuts 30 nm apart at a partition edge, and the own check `cut-spacing` stands in for those rules.
 Not run in 1.6: `make signoff` as one command from a clean checkout (each of its steps was run on
-its own in an empty build folder), and sign-off's drc on other windows of the tops (`--seed`). The released tops
+its own in an empty build folder), and sign-off's drc on other windows of the released top. The
+top after ECO 1 also passed sign-off's drc on the 416 windows that `--seed 2` draws, which cover
+the first of the 12 places. The released tops
 of releases 1.1 and 1.2 no longer rebuild at the head, whose top RTL changed; their checks run at
-commit 16919ae (see Building and testing). CI passed on a clean clone of commit c5f04a0 (71 passed, 2 listed as `signoff/pending` lists them, 55 minutes).
+commit 16919ae (see Building and testing). CI passed on a clean clone of commit 648af83 (75 passed, 2 listed as `signoff/pending` lists them, 42 minutes).
 
 The ECO's testbench run `supersteps_clear` pairs each clearing write with a read at the same timing
 to find the writes that meet a release. This rests on a read and a write of like timing being taken
