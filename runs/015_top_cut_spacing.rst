@@ -166,7 +166,7 @@ Failures met on the way
   run in the new build folder); it was stopped and started again once they were made.
 
 ``signoff run signoff/louver_src_eco1.toml --only drc --seed 2`` on the top after ECO 1, whose
-416 windows cover the first of the 12 places, passed (0 violations; SIGNOFF PARTIAL, as for any
+416 windows are reported to cover the first of the 12 places (the windows were not read here), passed (0 violations; SIGNOFF PARTIAL, as for any
 ``--only`` run). CI on a clean clone of commit 648af83 (``bash .ci/run``, empty HOME): 75 passed,
 0 failed, 2 listed as ``signoff/pending`` lists them, in 42 minutes, the four cut spacing steps
 among the passed.

@@ -84,7 +84,7 @@ some gaps between cuts at short edges: its runs passed the layouts of commit 014
 V4 cuts 30 nm apart at a partition edge, and the own check `cut-spacing` stands in for those rules.
 Not run in 1.6: `make signoff` as one command from a clean checkout (each of its steps was run on
 its own in an empty build folder), and sign-off's drc on other windows of the released top. The
-top after ECO 1 also passed sign-off's drc on the 416 windows that `--seed 2` draws, which cover
+top after ECO 1 also passed sign-off's drc on the 416 windows that `--seed 2` draws, which are reported to cover
 the first of the 12 places. The released tops
 of releases 1.1 and 1.2 no longer rebuild at the head, whose top RTL changed; their checks run at
 commit 16919ae (see Building and testing). CI passed on a clean clone of commit 648af83 (75 passed, 2 listed as `signoff/pending` lists them, 42 minutes).
